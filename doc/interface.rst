@@ -1,0 +1,866 @@
+Tatoosh-UCR interface
+=====================
+
+Tatoosh-UCR routes unordered-I/O (UIO) completions for one quad of downstream
+ports. This note gives everything that is seen at the ports and registers of
+both levels: the top ``tatoosh`` and the four copies of the partition
+``tatoosh_port`` (``u_port0`` to ``u_port3``). The testbench is written from
+it. Sizes that depend on ``HDR_SLOTS`` (written H below) are given as
+formulas. All other constants live in ``rtl/tatoosh_pkg.sv``.
+
+Conventions
+-----------
+
+- Every port of both levels is synchronous to one clock, given in each table.
+  Inputs are sampled on the rising edge, outputs change after it.
+- A bus of several headers or lanes packs element ``i`` in bits
+  ``[i*W +: W]``.
+- A pulse is high for one cycle of its clock and counts one event.
+- ``valid``/``ready`` transfers happen on an edge where both are high.
+  A ``valid`` that is not accepted holds its payload.
+- Reserved header bits are driven as 0 and ignored on input.
+- "In reset" for a port means that the reset of the logic behind it is
+  asserted at that level, from the pin going low until the first edge after
+  the reset has been released inside (see Resets). A port in reset accepts
+  nothing: its ``ready`` is low, it issues no credit and drives no
+  ``valid``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - used by
+   * - ``clk_core``
+     - top pin, bottom edge between ``u_port1`` and ``u_port2``
+     - 740.7 ps (1,350 MHz)
+     - TL ports, partition links, landing, buffer, crossbar
+   * - ``clk_fab``
+     - ``clk_core`` divided by 2 in the top
+     - 1,481.4 ps
+     - fabric ports
+   * - ``clk_ring``
+     - ``clk_core`` divided by 4, in the top and in each partition
+     - 2,962.8 ps
+     - die ring, partition ring links, configuration registers
+   * - ``clk_scan``
+     - top pin, left edge
+     - 10,000 ps
+     - scan shift only
+
+The three functional clocks are one synchronous family. Every path between
+them is a single-cycle synchronous path, so data launched on a ``clk_core``
+edge into a ``clk_fab`` or ``clk_ring`` register is captured on the next
+divided edge, and data launched on a divided edge is captured on the next
+``clk_core`` edge.
+
+Divided clocks and the phase strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``div_sync`` is a one-cycle ``clk_core`` pulse from the switch clock
+controller. It is high in the cycle that begins at edge E, where E is a
+``clk_core`` edge on which every divided clock of the die rises. The divided
+clocks of the die rise again on every second (``clk_fab``) and every fourth
+(``clk_ring``) edge after E.
+
+Every divider of both levels sees the strobe through exactly three registers
+(the top's input register, the top's register towards the partitions or its
+matched copy, and the partition's input register or the top's matched copy),
+so the strobe reaches each divider's input in the cycle that begins at E+3
+and the divider loads phase 0 at edge E+4. Because 4 is a multiple of both
+divide ratios, every divided clock of the quad rises on E+4, which is an edge
+on which the die's divided clocks rise too.
+
+- Each strobe loads phase 0. A strobe that agrees with the running phase
+  changes nothing.
+- While ``scan_mode`` is high every divider, its wait flag and every strobe
+  register are cleared on each edge of the clock they see (which is
+  ``clk_scan`` then), and the divided outputs are low. These registers are
+  not on a scan chain, so shifted data can never act as a strobe.
+- After ``scan_mode`` falls a divider holds its output low until the next
+  strobe, then runs.
+- At power-up a divider runs from an undefined phase until the first
+  strobe. The switch clock controller gives a strobe before it releases any
+  reset, and after every exit from scan shift.
+- No reset stops, holds or moves a divider.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core``, ``clk_fab``, ``clk_ring``
+   * - ``scan`` (shift)
+     - 1
+     - 1
+     - ``clk_scan`` on every register of both levels
+
+In ``scan`` mode one clock mux ahead of each root in the top selects
+``clk_scan``, the partitions receive it on their ``clk_core`` pin, and each
+partition's own ring-clock mux selects its ``clk_core`` pin. Every
+synchronized reset is held released while ``scan_mode`` is high. Clock gates
+are open while ``scan_en`` is high. Chains stay within one level and one
+clock domain.
+
+Top ports (``tatoosh``)
+-----------------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - scan shift clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - fabric-interface reset, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low, die-wide
+   * - ``div_sync``
+     - in
+     - 1
+     - ``clk_core``
+     - divided-clock phase strobe
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects ``clk_scan`` everywhere
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 40
+     - ``clk_scan``
+     - chain inputs: [7:0] top, [8n+15:8n+8] ``u_port<n>``
+   * - ``scan_out``
+     - out
+     - 40
+     - ``clk_scan``
+     - chain outputs, numbered as ``scan_in``
+   * - ``ring_node_id``
+     - in
+     - 8
+     - static
+     - this quad's node number on the die ring
+
+Transaction layer, four copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``tl<n>_*`` ports are wired straight to the ``tl_*`` ports of
+``u_port<n>`` and behave exactly as the partition's ports below.
+
+Fabric, receive side (``clk_fab``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``fab_rx_valid``
+     - in
+     - 2
+     - half ``h`` of the beat is present
+   * - ``fab_rx_hdr_valid``
+     - in
+     - 2H
+     - header slot ``s`` holds a completion header; slots 0 to H-1 belong to half 0, H to 2H-1 to half 1
+   * - ``fab_rx_hdr``
+     - in
+     - 2H x 64
+     - completion headers (format below)
+   * - ``fab_rx_data``
+     - in
+     - 2048
+     - half ``h`` is the 128-byte line in bits ``[1024h +: 1024]``, byte ``b`` in bits ``[8b +: 8]``
+   * - ``fab_rx_credit``
+     - out
+     - 16 x 4
+     - header credits returned this ``clk_fab`` cycle, a 4-bit count for each pool ``p = 4*partition + bank``
+
+Only the first slot of a half (slot 0 or slot H) may carry data, and then the
+data is that half's line. Half 0 is taken by the core side one ``clk_core``
+cycle ahead of half 1. A completion carries at most 128 bytes and never
+crosses a 128-byte address boundary. Completions of one tag arrive in address
+order, completions of different tags in any order. The receive side has no
+back-pressure: the fabric sends a header only with a credit of its pool
+(partition, tag bank). Each pool starts with ``BANK_QUEUE_DEPTH`` (8) credits
+after ``rst_fab_n``.
+
+Fabric completion header (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [7:0]
+     - port tag; bits [1:0] are the tag bank
+   * - [9:8]
+     - epoch of the port tag
+   * - [11:10]
+     - partition
+   * - [12]
+     - has data (allowed only in the first slot of a half)
+   * - [15:13]
+     - status: 0 successful, any other value terminates the request
+   * - [23:16]
+     - length of this completion's data in bytes, 0 to 128
+   * - [36:24]
+     - byte count remaining, this completion included (PCIe meaning)
+   * - [63:37]
+     - reserved
+
+A completion is the last of its request when its status is not 0 or when its
+byte count remaining equals its length.
+
+Fabric, transmit side (``clk_fab``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``fab_tx_valid``
+     - out
+     - 4
+     - lane ``l`` carries a request beat
+   * - ``fab_tx_hdr``
+     - out
+     - 4 x 128
+     - request header of the lane's TLP (format under Requests)
+   * - ``fab_tx_data``
+     - out
+     - 4 x 512
+     - the lane's 64-byte beat
+
+The four lanes are shared by arbitration, with at most two lanes of a beat
+for one partition. A TLP of two beats takes two lanes of one beat, the lower
+lane first, so the fabric never sees part of a TLP. The transmit side has no
+back-pressure: each partition sends only with fabric credits that arrive on
+the ring (see Credits).
+
+Die ring (``clk_ring``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - the arriving slot holds a packet
+   * - ``ring_in_data``
+     - in
+     - 64
+     - packet
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - the departing slot holds a packet
+   * - ``ring_out_data``
+     - out
+     - 64
+     - packet
+
+The ring is slotted with one slot per ``clk_ring`` cycle and no
+back-pressure. A packet whose destination is not ``ring_node_id`` leaves on
+``ring_out`` exactly two ``clk_ring`` cycles after it arrived, unchanged. A
+packet for this node is taken off and its slot leaves empty, unless a packet
+of this node's own is waiting, which then takes that slot. Own packets
+(read responses) go only into empty slots, oldest first.
+
+Ring packet (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:56]
+     - destination node
+   * - [55:52]
+     - kind: 1 configuration write, 2 configuration read, 3 read response, 4 credit return; others are dropped and counted
+   * - [51:48]
+     - unit: 0 to 3 partition ``n``, 15 the top; others are dropped and counted
+   * - [47:32]
+     - register address (kinds 1 to 3)
+   * - [31:0]
+     - write data (kind 1), read data (kind 3)
+   * - [31:24]
+     - source node, to which the response goes (kind 2)
+
+Credit-return packet (kind 4, unit = partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [47:46]
+     - pool: 0 posted, 1 UIO request; others dropped
+   * - [45:34]
+     - credit limit, cumulative beats modulo 4096
+   * - [33:22]
+     - beats received by the fabric, cumulative modulo 4096
+   * - [21:0]
+     - reserved
+
+A read response has the requester as destination, the responding unit in
+[51:48] and the register address in [47:32]. A read of an address that does
+not exist returns 0; a write to it is ignored.
+
+Partition ports (``tatoosh_port``)
+----------------------------------
+
+All are on ``clk_core`` except the ring links (``clk_ring``) and scan.
+``clk_ring`` of the partition is made inside it from ``clk_core`` and
+``div_sync``.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock (``clk_scan`` in shift)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - synchronous core reset from the top, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - synchronous ring reset from the top, active low, timed on ``clk_ring``
+   * - ``div_sync``
+     - in
+     - 1
+     - registered strobe from the top
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - the partition's own chains
+
+Transaction layer, requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``tl_req_valid``
+     - in
+     - 1
+     - beat present
+   * - ``tl_req_ready``
+     - out
+     - 1
+     - high whenever the partition is out of reset
+   * - ``tl_req_sop``, ``tl_req_eop``
+     - in
+     - 1 each
+     - first and last beat of a TLP
+   * - ``tl_req_hdr``
+     - in
+     - 128
+     - request header, valid with ``sop``
+   * - ``tl_req_data``
+     - in
+     - 512
+     - write data beat, byte ``b`` of the beat in bits ``[8b +: 8]``
+   * - ``tl_req_credit_posted``
+     - out
+     - 1
+     - pulse: one posted credit returned
+   * - ``tl_req_credit_uio``
+     - out
+     - 1
+     - pulse: one UIO request credit returned
+
+One credit is one beat of queue space. A posted write of n beats needs n
+posted credits, a UIO write of n beats n UIO credits, a UIO read one UIO
+credit. The transaction layer presents a TLP only when it holds the credits
+for all of its beats, and it shares ``rst_core_n``: it drops its credit count
+when the core reset is asserted. After the core reset ends the partition
+grants its initial credits, one pulse of each pool a cycle: 12 posted
+(``TL_POSTED_CREDITS``) and 8 UIO (``TL_UIO_CREDITS``). A credit is returned
+when its beat leaves the queue towards the top. Posted and UIO TLPs wait in
+separate queues, so a UIO TLP waiting for a tag, a fabric credit or
+completion space never delays a posted write.
+
+Request header (128 bits, on ``tl_req_hdr``, ``tx_hdr`` and ``fab_tx_hdr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [1:0]
+     - type: 0 posted write, 1 UIO write, 2 UIO read, 3 reserved (dropped and counted, its credits returned)
+   * - [4:2]
+     - attributes and traffic class, carried through
+   * - [17:5]
+     - length in bytes, 1 to 4096 (a write at most 128)
+   * - [27:18]
+     - tag; on the fabric side of a UIO request, ``{2'b00, port tag}``
+   * - [43:28]
+     - requester ID
+   * - [45:44]
+     - source partition, set by the top on ``fab_tx_hdr``
+   * - [47:46]
+     - epoch, set by the top on ``fab_tx_hdr`` of a UIO request
+   * - [48]
+     - first beat of the TLP (``tx_hdr`` and ``fab_tx_hdr``)
+   * - [49]
+     - last beat of the TLP (``tx_hdr`` and ``fab_tx_hdr``)
+   * - [63:50]
+     - reserved
+   * - [127:64]
+     - address
+
+A write has ``ceil(length/64)`` data beats, its first byte in byte 0 of the
+first beat. A read is one beat whose data is ignored.
+
+Transaction layer, completions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``tl_cpl_valid``
+     - out
+     - 1
+     - beat present
+   * - ``tl_cpl_ready``
+     - in
+     - 1
+     - link takes the beat
+   * - ``tl_cpl_hdr_valid``
+     - out
+     - H
+     - header slot holds a completion header
+   * - ``tl_cpl_hdr``
+     - out
+     - H x 96
+     - restored completion headers
+   * - ``tl_cpl_data_valid``
+     - out
+     - 1
+     - the beat carries data
+   * - ``tl_cpl_data_sop``, ``tl_cpl_data_eop``
+     - out
+     - 1 each
+     - first and last data beat of a completion; on ``sop`` slot 0 is that completion's header
+   * - ``tl_cpl_data``
+     - out
+     - 512
+     - data beat
+
+A data completion of L bytes has ``ceil(L/64)`` beats. Bytes 0 to 63 of its
+line go in the first beat and bytes 64 to 127 in the second. A beat carries
+data of at most one completion. Header slots that are not the data's carry
+header-only completions. Completions of one port tag leave in the order in
+which they arrived from the fabric (beats in order, then slots in ascending
+order). Completions of different tags leave in any order.
+
+Restored completion header (96 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - requester ID of the request
+   * - [25:16]
+     - tag of the request
+   * - [28:26]
+     - status, as received
+   * - [41:29]
+     - byte count: the request's length less the bytes counted before this completion
+   * - [48:42]
+     - lower address: bits [6:0] of the request's address plus the bytes counted before this completion
+   * - [56:49]
+     - length of this completion's data in bytes
+   * - [59:57]
+     - attributes of the request
+   * - [60]
+     - has data
+   * - [95:61]
+     - reserved
+
+Partition links to the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``cpl_hdr_valid``
+     - in
+     - H
+     - lane holds a dispatched completion header
+   * - ``cpl_hdr``
+     - in
+     - H x 24
+     - dispatched header (format below)
+   * - ``cpl_credit``
+     - out
+     - 4
+     - pulse for tag bank ``b``: one header left that bank's queue
+   * - ``xb_valid``
+     - in
+     - 1
+     - a half line arrives
+   * - ``xb_slot``
+     - in
+     - 4
+     - egress slot of the line
+   * - ``xb_half``
+     - in
+     - 1
+     - 0 for bytes 0 to 63, 1 for bytes 64 to 127
+   * - ``xb_data``
+     - in
+     - 512
+     - half-line data
+   * - ``xb_slot_release``
+     - out
+     - 16
+     - pulse for slot ``s``: the slot is free again
+   * - ``tx_valid``
+     - out
+     - 1
+     - request beat to the fabric
+   * - ``tx_ready``
+     - in
+     - 1
+     - the top takes the beat
+   * - ``tx_hdr``
+     - out
+     - 128
+     - request header, retagged for a UIO request, with first and last flags
+   * - ``tx_data``
+     - out
+     - 512
+     - data beat
+   * - ``ring_dn_valid``, ``ring_dn_data``
+     - in
+     - 1, 64
+     - ring packet for this partition (``clk_ring``)
+   * - ``ring_up_valid``, ``ring_up_data``
+     - out
+     - 1, 64
+     - packet from this partition (``clk_ring``)
+   * - ``ring_up_ready``
+     - in
+     - 1
+     - the hub takes the packet (``clk_ring``)
+
+Dispatched header (24 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [7:0]
+     - port tag
+   * - [10:8]
+     - status
+   * - [18:11]
+     - length in bytes, 0 to 128
+   * - [19]
+     - has data
+   * - [23:20]
+     - egress slot, meaningful with has data
+
+The top dispatches the headers of one partition in arrival order, lane 0
+first. It dispatches a data completion only with an egress slot of that
+partition that is free, so ``xb`` never waits: the two half lines of the slot
+follow after the header, in any order, within the latency budget below. The
+partition returns ``cpl_credit`` when a header leaves its bank queue and
+``xb_slot_release`` when the slot's data has left on the link or has been
+dropped. The partition's ``tx`` holds its beat while ``tx_ready`` is low; the
+two beats of a TLP are presented in consecutive accepted transfers.
+
+Operation
+---------
+
+Requests
+~~~~~~~~
+
+A posted write is queued whole and sent when the partition holds fabric
+posted credits for all its beats. A UIO request is queued whole and sent when
+the partition has a free port tag, fabric UIO credits for all its beats and,
+for a read, free lines in its UIO completion pool for every 128-byte block
+that the read touches, ``((addr[6:0] + length - 1) >> 7) + 1``. Sending it
+takes the tag, the credits and the lines, writes the tag-table entry and
+replaces the tag field with the port tag. Port tags are taken round-robin
+over the four tag banks. The two queues take turns when both can send.
+
+Completions
+~~~~~~~~~~~
+
+The top takes one half beat per ``clk_core`` cycle. It drops a completion of
+an old epoch before it takes a line and returns its header credit. It writes
+a data completion's line into a free line of the shared buffer, dispatches
+the header to the partition named in the header, and pushes the line to the
+partition's egress slot as soon as the slot was given. The line is free again
+once both halves are read. A data completion that finds no free line is
+dropped and counted, and its header credit is returned (only strays can find
+the buffer full).
+
+In the partition each header goes into the queue of its tag bank. Each bank
+runs one pipeline that takes one header a cycle, reads the tag's entry,
+adds the completion's length to the received byte count and restores the
+header. A completion is a stray, which is dropped and counted (with its line
+and slot released), when its tag is not in use or when its length would take
+the received count past the request's length. A tag is released when its
+count reaches the request's length or when a completion with a status other
+than 0 arrives for it (the error completion is passed to the link). At the
+release the lines that the read reserved and that no data completion used go
+back to the pool. A line that a data completion used goes back to the pool
+when its slot is released. A released tag is not taken again while any bank
+queue or pipeline still holds a header of it.
+
+Latency
+~~~~~~~
+
+Edge 0 is the ``clk_fab`` edge that captures a fabric beat. Without
+contention the last link beat of the second half's line is in the
+``tl_cpl_*`` output registers no later than ``clk_core`` edge 16. The top
+drives ``cpl_*`` and ``xb_*`` of that line from its registers no later than
+edge 9, the partition captures them at edge 10 at the latest and drives the
+last link beat no later than edge 16.
+
+Credits
+~~~~~~~
+
+Fabric transmit credits arrive as credit-return packets, which carry the
+cumulative limit and the fabric's cumulative count of beats received for one
+pool of one partition. The partition keeps the cumulative count of beats it
+has sent. It may send while the limit exceeds its count (modulo 4096). A lost
+or repeated packet corrupts no pool. The fabric side must send each pool's
+packet at least every 32 ``clk_ring`` cycles and within 8 ``clk_ring``
+cycles after a ring reset ends, and must count a beat as received within 8
+``clk_ring`` cycles of its ``fab_tx`` beat.
+
+After a core reset the partition's sent count is unknown. For 16 ``clk_ring``
+cycles after the core reset ends the partition ignores credit packets and
+sends nothing to the fabric. It then loads its sent count of each pool from
+the received count of the next packet of that pool, and sends again.
+
+Header credits for the fabric are kept in the top's ``clk_fab`` domain. A
+credit is returned when the partition's bank queue releases the header, when
+the top drops the header (old epoch, no free line), and, for every header
+still held inside, when a core reset is asserted.
+
+Resets
+------
+
+Each functional domain has its own asynchronous active-low pin. The top
+synchronizes each pin into its domain (two registers) and distributes the
+core and ring resets to the partitions through one further register, so
+every copy of a domain leaves reset on the same edge. All logic uses
+synchronous resets. Dividers never reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+     - what becomes of traffic in flight
+   * - ``rst_core_n``
+     - 32 ``clk_core`` cycles
+     - partition queues, tag table use, tag free list, pools, egress, the top's landing, line free list, dispatch and crossbar, the core side of both gearboxes
+     - requests not yet taken by the fabric side are dropped. The epoch advances by one, so completions of earlier requests are dropped on arrival. Header credits held inside are returned. Fabric transmit credits are reloaded as under Credits
+   * - ``rst_fab_n``
+     - 16 ``clk_fab`` cycles
+     - the fabric side of both gearboxes, the epoch (to 0) and its counts, header credit counts (to 8 a pool)
+     - the fabric drops its traffic in flight too. Tags of requests whose completions were lost stay in use until the next core reset, which is the stated recovery
+   * - ``rst_ring_n``
+     - 8 ``clk_ring`` cycles
+     - ring hub, ring nodes and configuration registers of both levels
+     - ring packets in flight are lost. Credit packets recover by repetition (see Credits). A configuration read in flight gets no response
+
+A reset alone leaves the other domains running. While its reset is asserted a
+port accepts nothing (``tl_req_ready`` low, no credit pulses, no ``valid``).
+An access in the first cycle after a reset ends is taken normally.
+
+Epoch
+~~~~~
+
+Every UIO request sent to the fabric carries the 2-bit epoch, kept in the
+top's ``clk_fab`` domain and advanced when a core reset ends. The top counts
+the requests outstanding in each epoch (sent, less last completions
+received). After the epoch advances, UIO requests are held until the new
+epoch has no request outstanding, so an epoch value is reused only when no
+completion of its earlier use can still arrive (assuming every request is
+answered).
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two completions of one tag back to back, or with other tags or idle cycles between
+     - both go through the tag's bank pipeline in arrival order; the second sees the count written by the first (forwarding over every stage between read and write)
+   * - several headers of one bank in one cycle
+     - all enter that bank's queue in lane order, one leaves a cycle
+   * - a line write and a half-line read in one bank group
+     - the write goes first, the read waits
+   * - two partitions wanting one bank
+     - one waits; the order between partitions is free
+   * - tag release and a new request in the same cycle
+     - the new request may get the released tag only from the next cycle on, and only once no queue or pipeline holds a header of it
+   * - the last completion of a read and the return of its unused lines
+     - lines return in the cycle of the release; a request waiting for lines may take them from the next cycle
+   * - a credit packet and a send of the same pool in one cycle
+     - the send is judged against the limit before the packet
+   * - a read response and a passing packet for one ring slot
+     - the passing packet keeps the slot; the response waits for an empty one
+   * - a core reset during a two-beat TLP to the fabric
+     - either the whole TLP reaches the fabric or none of it
+   * - a core reset while a half beat crosses from ``clk_fab`` to ``clk_core``
+     - the half is dropped and its header credits are returned
+   * - a ring reset during a packet between hub and partition
+     - the packet is lost
+
+Configuration registers
+-----------------------
+
+Registers are 32 bits, reached by ring packets of unit 0 to 3 (partition) or
+15 (top). Status counters saturate at their maximum and clear on their
+domain's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - address
+     - access
+     - meaning
+   * - partition
+     - 0x0000
+     - read/write
+     - scratch, reset 0
+   * - partition
+     - 0x0001
+     - read
+     - stray completions dropped
+   * - partition
+     - 0x0002
+     - read
+     - port tags in use
+   * - partition
+     - 0x0003
+     - read
+     - free lines in the UIO completion pool
+   * - partition
+     - 0x0004
+     - read
+     - requests of reserved type dropped
+   * - partition
+     - 0x0005
+     - read
+     - error completions passed on (status other than 0)
+   * - top
+     - 0x0000
+     - read/write
+     - scratch, reset 0
+   * - top
+     - 0x0001
+     - read
+     - current epoch
+   * - top
+     - 0x0002
+     - read
+     - completions of an old epoch dropped
+   * - top
+     - 0x0003
+     - read
+     - free lines of the shared buffer
+   * - top
+     - 0x0004
+     - read
+     - data completions dropped for want of a line
+   * - top
+     - 0x0005
+     - read
+     - ring packets dropped (unknown kind or unit)
