@@ -1,0 +1,479 @@
+Tatoosh-UCR plan
+================
+
+Tatoosh-UCR is the unordered-I/O (UIO) completion router for one quad of
+downstream ports of a CXL 3 switch. The switch has 32 x8 ports at 64 GT/s and
+carries eight quads. Each of the four identical hardened partitions
+(``tatoosh_port``, instances ``u_port0`` to ``u_port3``) takes peer-to-peer
+UIO reads, UIO writes and posted writes from its transaction layer (TL),
+swaps the requester ID and tag of each non-posted request for a port tag, and
+sends the request to the fabric. Completions come back out of order. The top
+(``tatoosh``) lands them in a shared buffer of 32 SRAM banks and pushes each
+line to its partition, which restores the requester's header, byte count and
+lower address on the way to the link.
+
+The design is built for ASAP7 at 1.35 GHz. Everything seen at the ports and
+registers of both levels is specified in the note *Tatoosh-UCR interface*,
+which is part of this specification. This note gives the structure, the
+clocking, the floorplan and the sizes and margins behind them.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - macros
+     - planned cells
+   * - top
+     - ``tatoosh``
+     - 1
+     - 32 x ``fakeram_256x128``
+     - 35,000 own
+   * - partition
+     - ``tatoosh_port``
+     - 4
+     - 4 x ``fakeregfile_64x64``
+     - 64,000 each
+
+``HDR_SLOTS`` (H) in ``rtl/tatoosh_pkg.sv`` is the number of completion
+header slots of a fabric half beat. It also sets the header lanes from the
+top to each partition, the write ports of each bank queue and the header
+slots of the link-side completion stream. The tag table has four banks of one
+read port, so a partition resolves at most four headers a cycle, and H is
+chosen within 1 to 4 to bring the whole design nearest 290,000 cells. It is a
+localparam, never a parameter override, because the partitions are
+instantiated without one. The measured counts and the choice are recorded in
+*Runs*.
+
+Both SRAMs have a typical view only. Every figure that rests on their timing
+is an estimate, and sign-off derates them by 10%. The kit's Verilog model of
+``fakeregfile_64x64`` has other ports than its LEF, so the project models the
+two-port pins itself (``tb/macros``).
+
+Data flow
+---------
+
+Requests run from the link to the partition's ingress, through retagging to
+the top's transmit gearbox and out to the fabric. Completions run from the
+fabric (top edge) through the receive gearbox, the landing, the shared buffer
+and the read crossbar to the partition's resolve pipelines and egress, and
+out to the link (bottom edge).
+
+Requests
+~~~~~~~~
+
+``req_ingress`` keeps posted and UIO TLPs in separate queues, sized by the
+TL credits (12 posted beats, 8 UIO beats). A posted TLP leaves when
+``credit_unit`` holds fabric posted credits for all its beats. A UIO TLP
+leaves when ``tag_alloc`` has a port tag, ``credit_unit`` holds fabric UIO
+credits, and, for a read, the partition's UIO completion pool holds a line for
+every 128-byte block that the read touches. Leaving writes the tag-table
+entry and puts the port tag into the header. ``fab_tx_gearbox`` packs the
+partitions' beats into the four 512-bit lanes of a ``clk_fab`` beat, at most
+two for one partition, and stamps the source partition and, on UIO requests,
+the epoch.
+
+Completions
+~~~~~~~~~~~
+
+``fab_rx_gearbox`` captures a 2,048-bit beat on ``clk_fab``, drops
+completions of an old epoch and hands one half a ``clk_core`` cycle to
+``cpl_land``. The landing takes a free line in a group that has no waiting
+reads, writes the line into the eight banks of the group, gives the
+completion an egress slot of its partition and dispatches the header on the
+partition's lanes. ``read_xbar`` reads the line back as two half lines and
+pushes them into the slot. In the partition, ``cpl_resolve`` queues each
+header by tag bank and runs one pipeline per bank: tag-table read,
+received-count update, header restore and tag release. ``cpl_egress`` joins
+the restored header with its slot's data and sends both on the link.
+
+Shared buffer
+~~~~~~~~~~~~~
+
+The buffer holds 1,024 lines of 128 bytes in 32 banks of 256 x 128 bits.
+Line bits [1:0] select one of four groups of eight banks, one bank for each
+16-byte slice of the line, and line bits [9:2] the row. A line write uses the
+eight banks of its group. A half-line read uses four banks, slices 0 to 3 or
+4 to 7. The banks are placed by slice: cluster k holds slices k and k+4 of all
+four groups, so it serves bytes 16k to 16k+15 of every half line, and each
+partition's 8:1 read select stays inside one cluster. A partition's 512 read
+bits are four 128-bit streams, one from each cluster. A write has priority in
+its group, and the landing steers new lines away from groups with waiting
+reads.
+
+Tag resolution
+~~~~~~~~~~~~~~
+
+The tag table is four ``fakeregfile_64x64`` banks, bank = port tag bits
+[1:0], one entry a tag: requester ID, original tag, address bits [6:0],
+length, received byte count, attributes and read flag. Every completion of a
+tag, with data or without, passes the one pipeline of its bank in arrival
+order. The received count is a one-cycle loop: a read sampled while an update
+of the same tag is between its read and its write takes the newest in-flight
+value by forwarding over every stage up to the write. A tag is released when
+its count reaches the request's length or an error completion arrives, and a
+released tag is not taken again while any queue or pipeline still holds a
+header of it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - partition
+     - ``req_ingress``
+     - TL request stream, header parse, posted and UIO queues, retag
+   * - partition
+     - ``tag_alloc``
+     - 256-entry free list, round-robin over the tag banks, release hold
+   * - partition
+     - ``tag_table``
+     - four tag banks (``regfile_64x64`` wrappers)
+   * - partition
+     - ``cpl_resolve``
+     - bank queues, one pipeline per tag bank with forwarding, restore, release
+   * - partition
+     - ``cpl_egress``
+     - 16 egress slots, restored-header queues, link merge
+   * - partition
+     - ``credit_unit``
+     - fabric posted and UIO credits, UIO completion pool of lines
+   * - partition
+     - ``ring_node``, ``cfg_regs``
+     - ring link on the partition's ``clk_ring``, configuration registers
+   * - top
+     - ``fab_rx_gearbox``
+     - 2,048 bits on ``clk_fab`` to one half a ``clk_core`` cycle, epoch, header credits
+   * - top
+     - ``cpl_land``
+     - header slots, line allocation, bank writes, dispatch, egress slots
+   * - top
+     - ``cpl_buffer``
+     - 32 ``sram_256x128`` wrappers in four clusters by slice
+   * - top
+     - ``read_xbar``
+     - half-line reads, bank-to-partition crossbar, transport
+   * - top
+     - ``fab_tx_gearbox``
+     - four shared 512-bit lanes on ``clk_fab``
+   * - top
+     - ``ring_hub``, ``cfg_regs``
+     - die ring node, ring links to the partitions, top registers
+   * - top
+     - ``clk_ctrl``, ``reset_ctrl``
+     - root muxes, divider, strobe registers, reset synchronizers and distribution
+
+SRAMs, clock gates, clock muxes, the generated-clock buffers, the dividers
+and the synchronizers stand behind wrappers (``sram_256x128``,
+``regfile_64x64``, ``clk_gate``, ``clk_mux2``, ``clk_buf``, ``clk_div``,
+``strobe_reg``, ``reset_sync``). Clock gates are kit ICG cells with the test
+enable on ``scan_en``.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - insertion cap at SS
+   * - ``clk_core``
+     - port, bottom edge between ``u_port1`` and ``u_port2``
+     - 740.7 ps
+     - 22 / 8 ps
+     - 640 ps
+   * - ``clk_fab``
+     - ``clk_core`` / 2 in the top
+     - 1,481.4 ps
+     - 44 / 8 ps
+     - 760 ps
+   * - ``clk_ring``
+     - ``clk_core`` / 4, in the top and in each partition
+     - 2,962.8 ps
+     - 89 / 8 ps
+     - 760 ps
+   * - ``clk_scan``
+     - port, left edge, scan mode only
+     - 10,000 ps
+     - 300 / 8 ps
+     - none
+
+The three functional clocks are one synchronous family. Every path between
+them is timed as a single-cycle synchronous path, and no false path,
+asynchronous group or clock-group exception is written between them. There
+are thousands of such paths: the 2,048-bit receive gearbox, the transmit
+lanes and the ring crossings in each partition, whose ``clk_ring`` comes from
+the partition's own divider.
+
+Dividers and the phase strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each divider (``clk_div``) counts on the root of ``clk_core`` and drives its
+divided clock from a register through a kit buffer, on whose output the
+generated clock is defined. The dividers free-run through every reset,
+because the fabric and the ring neighbours keep clocking from the same PLL
+and would see our divided clocks stop or come back at another phase.
+
+The chip-wide strobe ``div_sync`` marks an edge E on which every divided
+clock of the die rises. Every divider of both levels sees it through exactly
+three registers: in the top ``u_strobe_in``, ``u_strobe_part`` and
+``u_strobe_match``; for a partition ``u_strobe_in``, ``u_strobe_part`` in
+the top and the partition's own input register. Each divider therefore loads
+phase 0 at E+4. Four is a multiple of both divide ratios, so the divided
+clocks of the quad rise on edges on which the die's divided clocks rise too,
+and not only in step with each other. The strobe registers and dividers are
+off the scan chains and are cleared while ``scan_mode`` is high, so shifted
+data cannot act as a strobe. After scan a divider waits for the next strobe.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+A designed ``clk_core`` trunk runs from the pin up the channel between
+``u_port1`` and ``u_port2`` to the root muxes and divider in the transport
+band. A horizontal trunk feeds each partition's clock pin at the middle of
+its top edge, and a spine with branches feeds the bank channels and the
+gearbox band. The tree builder works below the trunk taps with bounded skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget at SS
+   * - ``clk_core`` pin to a partition's clock pin
+     - 300 ps
+   * - inside a partition
+     - 250 ps
+   * - margin under the 640 ps cap
+     - 90 ps
+   * - divided clocks: root to divider output (register and buffer)
+     - 120 ps
+   * - divided clocks: buffer to sinks, top and partitions
+     - 550 ps
+   * - margin under the 760 ps cap
+     - 90 ps
+
+The skew limits are 60 ps inside a partition, 120 ps for a domain across the
+hierarchy and 120 ps between ``clk_core`` and a divided clock at every
+crossing register. SRAM clock pins count as sinks of the same balance.
+
+Modes
+-----
+
+There are two modes, ``func`` and ``scan`` (scan shift). In ``scan``,
+``scan_mode`` = 1 selects ``clk_scan`` at the mux ahead of each root in the
+top, so every register of both levels shifts on ``clk_scan``. The partitions
+see it on their ``clk_core`` pin, and each partition's own ring-clock mux
+selects that pin. Synchronized resets are held released, and clock gates are
+open while ``scan_en`` is high. Chains stay within one level and one clock
+domain, and each partition's chains go to top ports of their own (8 chains a
+level). The constraints of each mode are in ``constraints/``.
+
+Resets
+------
+
+Each functional domain has its own asynchronous reset pin at the top
+(``rst_core_n``, ``rst_fab_n``, ``rst_ring_n``). The top synchronizes each
+into its domain with two registers and distributes the core and ring resets
+to the partitions through one register. The partition registers each reset
+once more, and the top's own logic uses its copy after two matching
+registers, so every copy of a domain leaves reset on the same edge. Logic
+uses synchronous resets, because no ASAP7 scan flop has an asynchronous
+reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the partitions' queues, tag free lists, in-use bits and
+pools, the egress, and in the top the landing, line free list, dispatch
+queues, slot state and crossbar. Completions may still be in the fabric. The
+epoch advances by one when the core reset ends, so they are dropped on
+arrival, and the top holds UIO requests until the new epoch has no request
+outstanding. Header credits held inside are returned to the fabric. The
+fabric is not reset, so the partition reloads its fabric credit count from
+the fabric's received count 16 ring cycles after the reset. The transaction
+layers share the core reset and restart their credit counts. The minimum low
+time is 32 ``clk_core`` cycles: the synchronizer and two distribution
+registers take 4, the fabric side returns the credits of everything held
+inside within 2 ``clk_fab`` cycles, and the ring side needs one ``clk_ring``
+cycle to see the reset. 32 leaves margin for the reset to be seen on at
+least two edges of every divided clock.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A fabric reset clears the fabric side of both gearboxes, the epoch and its
+counts, and the header credit counts, together with the fabric's own
+interface. Completions in flight are lost. Their tags stay in use until the
+next core reset, which is the stated recovery. Minimum low time: 16
+``clk_fab`` cycles.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset is die-wide, since a slotted ring node in reset passes nothing.
+It clears the ring hub, the ring nodes and the configuration registers.
+Packets in flight are lost. Credit packets carry cumulative values and are
+repeated by their senders at least every 32 ring cycles and after every ring
+reset, so a lost or repeated packet corrupts no pool and a lost last update
+is replaced. Minimum low time: 8 ``clk_ring`` cycles.
+
+Resets together
+~~~~~~~~~~~~~~~
+
+Resets asserted together act as each would alone. The divided clocks keep
+running throughout, so the order in which they are released is free.
+
+Floorplan
+---------
+
+Utilization is counted as in the requirements: in a partition, cells and
+macros over the partition core (at most 64%); in the top, the top's cells,
+the banks and the partition outlines over the top core (at most 62%). Plain
+channels are at most 10 um.
+
+Partition
+~~~~~~~~~
+
+With about 0.15 um2 a cell, 64,000 cells need 9,600 um2, and the four tag
+SRAMs (8.36 x 28 um) 936 um2. At 64% the core is 16,460 um2, about 148 x 112
+um. TL pins are on the bottom edge, and all pins towards the top on the top
+edge in the order of the top's clusters, on M3 and M5. The partition routes
+to M6. The outline is set from the measured area at RTL freeze.
+
+Top
+~~~
+
+The partitions stand in a row along the bottom edge with plain channels of 3
+to 8 um, ``clk_core`` entering in the channel between ``u_port1`` and
+``u_port2``. Above them a transport band of about 10 um holds the crossbar
+pipeline registers. The bank array has two rows of 16 banks (16.72 x 84 um),
+R0 and MY in facing pairs with a logic channel of about 35 um between the pin
+edges and back-to-back pairs at most 10 um apart. A cluster is two facing
+pairs in each row, 2 x 68.4 + 10 = 146.9 um wide, so cluster k stands above
+``u_port<k>``. A gearbox band of about 14 um lies under the fabric pins along
+the top edge, which are ordered so that the bytes of cluster k lie above
+cluster k. Ring hub, reset and scan pins are on the left edge. The top
+routes to M7, with pins on M5 and M7 on the top edge and M4 and M6 on the
+left edge.
+
+The stack is 112 + 10 + 2 x 84 + 14 um = 304 um plus halos, and the area is
+4 x 16,460 um2 (partitions) + 32 x 1,404 um2 (banks) + 5,250 um2 (the top's
+cells) = 116,000 um2, which at 62% needs 187,000 um2: a die of about 601 x
+312 um.
+
+Power grid
+----------
+
+The partition grid is M1 and M2 rails with M5 and M6 straps, and the M6
+straps are its supply pins. The top adds M7 straps over everything, dropping
+onto the partitions' M6 and onto the banks' M4 supply pins. The 3% static IR
+drop of a rail (18.9 mV at 0.63 V) is split as 2% in the top and 1% in a
+partition, because the drops of the two levels add. The top is fed at its M7
+straps where an assumed chip M8 grid crosses them, and a partition on its M6
+only at the positions of the top's M7 straps, so the drop along an M6 strap
+between two M7 drops is counted. Macro power is 4 mW a bank and 1.5 mW a tag
+SRAM.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - reason
+   * - TL posted credits
+     - 12 beats
+     - the credit loop (TL beat, input register, queue, departure, credit
+       pulse, TL) is about 6 cycles, so one beat a cycle needs 6; twice that
+       covers waits for fabric credits
+   * - TL UIO credits
+     - 8 beats
+     - UIO requests wait for tags and lines and need no full rate alone
+   * - bank queue depth, header credits per partition and bank
+     - 8
+     - the header credit loop through both gearboxes and back is about 12
+       core cycles, at H/16 headers a cycle per pool on random tags
+   * - egress slots per partition
+     - 16
+     - a slot's loop (dispatch, line read, transport, egress, two link beats,
+       release) is about 14 cycles and the link drains a line every 2, so 7
+       are needed; 16 cover bank conflicts and the header path
+   * - spare lines
+     - 64
+     - current-epoch strays take lines that no pool reserved
+   * - UIO completion pool
+     - 240 lines a partition
+     - (1,024 - 64) / 4; seven 4 KB reads at once, and 30 KB in flight covers
+       a fabric round trip of 480 core cycles at full link rate
+   * - port tags
+     - 256 a partition
+     - four banks of 64, round-robin
+   * - fabric credit counters
+     - 12 bits
+     - cumulative modulo 4096, far above any limit in flight
+
+Latency
+~~~~~~~
+
+The worst beat is the second half of a fabric beat, and its last link beat.
+Counting from the edge that captures the fabric beat (edge 0), the top's
+budget is 9 edges to its registers on the partition ports and the
+partition's is 7 more to the link-side output register, 16 in all. The count
+per stage, every boundary register included, is recorded with the RTL in
+*Runs* and measured by the workload run (``cpl_latency_max_cycles``).
+
+Verification
+------------
+
+The specification comes first, then a reference model in SystemVerilog, the
+two Murphi models (tag and credit protocol; resolve pipeline with its
+forwarding), the RTL and a self-checking top-level testbench written from the
+specification by another engineer. One testbench run is a sustained workload
+that prints the figures of the table below and gives the activity for power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - what it counts
+     - limit
+   * - ``fab_beats_per_cycle``
+     - 128-byte fabric beats taken by the quad per core cycle, data
+       completions spread over the four partitions
+     - at least 0.99
+   * - ``link_beats_per_cycle``
+     - the lowest over the partitions of link beats per core cycle, in a
+       window where that partition's completions fill its link
+     - at least 0.99
+   * - ``req_beats_per_cycle``
+     - the lowest over the partitions of request beats taken per core cycle,
+       while that partition alone streams posted writes with credits
+     - at least 0.99
+   * - ``hdr_per_cycle_pct``
+     - headers resolved by the quad per core cycle as a share of H,
+       header-only completions on every slot, random tags over credited pools
+     - at least 99
+   * - ``cpl_latency_max_cycles``
+     - the most core cycles from fabric capture to link-side output over an
+       uncontended window, worst beat included
+     - at most 16
+
+Own scripts measure what the sign-off command does not: scan shift through
+every chain, a four-state reset simulation, flat timing across the
+hierarchy, utilization, skew and insertion delay, the SLVT share (at most 25%
+of instances), clock-tree slew, and the two results asked for (clock arrival
+skew at every crossing register against 120 ps, and the divided-clock phase
+simulation after reset and after leaving scan shift).
