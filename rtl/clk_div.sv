@@ -11,47 +11,61 @@ module clk_div #(
 
   logic [1:0] phase;
   logic       waiting;
-  logic       quarter_q;
   logic [1:0] phase_now;
+  logic       running;
+  logic       quarter_enable;
+  logic       quarter_gated;
 
   // PHASE
   // A strobe marks phase 0 on this edge; otherwise the counter runs on.
   assign phase_now = strobe ? 2'd0 : phase;
+  assign running = !scan_mode && !(waiting && !strobe);
 
   always_ff @(posedge clk) begin
     if (scan_mode) begin
       phase <= 2'd0;
       waiting <= 1'b1;
-      quarter_q <= 1'b0;
-    end else if (waiting && !strobe) begin
+    end else if (!running) begin
       phase <= 2'd0;
-      quarter_q <= 1'b0;
     end else begin
       phase <= phase_now + 2'd1;
       waiting <= 1'b0;
-      quarter_q <= ~phase_now[1];
     end
   end
 
-  // OUTPUTS
+  // GATED OUTPUTS
+  // The divided clocks are the core clock gated down to every second or fourth
+  // edge, so their edges coincide with core edges in zero-delay simulation and
+  // share the core tree's insertion up to the gate.
+  assign quarter_enable = running && phase_now == 2'd0;
+
+  clk_gate u_quarter_gate (
+    .clk      (clk),
+    .enable   (quarter_enable),
+    .scan_en  (1'b0),
+    .gated_clk(quarter_gated)
+  );
+
   clk_buf u_quarter_buf (
-    .clk_in (quarter_q),
+    .clk_in (quarter_gated),
     .clk_out(clk_quarter)
   );
 
   if (HALF) begin : g_half
-    logic half_q;
+    logic half_enable;
+    logic half_gated;
 
-    always_ff @(posedge clk) begin
-      if (scan_mode || (waiting && !strobe)) begin
-        half_q <= 1'b0;
-      end else begin
-        half_q <= ~phase_now[0];
-      end
-    end
+    assign half_enable = running && !phase_now[0];
+
+    clk_gate u_half_gate (
+      .clk      (clk),
+      .enable   (half_enable),
+      .scan_en  (1'b0),
+      .gated_clk(half_gated)
+    );
 
     clk_buf u_half_buf (
-      .clk_in (half_q),
+      .clk_in (half_gated),
       .clk_out(clk_half)
     );
   end else begin : g_no_half

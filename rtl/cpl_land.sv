@@ -1,0 +1,436 @@
+// Completion landing: line allocation, bank write requests, egress slots and header dispatch to the partitions.
+module cpl_land
+  import tatoosh_pkg::*;
+#(
+  localparam int LANE_HDR_W = 22                                 // tag, status, length, has data, partition
+) (
+  // CLOCKS, RESETS, TEST
+  input  logic                            clk_core,
+  input  logic                            rst_core_n,
+  input  logic                            scan_en,
+
+  // HALF LINES FROM THE GEARBOX
+  input  logic [HDR_SLOTS-1:0]            land_hdr_valid,
+  input  logic [HDR_SLOTS*LANE_HDR_W-1:0] land_hdr,
+
+  // LINE WRITE TO THE BUFFER
+  output logic                            write_valid,
+  output logic [1:0]                      write_group,
+  output logic [7:0]                      write_row,
+
+  // DISPATCH TO THE PARTITIONS
+  output logic [4*HDR_SLOTS-1:0]          cpl_hdr_valid,         // u_port<n>.cpl_hdr_valid at [n*HDR_SLOTS +: HDR_SLOTS]
+  output logic [4*HDR_SLOTS*DISP_HDR_W-1:0] cpl_hdr,             // u_port<n>.cpl_hdr at [n*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]
+  input  logic [4*EGRESS_SLOTS-1:0]       xb_slot_release,       // u_port<n>.xb_slot_release at [16n +: 16]
+
+  // READ REQUESTS TO THE CROSSBAR
+  output logic [3:0]                      read_push,
+  output logic [4*LINE_IDX_W-1:0]         read_line,
+  output logic [4*SLOT_W-1:0]             read_slot,
+  input  logic [BUFFER_GROUPS-1:0]        group_waiting,
+  input  logic [1:0]                      line_release,
+  input  logic [2*LINE_IDX_W-1:0]         line_release_index,
+
+  // HEADER CREDITS
+  output logic [4*TAG_BANKS-1:0]          drop_credit,
+
+  // STATUS
+  output logic [31:0]                     status_free_lines,     // register 0x0003
+  output logic [31:0]                     status_no_line_drops   // register 0x0004
+);
+
+  localparam int H = HDR_SLOTS;
+  localparam int FIELDS_W = 20;                                  // dispatched header below the slot
+  localparam int ENTRY_W = LINE_IDX_W + FIELDS_W;
+  localparam int QUEUE_DEPTH = TAG_BANKS * BANK_QUEUE_DEPTH;     // headers one partition can have inside
+  localparam int QUEUE_ROWS = (QUEUE_DEPTH + H - 1) / H;
+  localparam int ROW_W = QUEUE_ROWS > 1 ? $clog2(QUEUE_ROWS) : 1;
+  localparam int BANK_W = H > 1 ? $clog2(H) : 1;
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+  localparam int LANE_W = $clog2(H + 1);
+  localparam int ROWS = LINES / BUFFER_GROUPS;
+
+  // LANE FIELDS
+  logic [H-1:0]            lane_valid;
+  logic [FIELDS_W-1:0]     lane_fields [H];
+  logic [1:0]              lane_partition [H];
+
+  // LINE ALLOCATION
+  logic [ROWS-1:0]         free_map [BUFFER_GROUPS];
+  logic [3:0]              candidate_valid;
+  logic [7:0]              candidate_row [BUFFER_GROUPS];
+  logic [1:0]              group_turn;
+  logic [3:0]              recent_groups [2];                    // groups of the last two lines, one-hot
+  logic [3:0]              preferred;
+  logic [3:0]              eligible;
+  logic [1:0]              pick;
+  logic                    need_line;
+  logic                    allocate;
+  logic                    drop_line;
+  logic [LINE_IDX_W-1:0]   new_line;
+  logic [10:0]             free_lines;
+  logic [31:0]             no_line_drops;
+
+  // INPUT REGISTERS
+  logic [4*EGRESS_SLOTS-1:0] slot_release;
+
+  // LANES
+  always_comb begin
+    for (int s = 0; s < H; s++) begin
+      lane_valid[s] = land_hdr_valid[s];
+      lane_fields[s] = land_hdr[s*LANE_HDR_W +: FIELDS_W];
+      lane_partition[s] = land_hdr[s*LANE_HDR_W + FIELDS_W +: 2];
+      if (s != 0) begin
+        lane_fields[s][DH_DATA_BIT] = 1'b0;
+      end
+    end
+  end
+
+  // GROUP PICK
+  // Reads wait only on the groups of the lines being read, so the write goes elsewhere when it can.
+  // The crossbar's mask is one cycle old and lacks the two lines landed last, which are added here.
+  // The search starts after the last group written, so that writes that cannot avoid reads
+  // spread their collisions over the groups.
+  always_comb begin
+    preferred = candidate_valid & ~(group_waiting | recent_groups[0] | recent_groups[1]);
+    eligible = preferred != '0 ? preferred : candidate_valid;
+    pick = group_turn;
+    for (int i = 3; i >= 0; i--) begin
+      if (eligible[2'(group_turn + 2'(i))]) begin
+        pick = 2'(group_turn + 2'(i));
+      end
+    end
+    need_line = lane_valid[0] && lane_fields[0][DH_DATA_BIT];
+    allocate = need_line && candidate_valid != '0;
+    drop_line = need_line && candidate_valid == '0;
+    new_line = {candidate_row[pick], pick};
+    write_valid = allocate;
+    write_group = pick;
+    write_row = candidate_row[pick];
+  end
+
+  // FREE LINES
+  for (genvar g = 0; g < BUFFER_GROUPS; g++) begin : g_group
+    logic [15:0]     word_any;
+    logic [15:0]     word_first [16];                            // lowest free row of each word, one-hot
+    logic [3:0]      word_index [16];
+    logic [15:0]     first_word;                                 // one-hot
+    logic [7:0]      first_row;
+    logic            refill;
+    logic [ROWS-1:0] taken;
+    logic [ROWS-1:0] returned;
+
+    // LOWEST FREE ROW
+    // The search gives one-hot words first, so the map update does not wait for the row index.
+    always_comb begin
+      logic seen;
+      logic any_before;
+      for (int w = 0; w < 16; w++) begin
+        word_any[w] = free_map[g][16*w +: 16] != '0;
+        seen = 1'b0;
+        for (int b = 0; b < 16; b++) begin
+          word_first[w][b] = free_map[g][16*w + b] && !seen;
+          seen = seen || free_map[g][16*w + b];
+        end
+        word_index[w] = '0;
+        for (int b = 0; b < 16; b++) begin
+          word_index[w] = word_index[w] | (4'(b) & {4{word_first[w][b]}});
+        end
+      end
+      any_before = 1'b0;
+      for (int w = 0; w < 16; w++) begin
+        first_word[w] = word_any[w] && !any_before;
+        any_before = any_before || word_any[w];
+      end
+      first_row = '0;
+      for (int w = 0; w < 16; w++) begin
+        first_row = first_row | ({4'(w), word_index[w]} & {8{first_word[w]}});
+      end
+    end
+
+    always_comb begin
+      refill = !candidate_valid[g] || (allocate && pick == 2'(g));
+      for (int w = 0; w < 16; w++) begin
+        taken[16*w +: 16] = word_first[w] & {16{refill && first_word[w]}};
+      end
+      returned = '0;
+      for (int r = 0; r < 2; r++) begin
+        if (line_release[r] && line_release_index[LINE_IDX_W*r +: 2] == 2'(g)) begin
+          returned[line_release_index[LINE_IDX_W*r + 2 +: 8]] = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        free_map[g] <= '1;
+        candidate_valid[g] <= 1'b0;
+      end else begin
+        free_map[g] <= (free_map[g] & ~taken) | returned;
+        if (refill) begin
+          candidate_valid[g] <= word_any != '0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (refill) begin
+        candidate_row[g] <= first_row;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      group_turn <= '0;
+      recent_groups[0] <= '0;
+      recent_groups[1] <= '0;
+      free_lines <= 11'(LINES);
+      no_line_drops <= '0;
+      drop_credit <= '0;
+      slot_release <= '0;
+    end else begin
+      if (allocate) begin
+        group_turn <= pick + 2'd1;
+      end
+      recent_groups[0] <= allocate ? 4'b0001 << pick : '0;
+      recent_groups[1] <= recent_groups[0];
+      free_lines <= free_lines - 11'(allocate) + 11'($countones(line_release));
+      if (drop_line && no_line_drops != '1) begin
+        no_line_drops <= no_line_drops + 32'd1;
+      end
+      drop_credit <= '0;
+      if (drop_line) begin
+        drop_credit[{lane_partition[0], lane_fields[0][DH_TAG_LSB +: 2]}] <= 1'b1;
+      end
+      slot_release <= xb_slot_release;
+    end
+  end
+
+  assign status_free_lines = {21'd0, free_lines};
+  assign status_no_line_drops = no_line_drops;
+
+  // QUEUE STAGE
+  logic [ENTRY_W-1:0]      stage_entry [H];
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < H; s++) begin
+      stage_entry[s] <= {new_line, lane_fields[s]};
+    end
+  end
+
+  // DISPATCH, ONE QUEUE PER PARTITION
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    // LANES OF THIS HALF
+    logic [H-1:0]             mine;
+    logic                     data_new;
+
+    // EGRESS SLOTS
+    logic [EGRESS_SLOTS-1:0]  slot_free;
+    logic [SLOT_W-1:0]        free_slot;
+    logic                     slot_ready;
+    logic                     slot_taken;
+
+    // QUEUE
+    logic [BANK_W-1:0]        head_bank;
+    logic [ROW_W-1:0]         head_row;
+    logic [ROW_W-1:0]         head_row_next;                     // kept beside head_row for the bank select
+    logic [BANK_W-1:0]        tail_bank;
+    logic [ROW_W-1:0]         tail_row;
+    logic [ROW_W-1:0]         tail_row_next;
+    logic [COUNT_W-1:0]       count;
+    logic [ENTRY_W-1:0]       bank_out [H];
+    logic [ENTRY_W-1:0]       head_entry [H];
+    logic [H-1:0]             drain;
+    logic [LANE_W-1:0]        drained;
+    logic                     drain_data;
+    logic [LINE_IDX_W-1:0]    drain_line;
+    logic                     bypass;
+    logic                     enqueue;
+    logic [H-1:0]             bank_write;
+    logic [ROW_W-1:0]         bank_write_row [H];
+    logic [ENTRY_W-1:0]       bank_write_entry [H];
+    logic [ENTRY_W-1:0]       storage [H][QUEUE_ROWS];
+    logic [H-1:0]             staged;                            // lanes waiting to be written
+    logic [LANE_W-1:0]        staged_position [H];
+    logic [LANE_W-1:0]        staged_count;
+    logic [COUNT_W-1:0]       count_base;
+
+    // ARRIVALS
+    always_comb begin
+      for (int s = 0; s < H; s++) begin
+        mine[s] = lane_valid[s] && lane_partition[s] == 2'(p) && !(s == 0 && drop_line);
+      end
+      data_new = allocate && lane_partition[0] == 2'(p);
+    end
+
+    // FREE SLOT
+    always_comb begin
+      free_slot = '0;
+      for (int s = EGRESS_SLOTS - 1; s >= 0; s--) begin
+        if (slot_free[s]) begin
+          free_slot = SLOT_W'(s);
+        end
+      end
+      slot_ready = slot_free != '0;
+    end
+
+    // QUEUE HEAD
+    // Entry n of the queue sits in bank n mod H, so the H oldest entries are in distinct banks.
+    always_comb begin
+      for (int b = 0; b < H; b++) begin
+        logic [ROW_W-1:0] row;
+        row = BANK_W'(b) < head_bank ? head_row_next : head_row;
+        bank_out[b] = storage[b][row];
+      end
+      for (int i = 0; i < H; i++) begin
+        head_entry[i] = bank_out[add_bank(head_bank, i)];
+      end
+    end
+
+    // DRAIN
+    // A data completion leaves only from the head of the queue and only with a free slot, so at
+    // most one leaves a cycle and its line needs no select.
+    always_comb begin
+      logic run;
+      run = 1'b1;
+      drained = '0;
+      for (int i = 0; i < H; i++) begin
+        if (COUNT_W'(i) >= count) begin
+          run = 1'b0;
+        end
+        if (head_entry[i][DH_DATA_BIT] && (i != 0 || !slot_ready)) begin
+          run = 1'b0;
+        end
+        drain[i] = run;
+        drained = drained + LANE_W'(run);
+      end
+      drain_data = drain[0] && head_entry[0][DH_DATA_BIT];
+      drain_line = head_entry[0][FIELDS_W +: LINE_IDX_W];
+    end
+
+    always_comb begin
+      bypass = count == '0 && staged == '0 && (!data_new || slot_ready);
+      enqueue = !bypass && mine != '0;
+      slot_taken = count != '0 ? drain_data : bypass && data_new;
+    end
+
+    // QUEUE WRITE
+    // Arrivals are written from a stage register one cycle later, which keeps the lane decode
+    // away from the clock-gate enables. Staged entries are not drained before they are written.
+    // Bank b takes the staged lane whose place behind the tail is b's distance from the tail bank.
+    always_comb begin
+      staged_count = '0;
+      for (int s = 0; s < H; s++) begin
+        staged_position[s] = staged_count;
+        staged_count = staged_count + LANE_W'(staged[s]);
+      end
+      count_base = count + COUNT_W'(staged_count);
+      for (int b = 0; b < H; b++) begin
+        logic [BANK_W-1:0] offset;
+        offset = sub_bank(BANK_W'(b), tail_bank);
+        bank_write[b] = 1'b0;
+        bank_write_row[b] = BANK_W'(b) < tail_bank ? tail_row_next : tail_row;
+        bank_write_entry[b] = '0;
+        for (int s = 0; s < H; s++) begin
+          if (staged[s] && staged_position[s] == LANE_W'(offset)) begin
+            bank_write[b] = 1'b1;
+            bank_write_entry[b] = stage_entry[s];
+          end
+        end
+      end
+    end
+
+    for (genvar b = 0; b < H; b++) begin : g_bank
+      for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_row
+        logic               entry_clock;
+        logic [ENTRY_W-1:0] entry;
+
+        clk_gate u_entry_gate (
+          .clk      (clk_core),
+          .enable   (bank_write[b] && bank_write_row[b] == ROW_W'(r)),
+          .scan_en  (scan_en),
+          .gated_clk(entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+          entry <= bank_write_entry[b];
+        end
+
+        assign storage[b][r] = entry;
+      end
+    end
+
+    // QUEUE POINTERS
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        head_bank <= '0;
+        head_row <= '0;
+        head_row_next <= ROW_W'(QUEUE_ROWS > 1 ? 1 : 0);
+        tail_bank <= '0;
+        tail_row <= '0;
+        tail_row_next <= ROW_W'(QUEUE_ROWS > 1 ? 1 : 0);
+        count <= '0;
+        staged <= '0;
+        slot_free <= '1;
+      end else begin
+        head_bank <= add_bank(head_bank, int'(drained));
+        if (bank_carry(head_bank, int'(drained))) begin
+          head_row <= head_row_next;
+          head_row_next <= next_row(head_row_next);
+        end
+        staged <= enqueue ? mine : '0;
+        tail_bank <= add_bank(tail_bank, int'(staged_count));
+        if (bank_carry(tail_bank, int'(staged_count))) begin
+          tail_row <= tail_row_next;
+          tail_row_next <= next_row(tail_row_next);
+        end
+        count <= count_base - COUNT_W'(drained);
+        slot_free <= (slot_free & ~(EGRESS_SLOTS'(slot_taken) << free_slot)) | slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
+      end
+    end
+
+    // LANE OUTPUT REGISTERS
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        cpl_hdr_valid[H*p +: H] <= '0;
+        read_push[p] <= 1'b0;
+      end else begin
+        cpl_hdr_valid[H*p +: H] <= count != '0 ? drain : (bypass ? mine : '0);
+        read_push[p] <= slot_taken;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      for (int i = 0; i < H; i++) begin
+        if (count != '0) begin
+          cpl_hdr[(H*p + i)*DISP_HDR_W +: DISP_HDR_W] <= {head_entry[i][DH_DATA_BIT] ? free_slot : '0, head_entry[i][FIELDS_W-1:0]};
+        end else begin
+          cpl_hdr[(H*p + i)*DISP_HDR_W +: DISP_HDR_W] <= {lane_fields[i][DH_DATA_BIT] ? free_slot : '0, lane_fields[i]};
+        end
+      end
+      read_line[LINE_IDX_W*p +: LINE_IDX_W] <= count != '0 ? drain_line : new_line;
+      read_slot[SLOT_W*p +: SLOT_W] <= free_slot;
+    end
+  end
+
+  // QUEUE ARITHMETIC
+  function automatic logic [BANK_W-1:0] add_bank(input logic [BANK_W-1:0] bank, input int step);
+    int sum;
+    sum = int'(bank) + step;
+    add_bank = BANK_W'(sum >= H ? sum - H : sum);
+  endfunction
+
+  function automatic logic [BANK_W-1:0] sub_bank(input logic [BANK_W-1:0] bank, input logic [BANK_W-1:0] base);
+    sub_bank = bank >= base ? bank - base : BANK_W'(int'(bank) + H - int'(base));
+  endfunction
+
+  function automatic logic bank_carry(input logic [BANK_W-1:0] bank, input int step);
+    bank_carry = int'(bank) + step >= H;
+  endfunction
+
+  function automatic logic [ROW_W-1:0] next_row(input logic [ROW_W-1:0] row);
+    next_row = int'(row) == QUEUE_ROWS - 1 ? '0 : row + 1'b1;
+  endfunction
+
+endmodule

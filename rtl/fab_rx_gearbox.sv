@@ -1,0 +1,252 @@
+// Fabric receive gearbox: beat capture, epoch check and header credits on clk_fab, one half a cycle to clk_core.
+module fab_rx_gearbox
+  import tatoosh_pkg::*;
+#(
+  localparam int LANE_HDR_W = 22                                 // tag, status, length, has data, partition
+) (
+  // CLOCKS, RESETS, TEST
+  input  logic                            clk_core,
+  input  logic                            clk_fab,
+  input  logic                            rst_core_n,            // synchronized core reset
+  input  logic                            rst_fab_n,             // synchronized fabric reset
+
+  // FABRIC RECEIVE (clk_fab)
+  input  logic [1:0]                      fab_rx_valid,
+  input  logic [2*HDR_SLOTS-1:0]          fab_rx_hdr_valid,
+  input  logic [2*HDR_SLOTS*FAB_HDR_W-1:0] fab_rx_hdr,
+  input  logic [2*LINE_W-1:0]             fab_rx_data,
+  output logic [16*4-1:0]                 fab_rx_credit,
+
+  // EPOCH (clk_fab)
+  input  logic [2:0]                      tx_uio_sent,           // UIO TLPs sent to the fabric this cycle
+  output logic [1:0]                      epoch,
+  output logic                            uio_hold,
+
+  // HEADER CREDITS (clk_core)
+  input  logic [4*TAG_BANKS-1:0]          cpl_credit,            // u_port<n>.cpl_credit at [4n +: 4]
+  input  logic [4*TAG_BANKS-1:0]          drop_credit,           // headers dropped for want of a line, pool 4n+b
+
+  // HALF LINES TO THE LANDING (clk_core)
+  output logic [HDR_SLOTS-1:0]            land_hdr_valid,
+  output logic [HDR_SLOTS*LANE_HDR_W-1:0] land_hdr,
+  output logic [LINE_W-1:0]               land_data,
+
+  // STATUS
+  output logic [31:0]                     status_epoch,          // register 0x0001, clk_fab
+  output logic [31:0]                     status_old_drops       // register 0x0002, clk_fab
+);
+
+  localparam int SLOTS = 2 * HDR_SLOTS;
+  localparam int KEPT_W = FC_REMAIN_LSB + 13;                    // header bits that are used
+  localparam int POOLS = 4 * TAG_BANKS;
+  localparam int OUTSTANDING_W = 11;                             // up to 1,024 port tags of the quad
+
+  // FABRIC CAPTURE
+  logic [SLOTS-1:0]        capture_live;
+  logic [SLOTS-1:0]        capture_accept;
+  logic [SLOTS-1:0]        capture_old;
+  logic [KEPT_W-1:0]       capture_hdr [SLOTS];
+  logic [2*LINE_W-1:0]     capture_data;
+  logic                    fab_toggle;
+
+  // FABRIC STATE
+  logic                    core_in_reset;                        // core reset as last sampled
+  logic [3:0]              held [POOLS];
+  logic [2:0]              credit_seen [POOLS];                  // core-side sums as sampled
+  logic [OUTSTANDING_W-1:0] outstanding [4];
+  logic [31:0]             old_drops;
+
+  // CORE SIDE
+  logic                    toggle_seen;
+  logic                    toggle_last;
+  logic                    second_cycle;
+  logic [HDR_SLOTS-1:0]    hold_valid;
+  logic [LANE_HDR_W-1:0]   hold_hdr [HDR_SLOTS];
+  logic [LINE_W-1:0]       hold_data;
+  logic [4*TAG_BANKS-1:0]  credit_pulse;
+  logic [2:0]              credit_sum [POOLS];
+
+  // CAPTURE
+  // The epoch and the core-reset state are judged on the way in, so the landing takes a ready accept flag.
+  // A beat is also refused on the edge that advances the epoch, since it was judged against the old one.
+  always_ff @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      capture_live <= '0;
+      capture_accept <= '0;
+      capture_old <= '0;
+      fab_toggle <= 1'b0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        capture_live[s] <= fab_rx_valid[s / HDR_SLOTS] && fab_rx_hdr_valid[s];
+        capture_accept[s] <= fab_rx_valid[s / HDR_SLOTS] && fab_rx_hdr_valid[s]
+                             && fab_rx_hdr[s*FAB_HDR_W + FC_EPOCH_LSB +: 2] == epoch
+                             && rst_core_n && !core_in_reset;
+        capture_old[s] <= fab_rx_valid[s / HDR_SLOTS] && fab_rx_hdr_valid[s]
+                          && fab_rx_hdr[s*FAB_HDR_W + FC_EPOCH_LSB +: 2] != epoch;
+      end
+      fab_toggle <= !fab_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      capture_hdr[s] <= fab_rx_hdr[s*FAB_HDR_W +: KEPT_W];
+    end
+    capture_data <= fab_rx_data;
+  end
+
+  // HEADER CREDITS
+  // The core-side sums cross into plain registers first, so the crossing carries no logic.
+  always_ff @(posedge clk_fab) begin
+    for (int q = 0; q < POOLS; q++) begin
+      credit_seen[q] <= credit_sum[q];
+    end
+  end
+
+  // Pulses from the core side are trusted only up to the headers counted inside, because
+  // headers taken before a fabric reset were already given back to the fabric.
+  always_ff @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      for (int q = 0; q < POOLS; q++) begin
+        held[q] <= '0;
+      end
+      fab_rx_credit <= '0;
+    end else begin
+      for (int q = 0; q < POOLS; q++) begin
+        logic [3:0] taken;
+        logic [3:0] dropped;
+        logic [3:0] released;
+        taken = '0;
+        dropped = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if ({capture_hdr[s][FC_PART_LSB +: 2], capture_hdr[s][FC_TAG_LSB +: 2]} == 4'(q)) begin
+            taken = taken + 4'(capture_accept[s]);
+            dropped = dropped + 4'(capture_live[s] && !capture_accept[s]);
+          end
+        end
+        released = 4'(credit_seen[q]) < held[q] ? 4'(credit_seen[q]) : held[q];
+        if (core_in_reset) begin
+          fab_rx_credit[4*q +: 4] <= held[q] + dropped;
+          held[q] <= '0;
+        end else begin
+          fab_rx_credit[4*q +: 4] <= released + dropped;
+          held[q] <= held[q] + taken - released;
+        end
+      end
+    end
+  end
+
+  // EPOCH
+  always_ff @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      core_in_reset <= 1'b0;
+      epoch <= '0;
+      uio_hold <= 1'b0;
+      old_drops <= '0;
+      for (int e = 0; e < 4; e++) begin
+        outstanding[e] <= '0;
+      end
+    end else begin
+      logic                     advance;
+      logic [1:0]               epoch_next;
+      logic [OUTSTANDING_W+1:0] count;
+      logic [OUTSTANDING_W-1:0] outstanding_next [4];
+      logic [5:0]               old_seen;
+      advance = core_in_reset && rst_core_n;
+      epoch_next = epoch + 2'(advance);
+      core_in_reset <= !rst_core_n;
+      epoch <= epoch_next;
+      for (int e = 0; e < 4; e++) begin
+        count = (OUTSTANDING_W+2)'(outstanding[e]);
+        if (2'(e) == epoch) begin
+          count = count + (OUTSTANDING_W+2)'(tx_uio_sent);
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+          if (capture_live[s] && capture_hdr[s][FC_EPOCH_LSB +: 2] == 2'(e)
+              && (capture_hdr[s][FC_STATUS_LSB +: 3] != 3'd0
+                  || capture_hdr[s][FC_REMAIN_LSB +: 13] == 13'(capture_hdr[s][FC_LEN_LSB +: 8]))) begin
+            count = count - 1'b1;
+          end
+        end
+        outstanding_next[e] = count[OUTSTANDING_W+1] ? '0 : count[OUTSTANDING_W-1:0];
+        outstanding[e] <= outstanding_next[e];
+      end
+      uio_hold <= (advance || uio_hold) && outstanding_next[epoch_next] != '0;
+      old_seen = 6'($countones(capture_old));
+      if (old_drops > 32'hFFFF_FFFF - 32'(old_seen)) begin
+        old_drops <= '1;
+      end else begin
+        old_drops <= old_drops + 32'(old_seen);
+      end
+    end
+  end
+
+  assign status_epoch = {30'd0, epoch};
+  assign status_old_drops = old_drops;
+
+  // CORE PHASE
+  // The toggle is sampled one core edge after each clk_fab edge, so equal samples mark the first
+  // core cycle of a clk_fab cycle and the register below is high in the second one.
+  always_ff @(posedge clk_core) begin
+    toggle_seen <= fab_toggle;
+    toggle_last <= toggle_seen;
+    second_cycle <= toggle_seen == toggle_last;
+  end
+
+  // HALF 1 HOLD
+  // Half 1 is taken on the first clk_core edge after capture, as every crossing is, and waits here a cycle.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      hold_valid <= '0;
+    end else begin
+      hold_valid <= capture_accept[HDR_SLOTS +: HDR_SLOTS];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < HDR_SLOTS; s++) begin
+      hold_hdr[s] <= lane_header(capture_hdr[HDR_SLOTS + s]);
+    end
+    hold_data <= capture_data[LINE_W +: LINE_W];
+  end
+
+  // HALF TO THE LANDING
+  always_comb begin
+    for (int s = 0; s < HDR_SLOTS; s++) begin
+      if (second_cycle) begin
+        land_hdr_valid[s] = hold_valid[s];
+        land_hdr[s*LANE_HDR_W +: LANE_HDR_W] = hold_hdr[s];
+      end else begin
+        land_hdr_valid[s] = capture_accept[s];
+        land_hdr[s*LANE_HDR_W +: LANE_HDR_W] = lane_header(capture_hdr[s]);
+      end
+    end
+    land_data = second_cycle ? hold_data : capture_data[0 +: LINE_W];
+  end
+
+  // CREDIT PULSES TO THE FABRIC SIDE
+  // Each sum covers the two core cycles of one clk_fab cycle and is read on the clk_fab edge.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      credit_pulse <= '0;
+      for (int q = 0; q < POOLS; q++) begin
+        credit_sum[q] <= '0;
+      end
+    end else begin
+      credit_pulse <= cpl_credit;
+      for (int q = 0; q < POOLS; q++) begin
+        if (second_cycle) begin
+          credit_sum[q] <= 3'(credit_pulse[q]) + 3'(drop_credit[q]);
+        end else begin
+          credit_sum[q] <= credit_sum[q] + 3'(credit_pulse[q]) + 3'(drop_credit[q]);
+        end
+      end
+    end
+  end
+
+  function automatic logic [LANE_HDR_W-1:0] lane_header(input logic [KEPT_W-1:0] hdr);
+    lane_header = {hdr[FC_PART_LSB +: 2], hdr[FC_DATA_BIT], hdr[FC_LEN_LSB +: 8],
+                   hdr[FC_STATUS_LSB +: 3], hdr[FC_TAG_LSB +: 8]};
+  endfunction
+
+endmodule

@@ -1,0 +1,130 @@
+// Ring link of one partition: configuration access, read responses and credit packets.
+module ring_node
+  import tatoosh_pkg::*;
+(
+  input  logic              clk,            // partition ring clock
+  input  logic              rst_n,
+
+  // LINK TO THE HUB
+  input  logic              dn_valid,
+  input  logic [RING_W-1:0] dn_data,
+  output logic              up_valid,
+  output logic [RING_W-1:0] up_data,
+  input  logic              up_ready,
+
+  // CONFIGURATION REGISTERS
+  output logic              access_valid,
+  output logic              access_write,
+  output logic [15:0]       access_addr,
+  output logic [31:0]       access_write_data,
+  input  logic              read_valid,
+  input  logic [31:0]       read_data,
+
+  // CREDIT PACKETS TO THE CORE DOMAIN
+  output logic              credit_toggle,
+  output logic              credit_pool,
+  output logic [11:0]       credit_limit,
+  output logic [11:0]       credit_received
+);
+
+  logic              in_valid;
+  logic [RING_W-1:0] in_data;
+  logic [3:0]        in_kind;
+  logic              credit_accept;
+
+  logic [7:0]        read_source;
+  logic [15:0]       read_addr;
+  logic [RING_W-1:0] response;
+  logic              waiting_valid;
+  logic [RING_W-1:0] waiting_data;
+  logic              up_free;
+  logic              fields_unused;
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= dn_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= dn_data;
+  end
+
+  assign in_kind = in_data[RP_KIND_LSB +: 4];
+
+  // The hub has matched destination and unit already.
+  assign fields_unused = ^{in_data[RP_DEST_LSB +: 8], in_data[RP_UNIT_LSB +: 4]};
+
+  // CONFIGURATION ACCESS
+  assign access_valid = in_valid && (in_kind == RING_CFG_WRITE || in_kind == RING_CFG_READ);
+  assign access_write = in_kind == RING_CFG_WRITE;
+  assign access_addr = in_data[RP_ADDR_LSB +: 16];
+  assign access_write_data = in_data[RP_DATA_LSB +: 32];
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_kind == RING_CFG_READ) begin
+      read_source <= in_data[RP_SOURCE_LSB +: 8];
+      read_addr <= in_data[RP_ADDR_LSB +: 16];
+    end
+  end
+
+  // READ RESPONSE
+  // The unit field is left 0 because the hub knows which partition it serves
+  // and fills it in on the way to the die ring.
+  assign response = {read_source, RING_READ_RESP, 4'd0, read_addr, read_data};
+
+  assign up_free = !up_valid || up_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_valid <= 1'b0;
+      waiting_valid <= 1'b0;
+    end else if (up_free) begin
+      up_valid <= waiting_valid || read_valid;
+      waiting_valid <= waiting_valid && read_valid;
+    end else begin
+      waiting_valid <= waiting_valid || read_valid;
+    end
+  end
+
+  // A response that finds both registers full is lost, as a read in flight
+  // during a ring reset is.
+  always_ff @(posedge clk) begin
+    if (up_free && waiting_valid) begin
+      up_data <= waiting_data;
+    end else if (up_free && read_valid) begin
+      up_data <= response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && (up_free ? waiting_valid : !waiting_valid)) begin
+      waiting_data <= response;
+    end
+  end
+
+  // CREDIT PACKETS
+  // Each packet flips the toggle and stays in place until the next one, so
+  // the core side sees it stable for a whole ring cycle at least.
+  assign credit_accept = in_valid && in_kind == RING_CREDIT && !in_data[RP_POOL_LSB + 1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_toggle <= 1'b0;
+    end else if (credit_accept) begin
+      credit_toggle <= !credit_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (credit_accept) begin
+      credit_pool <= in_data[RP_POOL_LSB];
+      credit_limit <= in_data[RP_LIMIT_LSB +: 12];
+      credit_received <= in_data[RP_RECEIVED_LSB +: 12];
+    end
+  end
+
+endmodule
