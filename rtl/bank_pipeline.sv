@@ -118,13 +118,13 @@ module bank_pipeline
 
   // STAGE 3: WRITE-BACK, RELEASE, RESTORED HEADER
   logic               s3_valid;
-  logic               s3_claim;
   logic               s3_over;
   logic               s3_alive;
   logic               s3_release;
   logic               s3_is_read;
   logic [5:0]         s3_row;
   logic [12:0]        s3_remaining_before;
+  logic [12:0]        s3_remaining_new;
   logic [12:0]        s3_remaining_after;
   logic [7:0]         s3_line_bias;
   logic [15:0]        s3_reqid;
@@ -233,7 +233,6 @@ module bank_pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s3_claim <= 1'b0;
       s3_release <= 1'b0;
       rh_valid <= 1'b0;
       rh_drop <= 1'b0;
@@ -243,7 +242,6 @@ module bank_pipeline
       table_write <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
-      s3_claim <= s2_claim;
       s3_release <= s2_valid && finished;
       rh_valid <= s2_valid && counted;
       rh_drop <= s2_valid && !counted && s2_entry[QE_DATA_BIT];
@@ -260,6 +258,7 @@ module bank_pipeline
     s3_is_read <= table_is_read;
     s3_row <= s2_row;
     s3_remaining_before <= remaining_before;
+    s3_remaining_new <= remaining_after;
     s3_line_bias <= {no_bytes && !lowaddr_zero, ~last_byte_low};
     s3_reqid <= table_reqid;
     s3_tag <= table_tag;
@@ -278,8 +277,8 @@ module bank_pipeline
   assign table_write_row = write_row;
   assign table_write_data = {1'b0, write_entry};
 
-  // A header that claimed the port holds its new count in the write register, any other keeps the count it read.
-  assign s3_remaining_after = (s3_claim && !s3_over) ? write_entry[TE_REMAIN_LSB +: COUNT_W] : s3_remaining_before;
+  // An over-length stray keeps the count it read.
+  assign s3_remaining_after = s3_over ? s3_remaining_before : s3_remaining_new;
 
   assign release_valid = s3_release;
   assign release_row = s3_row;

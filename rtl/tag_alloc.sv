@@ -55,7 +55,9 @@ module tag_alloc
   // and a bank that was just taken waits until its candidate is found again from the updated in-use bits.
   for (genvar b = 0; b < TAG_BANKS; b++) begin : g_bank
     logic [ROWS-1:0] free_row;
-    logic [ROWS-1:0] lowest_free;
+    logic [7:0]      group_free;
+    logic [2:0]      group_first [8];
+    logic [2:0]      lowest_group;
     logic [5:0]      lowest_index;
     logic [5:0]      candidate;
     logic [5:0]      offer;
@@ -64,13 +66,24 @@ module tag_alloc
       assign free_row[r] = !in_use[r*TAG_BANKS+b];
     end
 
-    assign lowest_free = free_row & (~free_row + 1'b1);
-
+    // Lowest free row, found in groups of eight rows.
     always_comb begin
-      lowest_index = '0;
-      for (int r = 0; r < ROWS; r++) begin
-        lowest_index = lowest_index | ({6{lowest_free[r]}} & 6'(r));
+      for (int g = 0; g < 8; g++) begin
+        group_free[g] = |free_row[g*8 +: 8];
+        group_first[g] = '0;
+        for (int r = 7; r >= 0; r--) begin
+          if (free_row[g*8+r]) begin
+            group_first[g] = 3'(r);
+          end
+        end
       end
+      lowest_group = '0;
+      for (int g = 7; g >= 0; g--) begin
+        if (group_free[g]) begin
+          lowest_group = 3'(g);
+        end
+      end
+      lowest_index = {lowest_group, group_first[lowest_group]};
     end
 
     always_ff @(posedge clk) begin
@@ -81,7 +94,7 @@ module tag_alloc
         offer <= '0;
       end else begin
         candidate <= lowest_index;
-        candidate_any[b] <= |free_row;
+        candidate_any[b] <= |group_free;
         candidate_stale[b] <= bank_take[b];
         offer <= candidate;
       end
