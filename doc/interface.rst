@@ -20,10 +20,15 @@ Conventions
   A ``valid`` that is not accepted holds its payload.
 - Reserved header bits are driven as 0 and ignored on input.
 - "In reset" for a port means that the reset of the logic behind it is
-  asserted at that level, from the pin going low until the first edge after
-  the reset has been released inside (see Resets). A port in reset accepts
-  nothing: its ``ready`` is low, it issues no credit and drives no
-  ``valid``.
+  asserted. A reset pin of the top reaches the logic of its domain through
+  two synchronizer registers, one distribution register and, in a partition,
+  the partition's input register, so the logic is in reset from the fourth
+  edge of its clock after the pin is first sampled low until the fourth edge
+  after it is first sampled high. A port in reset accepts nothing: its
+  ``ready`` is low, it issues no credit and drives no ``valid``. Beats that
+  a port accepted in the edges before the reset reached its logic are lost
+  with the queues that hold them. A testbench should expect a window of up to
+  six edges around each pin change in which either behaviour is seen.
 
 Clocks and modes
 ----------------
@@ -67,6 +72,10 @@ controller. It is high in the cycle that begins at edge E, where E is a
 clocks of the die rise again on every second (``clk_fab``) and every fourth
 (``clk_ring``) edge after E.
 
+Each divided clock is ``clk_core`` gated down to every second or fourth
+rising edge. Its rising edges are therefore ``clk_core`` rising edges, and it
+is high for half a ``clk_core`` period.
+
 Every divider of both levels sees the strobe through exactly three registers
 (the top's input register, the top's register towards the partitions or its
 matched copy, and the partition's input register or the top's matched copy),
@@ -79,7 +88,8 @@ on which the die's divided clocks rise too.
   changes nothing.
 - While ``scan_mode`` is high every divider, its wait flag and every strobe
   register are cleared on each edge of the clock they see (which is
-  ``clk_scan`` then), and the divided outputs are low. These registers are
+  ``clk_scan`` then), and the divided outputs are low (the gate enables are
+  held low, and the dividers' gates take no test enable). These registers are
   not on a scan chain, so shifted data can never act as a strobe.
 - After ``scan_mode`` falls a divider holds its output low until the next
   strobe, then runs.
@@ -110,8 +120,10 @@ Modes
 In ``scan`` mode one clock mux ahead of each root in the top selects
 ``clk_scan``, the partitions receive it on their ``clk_core`` pin, and each
 partition's own ring-clock mux selects its ``clk_core`` pin. Every
-synchronized reset is held released while ``scan_mode`` is high. Clock gates
-are open while ``scan_en`` is high. Chains stay within one level and one
+synchronized reset is held released while ``scan_mode`` is high, and the
+partitions' reset pins are the top's distribution registers ORed with
+``scan_mode``. Clock gates other than the dividers' are open while
+``scan_en`` is high. Chains stay within one level and one
 clock domain.
 
 Top ports (``tatoosh``)
@@ -222,13 +234,16 @@ Fabric, receive side (``clk_fab``)
      - header credits returned this ``clk_fab`` cycle, a 4-bit count for each pool ``p = 4*partition + bank``
 
 Only the first slot of a half (slot 0 or slot H) may carry data, and then the
-data is that half's line. Half 0 is taken by the core side one ``clk_core``
-cycle ahead of half 1. A completion carries at most 128 bytes and never
-crosses a 128-byte address boundary. Completions of one tag arrive in address
-order, completions of different tags in any order. The receive side has no
-back-pressure: the fabric sends a header only with a credit of its pool
-(partition, tag bank). Each pool starts with ``BANK_QUEUE_DEPTH`` (8) credits
-after ``rst_fab_n``.
+data is that half's line. A has-data bit in any other slot is cleared on
+arrival, and that completion is handled as header-only. Half 0 is taken by
+the core side one ``clk_core`` cycle ahead of half 1. A completion carries at
+most 128 bytes. The fabric splits a read's completions at 128-byte address
+boundaries only, so each completion with data covers one 128-byte block of
+the read, and no two completions of a read share a block. Completions of
+one tag arrive in address order, completions of different tags in any order.
+The receive side has no back-pressure: the fabric sends a header only with a
+credit of its pool (partition, tag bank). Each pool starts with
+``BANK_QUEUE_DEPTH`` (8) credits after ``rst_fab_n``.
 
 Fabric completion header (64 bits):
 
@@ -282,7 +297,12 @@ Fabric, transmit side (``clk_fab``)
 
 The four lanes are shared by arbitration, with at most two lanes of a beat
 for one partition. A TLP of two beats takes two lanes of one beat, the lower
-lane first, so the fabric never sees part of a TLP. The transmit side has no
+lane first, so the fabric never sees part of a TLP. A two-beat TLP never
+starts on lane 3. The lanes that one partition uses in a beat are adjacent
+and never wrap from lane 3 to lane 0. Each partition's TLPs reach the fabric
+in the order in which its ``tx`` transfers were accepted, lower lanes first
+within a beat. The priority between partitions rotates every ``clk_fab``
+cycle. The transmit side has no
 back-pressure: each partition sends only with fabric credits that arrive on
 the ring (see Credits).
 
@@ -319,6 +339,38 @@ back-pressure. A packet whose destination is not ``ring_node_id`` leaves on
 packet for this node is taken off and its slot leaves empty, unless a packet
 of this node's own is waiting, which then takes that slot. Own packets
 (read responses) go only into empty slots, oldest first.
+
+A packet for this node is handled by its kind and unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - unit
+     - outcome
+   * - 1 to 4
+     - 0 to 3
+     - passed down to ``u_port<unit>``
+   * - 1, 2
+     - 15
+     - taken by the top's registers
+   * - 3, 4
+     - 15
+     - dropped and counted (register 0x0005)
+   * - other
+     - any
+     - dropped and counted
+   * - any
+     - 4 to 14
+     - dropped and counted
+
+The hub's response queue holds 4 read responses. A response of the top's
+registers that finds it full is lost and counted in register 0x0005. The
+partitions' responses are taken with ``ring_up_ready``, one partition at a
+time, so a partition's response can wait up to 4 ``clk_ring`` cycles. A
+response of the top's registers enters the queue ahead of a partition's
+response that arrives in the same cycle. The hub sets [51:48] of a
+partition's response to that partition's number.
 
 Ring packet (64 bits):
 
@@ -365,7 +417,9 @@ Partition ports (``tatoosh_port``)
 
 All are on ``clk_core`` except the ring links (``clk_ring``) and scan.
 ``clk_ring`` of the partition is made inside it from ``clk_core`` and
-``div_sync``.
+``div_sync``. Every input is registered before use and every output comes
+from a register, except ``tx_ready``, ``tl_cpl_ready`` and
+``ring_up_ready``, which act on the edge on which they are sampled.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,7 +502,10 @@ for all of its beats, and it shares ``rst_core_n``: it drops its credit count
 when the core reset is asserted. After the core reset ends the partition
 grants its initial credits, one pulse of each pool a cycle: 12 posted
 (``TL_POSTED_CREDITS``) and 8 UIO (``TL_UIO_CREDITS``). A credit is returned
-when its beat leaves the queue towards the top. Posted and UIO TLPs wait in
+when its beat leaves the queue towards the top. A TLP of reserved type 3 is
+presented with posted credits, one a beat. It is counted once (register
+0x0004), and one posted credit is returned for each of its beats. Posted and
+UIO TLPs wait in
 separate queues, so a UIO TLP waiting for a tag, a fabric credit or
 completion space never delays a posted write.
 
@@ -524,12 +581,18 @@ Transaction layer, completions
      - 512
      - data beat
 
-A data completion of L bytes has ``ceil(L/64)`` beats. Bytes 0 to 63 of its
+A data completion of L bytes has ``max(1, ceil(L/64))`` beats. Bytes 0 to 63 of its
 line go in the first beat and bytes 64 to 127 in the second. A beat carries
 data of at most one completion. Header slots that are not the data's carry
-header-only completions. Completions of one port tag leave in the order in
-which they arrived from the fabric (beats in order, then slots in ascending
-order). Completions of different tags leave in any order.
+header-only completions. Completions of one tag bank (port tag bits [1:0])
+leave in the order in which they arrived from the fabric (beats in order,
+then slots in ascending order), which also keeps the order of each port tag.
+Completions of different banks leave in any order. A beat carries at most
+one header of each bank. On a ``sop`` beat the header-only completions take
+the slots after the data header, in ascending bank order. Banks whose next
+completion carries data take turns for the data beats. A data completion
+leaves only once both half lines of its slot have arrived, even when it is
+one beat long.
 
 Restored completion header (96 bits):
 
@@ -646,14 +709,33 @@ Dispatched header (24 bits):
    * - [23:20]
      - egress slot, meaningful with has data
 
-The top dispatches the headers of one partition in arrival order, lane 0
-first. It dispatches a data completion only with an egress slot of that
-partition that is free, so ``xb`` never waits: the two half lines of the slot
-follow after the header, in any order, within the latency budget below. The
-partition returns ``cpl_credit`` when a header leaves its bank queue and
-``xb_slot_release`` when the slot's data has left on the link or has been
-dropped. The partition's ``tx`` holds its beat while ``tx_ready`` is low; the
-two beats of a TLP are presented in consecutive accepted transfers.
+The top dispatches the headers of one partition in arrival order. In one
+cycle the valid lanes, taken in ascending order, hold headers in arrival
+order, and there can be gaps between them. A header taken straight from the
+fabric uses the lane of its slot within the half (slot s of half h on lane
+s - hH). Headers that waited in the top's dispatch queue are packed from lane
+0. At most one lane of a partition carries a data completion in a cycle. The
+top dispatches a data completion only with an egress slot of that partition
+that is free, so ``xb`` never waits: the two half lines of the slot follow
+after the header, in any order, within the latency budget below.
+
+The partition returns ``cpl_credit`` when a header leaves its bank queue.
+``xb_slot_release`` is driven from the edge on which the slot's last beat
+enters the ``tl_cpl_*`` output registers, so the pulse and that beat are
+first presented in the same cycle. The slot of a dropped data completion is
+released only after both of its half lines have arrived.
+
+The partition's ``tx`` holds its beat while ``tx_ready`` is low, and the two
+beats of a TLP are presented in consecutive accepted transfers. The top
+drives ``tx_ready`` from a register, and a high ``tx_ready`` promises room
+for the beat transferred on that edge and for one more on the next edge.
+The partition drives [47:44] of ``tx_hdr`` as 0.
+
+On ``ring_up_data`` a read response carries unit [51:48] = 0, which the hub
+replaces. The partition holds at most two read responses that wait for
+``ring_up_ready``, and a third one is lost. Of the packets on
+``ring_dn_data`` the partition takes kinds 1, 2 and 4 (pools 0 and 1). Other
+kinds and credit packets of pool 2 or 3 are dropped and not counted.
 
 Operation
 ---------
@@ -668,32 +750,38 @@ for a read, free lines in its UIO completion pool for every 128-byte block
 that the read touches, ``((addr[6:0] + length - 1) >> 7) + 1``. Sending it
 takes the tag, the credits and the lines, writes the tag-table entry and
 replaces the tag field with the port tag. Port tags are taken round-robin
-over the four tag banks. The two queues take turns when both can send.
+over the four tag banks. The two queues take turns when both can send. The
+fabric credits of a two-beat TLP are checked and taken at its first beat.
 
 Completions
 ~~~~~~~~~~~
 
 The top takes one half beat per ``clk_core`` cycle. It drops a completion of
-an old epoch before it takes a line and returns its header credit. It writes
+an old epoch before it takes a line and returns its header credit. Headers
+that arrive while the core is in reset, or in the ``clk_fab`` cycle in which
+the epoch advances, are dropped the same way, but only old-epoch drops are
+counted (register 0x0002). It writes
 a data completion's line into a free line of the shared buffer, dispatches
 the header to the partition named in the header, and pushes the line to the
 partition's egress slot as soon as the slot was given. The line is free again
 once both halves are read. A data completion that finds no free line is
-dropped and counted, and its header credit is returned (only strays can find
-the buffer full).
+dropped and counted, and its header credit is returned. The header credits
+bound the lines in use to 4 x (16 + 32) = 192, so only a fabric that sends
+without credits can find the buffer full.
 
 In the partition each header goes into the queue of its tag bank. Each bank
-runs one pipeline that takes one header a cycle, reads the tag's entry,
-adds the completion's length to the received byte count and restores the
-header. A completion is a stray, which is dropped and counted (with its line
-and slot released), when its tag is not in use or when its length would take
-the received count past the request's length. A tag is released when its
-count reaches the request's length or when a completion with a status other
-than 0 arrives for it (the error completion is passed to the link). At the
-release the lines that the read reserved and that no data completion used go
-back to the pool. A line that a data completion used goes back to the pool
-when its slot is released. A released tag is not taken again while any bank
-queue or pipeline still holds a header of it.
+runs one pipeline that takes one header a cycle, reads the tag's entry, adds
+the completion's length to the received byte count and restores the header. A
+completion is a stray, which is dropped and counted (with its line and slot
+released), when its tag is not in use or when its length would take the
+received count past the request's length. A tag is released when its count
+reaches the request's length or when a completion with a status other than 0
+arrives for it (the error completion is passed to the link). At the release
+the lines that the read reserved and that no data completion used go back to
+the pool. A line that a data completion used goes back to the pool when its
+slot is released, and a waiting read can take it from the second cycle after
+the ``xb_slot_release`` pulse. A released tag is not taken again while any
+bank queue or pipeline still holds a header of it.
 
 Latency
 ~~~~~~~
@@ -703,7 +791,15 @@ contention the last link beat of the second half's line is in the
 ``tl_cpl_*`` output registers no later than ``clk_core`` edge 16. The top
 drives ``cpl_*`` and ``xb_*`` of that line from its registers no later than
 edge 9, the partition captures them at edge 10 at the latest and drives the
-last link beat no later than edge 16.
+last link beat no later than edge 16. Seen from the partition's ports, the
+first link beat of a data completion is in the output registers no later
+than 5 edges after the later of its header and its second half line was
+captured, and the second beat one edge after that, while ``tl_cpl_ready`` is
+high.
+
+On the request side at least 3 ``clk_core`` cycles pass from the edge on
+which a ``tx`` beat is accepted to the ``clk_fab`` edge that puts it on
+``fab_tx``.
 
 Credits
 ~~~~~~~
@@ -717,15 +813,18 @@ packet at least every 32 ``clk_ring`` cycles and within 8 ``clk_ring``
 cycles after a ring reset ends, and must count a beat as received within 8
 ``clk_ring`` cycles of its ``fab_tx`` beat.
 
-After a core reset the partition's sent count is unknown. For 16 ``clk_ring``
-cycles after the core reset ends the partition ignores credit packets and
-sends nothing to the fabric. It then loads its sent count of each pool from
-the received count of the next packet of that pool, and sends again.
+After a core reset the partition's sent count is unknown. For 64
+``clk_core`` cycles (16 ``clk_ring`` cycles) after the core reset ends inside
+the partition it ignores credit packets and sends nothing to the fabric. It
+then loads its sent count of each pool from the received count of the first
+packet of that pool that arrives, and sends again.
 
 Header credits for the fabric are kept in the top's ``clk_fab`` domain. A
 credit is returned when the partition's bank queue releases the header, when
-the top drops the header (old epoch, no free line), and, for every header
-still held inside, when a core reset is asserted.
+the top drops the header (old epoch, no free line, core in reset, epoch
+advance), and, for every header still held inside, when a core reset is
+asserted. Those are returned in the first ``clk_fab`` cycle that sees the
+core reset, as one count of each pool on ``fab_rx_credit``.
 
 Resets
 ------
@@ -745,15 +844,15 @@ synchronous resets. Dividers never reset.
      - what becomes of traffic in flight
    * - ``rst_core_n``
      - 32 ``clk_core`` cycles
-     - partition queues, tag table use, tag free list, pools, egress, the top's landing, line free list, dispatch and crossbar, the core side of both gearboxes
-     - requests not yet taken by the fabric side are dropped. The epoch advances by one, so completions of earlier requests are dropped on arrival. Header credits held inside are returned. Fabric transmit credits are reloaded as under Credits
+     - partition queues, tag table use, tag free list, pools, egress, the partitions' status counts, the top's landing, line free list, no-line count, dispatch and crossbar, the core side of both gearboxes
+     - requests not yet offered to the fabric side are dropped, and a TLP already offered goes out whole. The epoch advances by one, so completions of earlier requests are dropped on arrival. Header credits held inside are returned. Fabric transmit credits are reloaded as under Credits
    * - ``rst_fab_n``
      - 16 ``clk_fab`` cycles
-     - the fabric side of both gearboxes, the epoch (to 0) and its counts, header credit counts (to 8 a pool)
-     - the fabric drops its traffic in flight too. Tags of requests whose completions were lost stay in use until the next core reset, which is the stated recovery
+     - the fabric side of both gearboxes, the epoch (to 0) and its counts, the old-epoch count, header credit counts (to 8 a pool)
+     - the fabric drops its traffic in flight too. A TLP offered on the last ``clk_fab`` edge before the reset can be lost. Tags of requests whose completions were lost stay in use until the next core reset, which is the stated recovery
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
-     - ring hub, ring nodes and configuration registers of both levels
+     - ring hub, ring nodes, scratch registers of both levels and the top's ring-drop count (register 0x0005)
      - ring packets in flight are lost. Credit packets recover by repetition (see Credits). A configuration read in flight gets no response
 
 A reset alone leaves the other domains running. While its reset is asserted a
@@ -770,6 +869,16 @@ received). After the epoch advances, UIO requests are held until the new
 epoch has no request outstanding, so an epoch value is reused only when no
 completion of its earlier use can still arrive (assuming every request is
 answered).
+
+- A UIO request sent to the fabric counts against the current epoch.
+- Every last completion that arrives takes one off the count of its own
+  epoch, dropped ones included, and a count never goes below 0.
+- The hold starts at the epoch advance if the new epoch's count is not 0,
+  and ends when that count reaches 0.
+- A UIO request is offered to the lanes only if the hold was low in the
+  ``clk_fab`` cycle before the offer. It carries in [47:46] the epoch of the
+  ``clk_fab`` cycle that ends with the edge on which it is put on
+  ``fab_tx``. A posted write carries [47:46] = 0.
 
 Where requests meet
 -------------------
@@ -790,7 +899,7 @@ Where requests meet
    * - tag release and a new request in the same cycle
      - the new request may get the released tag only from the next cycle on, and only once no queue or pipeline holds a header of it
    * - the last completion of a read and the return of its unused lines
-     - lines return in the cycle of the release; a request waiting for lines may take them from the next cycle
+     - lines return to the pool two cycles after the release; a request waiting for lines may take them from then on
    * - a credit packet and a send of the same pool in one cycle
      - the send is judged against the limit before the packet
    * - a read response and a passing packet for one ring slot
@@ -801,13 +910,16 @@ Where requests meet
      - the half is dropped and its header credits are returned
    * - a ring reset during a packet between hub and partition
      - the packet is lost
+   * - a UIO request held by the epoch and posted writes behind it on one partition's ``tx``
+     - the posted writes wait too; other partitions flow
 
 Configuration registers
 -----------------------
 
 Registers are 32 bits, reached by ring packets of unit 0 to 3 (partition) or
-15 (top). Status counters saturate at their maximum and clear on their
-domain's reset.
+15 (top). Status counters saturate at their maximum. Each register belongs to
+the domain given in the table and takes its reset value on that domain's
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -815,52 +927,65 @@ domain's reset.
    * - unit
      - address
      - access
+     - domain
      - meaning
    * - partition
      - 0x0000
      - read/write
+     - ring
      - scratch, reset 0
    * - partition
      - 0x0001
      - read
+     - core
      - stray completions dropped
    * - partition
      - 0x0002
      - read
+     - core
      - port tags in use
    * - partition
      - 0x0003
      - read
-     - free lines in the UIO completion pool
+     - core
+     - free lines in the UIO completion pool, 240 after reset
    * - partition
      - 0x0004
      - read
+     - core
      - requests of reserved type dropped
    * - partition
      - 0x0005
      - read
+     - core
      - error completions passed on (status other than 0)
    * - top
      - 0x0000
      - read/write
+     - ring
      - scratch, reset 0
    * - top
      - 0x0001
      - read
+     - fabric
      - current epoch
    * - top
      - 0x0002
      - read
+     - fabric
      - completions of an old epoch dropped
    * - top
      - 0x0003
      - read
-     - free lines of the shared buffer
+     - core
+     - free lines of the shared buffer, 1,024 after reset
    * - top
      - 0x0004
      - read
+     - core
      - data completions dropped for want of a line
    * - top
      - 0x0005
      - read
-     - ring packets dropped (unknown kind or unit)
+     - ring
+     - ring packets dropped (unknown kind or unit) and responses of the top's registers lost to a full response queue

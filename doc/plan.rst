@@ -103,7 +103,20 @@ four groups, so it serves bytes 16k to 16k+15 of every half line, and each
 partition's 8:1 read select stays inside one cluster. A partition's 512 read
 bits are four 128-bit streams, one from each cluster. A write has priority in
 its group, and the landing steers new lines away from groups with waiting
-reads.
+reads. A line write takes all eight banks of its group for its cycle, so
+reads of that group wait one cycle.
+
+Bank instances are ``u_cpl_buffer/u_cluster<k>/u_bank_g<g>_h<h>/u_sram/u_macro``
+and hold slice s = k + 4h of group g. The crossbar arbitration is repeated in
+each bank rather than sent out from one arbiter. Every bank picks the same
+winner from the same requests and the same priority matrix, and a write
+always wins.
+
+At most 4 x (16 slots + 32 queued headers) = 192 lines are in use at once,
+because a line is free again once both halves are read and a partition holds
+at most 16 egress slots and 32 credited headers (four banks of 8). The
+no-line drop is therefore reached only when the fabric sends without header
+credits.
 
 Tag resolution
 ~~~~~~~~~~~~~~
@@ -175,7 +188,166 @@ SRAMs, clock gates, clock muxes, the generated-clock buffers, the dividers
 and the synchronizers stand behind wrappers (``sram_256x128``,
 ``regfile_64x64``, ``clk_gate``, ``clk_mux2``, ``clk_buf``, ``clk_div``,
 ``strobe_reg``, ``reset_sync``). Clock gates are kit ICG cells with the test
-enable on ``scan_en``.
+enable on ``scan_en``, except the dividers' gates, whose test enable is tied
+low so that the divided clocks stay low in scan.
+
+The ring node of a partition leaves the unit field of its read responses at
+0, and the hub fills in the partition's number. At most two responses wait
+for ``ring_up_ready`` in the node, and a third is lost. The node drops
+unknown kinds and credit packets of pool 2 or 3 without a count. The hub
+passes kinds 1 to 4 for units 0 to 3 down to the partitions and takes kinds 1
+and 2 for unit 15. It drops and counts the rest (register 0x0005). Its
+response queue has 4 entries. A register response that finds it full is lost
+and counted in the same register, and partition responses are taken one
+partition at a time, so one can wait up to 4 ring cycles. A register response
+goes ahead of a partition response that arrives with it. The partitions'
+status counters count in the core domain and clear on the core reset, not on
+the ring reset.
+
+Pipelines
+---------
+
+Completion path in the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges count ``clk_core`` edges from the ``clk_fab`` edge that captures the
+fabric beat. The table follows the second half's line. Half 0 runs one edge
+earlier because it lands straight from the fabric registers. Headers are on
+``cpl_hdr`` from edge 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - line write and headers
+     - first-half read
+     - second-half read
+   * - 0
+     - fabric capture of data, header bits and accept flags, with the epoch and core-reset state judged on the way in
+     -
+     -
+   * - 1
+     - core hold register of half 1
+     -
+     -
+   * - 2
+     - landing: slice write registers, per-bank enable, write and address, ``cpl_hdr`` lanes, read request push
+     -
+     -
+   * - 3
+     - SRAM write
+     - crossbar current-line register
+     -
+   * - 4
+     -
+     - bank input registers
+     -
+   * - 5
+     -
+     - SRAM read
+     - bank input registers
+   * - 6
+     -
+     - bank read registers
+     - SRAM read
+   * - 7
+     -
+     - cluster 8:1 select into transport register 1
+     - bank read registers
+   * - 8
+     -
+     - ``xb`` output registers
+     - cluster 8:1 select into transport register 1
+   * - 9
+     -
+     -
+     - ``xb`` output registers
+
+The measured worst case is edge 9, which meets the budget. In the landing
+each header goes on the lane of its fabric slot within the half, so a
+partition's lanes can have gaps. Headers that wait in a partition's dispatch
+queue are packed from lane 0 when they leave. A data completion leaves that
+queue only from its head, so at most one a partition a cycle. A has-data bit
+on a slot other than the first of a half is cleared on capture. Headers that
+arrive while the core is in reset, or in the ``clk_fab`` cycle in which the
+epoch advances, are dropped with their credits returned.
+
+Completion path in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers loaded
+   * - 10
+     - partition input registers: header lanes and the last half line
+   * - 11
+     - bank queue
+   * - 12
+     - tag-table read
+   * - 13
+     - restored header
+   * - 14
+     - egress stage
+   * - 15
+     - first link beat in the ``tl_cpl_*`` output registers
+   * - 16
+     - second link beat
+
+A data completion waits in egress for both halves of its slot, even when it
+is one beat long, and one of length 0 goes out as one beat. Egress keeps the
+order of each tag bank. Each bank puts at most one header in a beat, the
+header-only completions fill the slots after the data header in bank order,
+and the banks with data at their head take turns. A bank pipeline may
+deliver a header only while ``egress_bank_ready`` of its bank is high, which
+is the case when that bank's restored-header queue (16 entries) will hold 8
+or fewer after the cycle.
+
+A slot is released when its last beat enters the output register, and the
+``xb_slot_release`` pulse is registered on that edge. The slot's line is
+back in the UIO completion pool 2 cycles after the pulse. Lines returned at
+tag release are counted in the cycle after they reach the pool.
+
+Request path
+~~~~~~~~~~~~
+
+In the partition only ``tx_ready``, ``tl_cpl_ready`` and ``ring_up_ready``
+are used unregistered, because a valid/ready transfer on one edge cannot
+wait for a registered ready. Every other port is registered inside. Fabric
+credits of a two-beat TLP are checked and taken at its first beat.
+
+In the top each partition has an input register and four slots, one for each
+lane, filled in ring order. A two-beat TLP never starts in slot 3 and starts
+in slot 0 instead, and slot s leaves only on lane s. ``tx_ready`` is a
+register that promises room for the beat arriving on its edge and for the
+next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers loaded
+   * - t
+     - gearbox input register (``tx`` beat accepted)
+   * - t+1
+     - partition slot; offer register if t+1 is a ``clk_fab`` edge, and a beat written on that edge joins the offer
+   * - next ``clk_fab`` edge, t+3 at the earliest
+     - grant and ``fab_tx`` lane registers
+
+On the core cycle that ends on a ``clk_fab`` edge each partition offers its
+oldest TLP whole, plus a second one-beat TLP if it is in the next slot and
+the pair does not wrap from lane 3 to lane 0. The offers are registered on
+``clk_fab``, and the fabric side grants windows that do not overlap, in a
+priority order that rotates every ``clk_fab`` cycle. So a partition's TLPs
+keep their order and use at most two lanes of a beat, in lane order.
+``uio_hold`` is sampled in the ``clk_fab`` cycle before the offer, and a UIO
+TLP held by it also blocks the posted TLPs behind it in that partition,
+while the other partitions still flow. The epoch is stamped from the
+``clk_fab`` cycle in which the lane registers load, and posted TLPs carry
+[47:46] = 0. On a core reset the TLPs not yet offered are dropped, and a TLP
+already in the offer register goes out whole. An offer made on the last
+``clk_fab`` edge before a fabric reset can be lost.
 
 Clocking
 --------
@@ -219,11 +391,19 @@ the partition's own divider.
 Dividers and the phase strobe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each divider (``clk_div``) counts on the root of ``clk_core`` and drives its
-divided clock from a register through a kit buffer, on whose output the
-generated clock is defined. The dividers free-run through every reset,
-because the fabric and the ring neighbours keep clocking from the same PLL
-and would see our divided clocks stop or come back at another phase.
+Each divider (``clk_div``) counts phases on the root of ``clk_core`` and
+gates that root with a kit clock gate, so the divided clock passes every
+second or fourth rising edge of ``clk_core`` and is high for half a core
+period. The generated clock is defined on a kit buffer after the gate. We
+gate rather than drive the divided clock from a register for two reasons. Its
+edges then coincide with ``clk_core`` edges in zero-delay simulation, where a
+register-driven divided clock made every crossing register take the new value
+of a ``clk_core`` register on the shared edge. And the divided clock shares
+the core tree up to the gate, which helps the 120 ps skew limit between
+``clk_core`` and a divided clock at the crossings. The dividers free-run
+through every reset, because the fabric and the ring neighbours keep clocking
+from the same PLL and would see our divided clocks stop or come back at
+another phase.
 
 The chip-wide strobe ``div_sync`` marks an edge E on which every divided
 clock of the die rises. Every divider of both levels sees it through exactly
@@ -256,7 +436,7 @@ gearbox band. The tree builder works below the trunk taps with bounded skew.
      - 250 ps
    * - margin under the 640 ps cap
      - 90 ps
-   * - divided clocks: root to divider output (register and buffer)
+   * - divided clocks: root to divider output (clock gate and buffer)
      - 120 ps
    * - divided clocks: buffer to sinks, top and partitions
      - 550 ps
@@ -274,8 +454,10 @@ There are two modes, ``func`` and ``scan`` (scan shift). In ``scan``,
 ``scan_mode`` = 1 selects ``clk_scan`` at the mux ahead of each root in the
 top, so every register of both levels shifts on ``clk_scan``. The partitions
 see it on their ``clk_core`` pin, and each partition's own ring-clock mux
-selects that pin. Synchronized resets are held released, and clock gates are
-open while ``scan_en`` is high. Chains stay within one level and one clock
+selects that pin. Synchronized resets are held released, and the
+partitions' reset pins are the distribution registers ORed with
+``scan_mode``. Clock gates other than the dividers' are open while
+``scan_en`` is high. Chains stay within one level and one clock
 domain, and each partition's chains go to top ports of their own (8 chains a
 level). The constraints of each mode are in ``constraints/``.
 
@@ -411,19 +593,34 @@ Sizes and margins
      - a slot's loop (dispatch, line read, transport, egress, two link beats,
        release) is about 14 cycles and the link drains a line every 2, so 7
        are needed; 16 cover bank conflicts and the header path
-   * - spare lines
-     - 64
-     - current-epoch strays take lines that no pool reserved
    * - UIO completion pool
      - 240 lines a partition
-     - (1,024 - 64) / 4; seven 4 KB reads at once, and 30 KB in flight covers
-       a fabric round trip of 480 core cycles at full link rate
+     - (1,024 - 64 spare) / 4; it bounds the read data outstanding in the
+       fabric for each partition (30 KB, seven 4 KB reads at once, which
+       covers a fabric round trip of 480 core cycles at full link rate)
    * - port tags
      - 256 a partition
      - four banks of 64, round-robin
    * - fabric credit counters
      - 12 bits
      - cumulative modulo 4096, far above any limit in flight
+   * - credit quiet time after a core reset
+     - 64 core cycles
+     - 16 ring cycles, longer than the 8 ring cycles within which the fabric
+       counts a sent beat as received
+   * - restored-header queue per tag bank in egress
+     - 16 entries
+     - ready to the bank pipeline while 8 or fewer will be held after the
+       cycle, so 8 entries stay free for headers already past the check
+   * - shared-buffer lines in use
+     - at most 192
+     - 4 x (16 slots + 32 credited headers). A line is held only from
+       landing until it is pushed to its egress slot, so the header credits,
+       not the pools, bound the buffer. The 1,024 lines that the requirements
+       give are therefore far more than the present credits use; deeper
+       header credits could use them, at the cost of larger dispatch queues.
+       The pools stay as the bound on data outstanding in the fabric, and
+       the 64 spare lines as room for strays
 
 Latency
 ~~~~~~~
@@ -431,9 +628,12 @@ Latency
 The worst beat is the second half of a fabric beat, and its last link beat.
 Counting from the edge that captures the fabric beat (edge 0), the top's
 budget is 9 edges to its registers on the partition ports and the
-partition's is 7 more to the link-side output register, 16 in all. The count
-per stage, every boundary register included, is recorded with the RTL in
-*Runs* and measured by the workload run (``cpl_latency_max_cycles``).
+partition's is 7 more to the link-side output register, 16 in all. The RTL
+meets both with no edge to spare: the second half line is in the ``xb``
+output registers at edge 9, in the partition input registers at edge 10, and
+its last link beat at edge 16 (stages under Pipelines). The workload run
+measures it (``cpl_latency_max_cycles``). On the request side a beat needs at
+least 3 core cycles from its ``tx`` transfer to the ``fab_tx`` register.
 
 Verification
 ------------
