@@ -783,6 +783,15 @@ slot is released, and a waiting read can take it from the second cycle after
 the ``xb_slot_release`` pulse. A released tag is not taken again while any
 bank queue or pipeline still holds a header of it.
 
+- A UIO write expects one header-only completion. Its tag is released by the
+  first completion, whose restored byte count is the request's length. A
+  completion with data for a write tag is a stray.
+- The stray test comes first: an error completion that would take the count
+  past the length is a stray, dropped and counted, and does not release the
+  tag. A stray changes neither the count nor the tag's state.
+- A header-only completion of a read carries no bytes and changes no count.
+  A data completion of 0 bytes uses no line.
+
 Latency
 ~~~~~~~
 
