@@ -506,8 +506,8 @@ when its beat leaves the queue towards the top. A TLP of reserved type 3 is
 presented with posted credits, one a beat. It is counted once (register
 0x0004), and one posted credit is returned for each of its beats. Posted and
 UIO TLPs wait in
-separate queues, so a UIO TLP waiting for a tag, a fabric credit or
-completion space never delays a posted write.
+separate queues, so a UIO TLP waiting for a tag, a fabric credit,
+completion space or the epoch hold never delays a posted write.
 
 Request header (128 bits, on ``tl_req_hdr``, ``tx_hdr`` and ``fab_tx_hdr``):
 
@@ -678,6 +678,10 @@ Partition links to the top
      - out
      - 512
      - data beat
+   * - ``tx_uio_hold``
+     - in
+     - 1
+     - epoch hold, no UIO request is sent while it is high
    * - ``ring_dn_valid``, ``ring_dn_data``
      - in
      - 1, 64
@@ -884,10 +888,28 @@ answered).
   epoch, dropped ones included, and a count never goes below 0.
 - The hold starts at the epoch advance if the new epoch's count is not 0,
   and ends when that count reaches 0.
+- While the hold is high every arriving completion is dropped as one of an
+  old epoch, whatever its epoch field. Its header credit is returned, it is
+  counted in register 0x0002, and a last completion still takes one off the
+  count of its epoch.
 - A UIO request is offered to the lanes only if the hold was low in the
   ``clk_fab`` cycle before the offer. It carries in [47:46] the epoch of the
   ``clk_fab`` cycle that ends with the edge on which it is put on
   ``fab_tx``. A posted write carries [47:46] = 0.
+
+No request of the new epoch is sent while the hold is high, which is why a
+completion that arrives then can only be left over from the earlier use of
+the epoch value.
+
+The hold is applied in the partitions. The top passes it to each partition
+on ``tx_uio_hold`` through one ``clk_core`` register, and the partition
+registers it again. While its copy is high the partition grants no UIO
+request, as if a fabric UIO credit were missing, and its posted writes keep
+going. The hold rises only when a core reset ends, when the partition's
+queues are empty and the credit quiet time (64 ``clk_core`` cycles) keeps it
+from sending, so the partition sees the hold before it can send a UIO
+request. The hold therefore never stops a TLP in the top's transmit
+gearbox, and posted writes never wait behind a held UIO request.
 
 Where requests meet
 -------------------
@@ -919,8 +941,8 @@ Where requests meet
      - the half is dropped and its header credits are returned
    * - a ring reset during a packet between hub and partition
      - the packet is lost
-   * - a UIO request held by the epoch and posted writes behind it on one partition's ``tx``
-     - the posted writes wait too; other partitions flow
+   * - a UIO request held by the epoch and posted writes behind it on one partition
+     - the UIO request waits in the partition's queue and the posted writes are sent
 
 Configuration registers
 -----------------------

@@ -341,9 +341,13 @@ the pair does not wrap from lane 3 to lane 0. The offers are registered on
 ``clk_fab``, and the fabric side grants windows that do not overlap, in a
 priority order that rotates every ``clk_fab`` cycle. So a partition's TLPs
 keep their order and use at most two lanes of a beat, in lane order.
-``uio_hold`` is sampled in the ``clk_fab`` cycle before the offer, and a UIO
-TLP held by it also blocks the posted TLPs behind it in that partition,
-while the other partitions still flow. The epoch is stamped from the
+The epoch hold acts in the partition: ``uio_hold`` reaches each partition's
+``tx_uio_hold`` through the top's port register and stops UIO grants in
+``req_ingress`` as a missing credit would, so posted writes keep flowing. The
+hold rises only when a core reset ends, and the partition sends nothing for
+its 64-cycle credit quiet time after that reset, so it sees the hold before
+it can send a UIO TLP. The gearbox keeps a copy of the hold as a second
+guard, which then never fires. The epoch is stamped from the
 ``clk_fab`` cycle in which the lane registers load, and posted TLPs carry
 [47:46] = 0. On a core reset the TLPs not yet offered are dropped, and a TLP
 already in the offer register goes out whole. An offer made on the last

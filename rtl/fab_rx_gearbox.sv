@@ -69,6 +69,8 @@ module fab_rx_gearbox
   // CAPTURE
   // The epoch and the core-reset state are judged on the way in, so the landing takes a ready accept flag.
   // A beat is also refused on the edge that advances the epoch, since it was judged against the old one.
+  // While the hold is on no request of the current epoch has been sent, so every completion is dropped
+  // and counted as old, even when its epoch field matches.
   always_ff @(posedge clk_fab) begin
     if (!rst_fab_n) begin
       capture_live <= '0;
@@ -80,9 +82,9 @@ module fab_rx_gearbox
         capture_live[s] <= fab_rx_valid[s / HDR_SLOTS] && fab_rx_hdr_valid[s];
         capture_accept[s] <= fab_rx_valid[s / HDR_SLOTS] && fab_rx_hdr_valid[s]
                              && fab_rx_hdr[s*FAB_HDR_W + FC_EPOCH_LSB +: 2] == epoch
-                             && rst_core_n && !core_in_reset;
+                             && !uio_hold && rst_core_n && !core_in_reset;
         capture_old[s] <= fab_rx_valid[s / HDR_SLOTS] && fab_rx_hdr_valid[s]
-                          && fab_rx_hdr[s*FAB_HDR_W + FC_EPOCH_LSB +: 2] != epoch;
+                          && (fab_rx_hdr[s*FAB_HDR_W + FC_EPOCH_LSB +: 2] != epoch || uio_hold);
       end
       fab_toggle <= !fab_toggle;
     end

@@ -186,6 +186,8 @@ module fab_tx_gearbox
       assign slot_data[p][s] = data_q;
       assign slot_first[s] = hdr_q[RQ_FIRST_BIT];
       assign slot_last[s] = hdr_q[RQ_LAST_BIT];
+      // The partitions hold UIO TLPs themselves and send none while the hold is high, so this
+      // check never stops a beat. It stays to guard the offer rule of the epoch.
       assign slot_held[s] = is_uio(hdr_q[RQ_TYPE_LSB +: 2]) && uio_hold;
 
       // A beat written on the edge of the offer can join it, because the

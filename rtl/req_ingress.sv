@@ -27,6 +27,7 @@ module req_ingress
   input  logic                  posted_two,
   input  logic                  uio_one,
   input  logic                  uio_two,
+  input  logic                  uio_hold,                 // epoch hold, blocks UIO like a missing credit
   input  logic [7:0]            lines_free,
   output logic [1:0]            posted_taken,
   output logic [1:0]            uio_taken,
@@ -306,6 +307,7 @@ module req_ingress
                 && !second_valid
                 && grant_space
                 && alloc_available
+                && !uio_hold
                 && uio_head_fits;
 
   assign pick_uio = uio_can && (!posted_can || turn_uio);

@@ -121,6 +121,7 @@ module tatoosh
 
   logic [1:0]                          epoch;
   logic                                uio_hold;
+  logic [3:0]                          port_uio_hold;
   logic [2:0]                          tx_uio_sent;
   logic [4*TAG_BANKS-1:0]              cpl_credit;
   logic [4*TAG_BANKS-1:0]              drop_credit;
@@ -315,6 +316,13 @@ module tatoosh
     .fab_tx_data (fab_tx_data)
   );
 
+  // EPOCH HOLD TO THE PARTITIONS
+  // The hold crosses from clk_fab as a single-cycle path of the clock family. Each partition
+  // gets its own copy, placed by its port.
+  always_ff @(posedge core_root) begin
+    port_uio_hold <= {4{uio_hold}};
+  end
+
   // DIE RING
   ring_hub u_ring_hub (
     .clk              (ring_root),
@@ -394,6 +402,7 @@ module tatoosh
     .tx_ready            (tx_ready[0]),
     .tx_hdr              (tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
     .tx_data             (tx_data[0*DATA_W +: DATA_W]),
+    .tx_uio_hold         (port_uio_hold[0]),
     .ring_dn_valid       (ring_dn_valid[0]),
     .ring_dn_data        (ring_dn_data),
     .ring_up_valid       (ring_up_valid[0]),
@@ -438,6 +447,7 @@ module tatoosh
     .tx_ready            (tx_ready[1]),
     .tx_hdr              (tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
     .tx_data             (tx_data[1*DATA_W +: DATA_W]),
+    .tx_uio_hold         (port_uio_hold[1]),
     .ring_dn_valid       (ring_dn_valid[1]),
     .ring_dn_data        (ring_dn_data),
     .ring_up_valid       (ring_up_valid[1]),
@@ -482,6 +492,7 @@ module tatoosh
     .tx_ready            (tx_ready[2]),
     .tx_hdr              (tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
     .tx_data             (tx_data[2*DATA_W +: DATA_W]),
+    .tx_uio_hold         (port_uio_hold[2]),
     .ring_dn_valid       (ring_dn_valid[2]),
     .ring_dn_data        (ring_dn_data),
     .ring_up_valid       (ring_up_valid[2]),
@@ -526,6 +537,7 @@ module tatoosh
     .tx_ready            (tx_ready[3]),
     .tx_hdr              (tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
     .tx_data             (tx_data[3*DATA_W +: DATA_W]),
+    .tx_uio_hold         (port_uio_hold[3]),
     .ring_dn_valid       (ring_dn_valid[3]),
     .ring_dn_data        (ring_dn_data),
     .ring_up_valid       (ring_up_valid[3]),

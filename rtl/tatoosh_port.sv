@@ -49,6 +49,7 @@ module tatoosh_port
   input  logic                            tx_ready,
   output logic [REQ_HDR_W-1:0]            tx_hdr,
   output logic [DATA_W-1:0]               tx_data,
+  input  logic                            tx_uio_hold,
 
   // RING LINK
   input  logic                            ring_dn_valid,
@@ -181,6 +182,17 @@ module tatoosh_port
     .tags_in_use      (tags_in_use)
   );
 
+  // EPOCH HOLD
+  logic epoch_hold;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      epoch_hold <= 1'b0;
+    end else begin
+      epoch_hold <= tx_uio_hold;
+    end
+  end
+
   // REQUEST INGRESS
   logic       posted_one;
   logic       posted_two;
@@ -213,6 +225,7 @@ module tatoosh_port
     .posted_two          (posted_two),
     .uio_one             (uio_one),
     .uio_two             (uio_two),
+    .uio_hold            (epoch_hold),
     .lines_free          (lines_free),
     .posted_taken        (posted_taken),
     .uio_taken           (uio_taken),
