@@ -10,6 +10,7 @@ CHECKS_OPTS := --threads 1 --build-threads 1 --timescale 1ps/1ps -nospecify +inc
 CHECKS_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_FILES = $(CHECKS_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(CHECKS_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(CHECKS_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v \
   tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_64x64.sv \
   $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/tatoosh.json)
 PHASE_SEEDS ?= 1 2 3 4 5 6 7 8
