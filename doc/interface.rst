@@ -364,9 +364,12 @@ A packet for this node is handled by its kind and unit:
      - 4 to 14
      - dropped and counted
 
-The hub's response queue holds 4 read responses. A response of the top's
-registers that finds it full is lost and counted in register 0x0005. The
-partitions' responses are taken with ``ring_up_ready``, one partition at a
+Each unit (a partition or the top's registers) answers up to four
+configuration reads outstanding to it, in the order received, and a
+requester keeps no more than four reads outstanding to one unit. Within that
+limit no response is lost, however full the ring is. A read beyond the limit
+may be lost, and a lost response of the top's registers is counted in
+register 0x0005. The partitions' responses are taken with ``ring_up_ready``, one partition at a
 time, so a partition's response can wait up to 4 ``clk_ring`` cycles. A
 response of the top's registers enters the queue ahead of a partition's
 response that arrives in the same cycle. The hub sets [51:48] of a
@@ -736,8 +739,8 @@ for the beat transferred on that edge and for one more on the next edge.
 The partition drives [47:44] of ``tx_hdr`` as 0.
 
 On ``ring_up_data`` a read response carries unit [51:48] = 0, which the hub
-replaces. The partition holds at most two read responses that wait for
-``ring_up_ready``, and a third one is lost. Of the packets on
+replaces. The partition holds at least four read responses that wait for
+``ring_up_ready``. Of the packets on
 ``ring_dn_data`` the partition takes kinds 1, 2 and 4 (pools 0 and 1). Other
 kinds and credit packets of pool 2 or 3 are dropped and not counted.
 
@@ -754,7 +757,10 @@ for a read, free lines in its UIO completion pool for every 128-byte block
 that the read touches, ``((addr[6:0] + length - 1) >> 7) + 1``. Sending it
 takes the tag, the credits and the lines, writes the tag-table entry and
 replaces the tag field with the port tag. Port tags are taken round-robin
-over the four tag banks. The two queues take turns when both can send. The
+over the tag banks that can allocate in that cycle. A bank is passed over
+while it has no free tag, while its table write port is busy with a count
+write-back, and for three cycles after it gave a tag, so two tags of one bank
+are never given in consecutive cycles while another bank can give one. The two queues take turns when both can send. The
 fabric credits of a two-beat TLP are checked and taken at its first beat.
 
 Completions
