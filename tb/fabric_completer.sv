@@ -8,13 +8,13 @@ package tb_fabric_pkg;
   // ONE DIRECTED HALF BEAT
   class fabric_half;
     tb_request who[HDR_SLOTS];                  // next planned completion of this request
-    bit empty_slot[HDR_SLOTS];                  // zero-length completion instead of the plan
-    bit raw_valid[HDR_SLOTS];
+    bit empty_slot[HDR_SLOTS] = '{default: 0};  // zero-length completion instead of the plan
+    bit raw_valid[HDR_SLOTS] = '{default: 0};
     logic [FAB_HDR_W-1:0] raw[HDR_SLOTS];       // stray header
   endclass
 
   class fabric_completer;
-    int credits[POOLS];
+    int credits[POOLS] = '{default: 0};
 
     // PINS
     logic [1:0] rx_valid;
@@ -27,11 +27,12 @@ package tb_fabric_pkg;
     logic [PARTS-1:0] part_mask = '1;
     int data_percent = 100;
     int header_percent = 40;
-    bit header_load;                            // zero-length completions in every slot
-    bit timing;                                 // mark sent lines for the latency figure
+    bit header_load = 0;                        // zero-length completions in every slot
+    bit timing = 0;                             // mark sent lines for the latency figure
     fabric_half directed[$];
-    bit was_running;
-    bit reset_seen;
+    bit was_running = 0;
+    bit reset_seen = 0;
+    tb_completion arrivals[$];                  // expected completions of the beat being built
 
     function new();
       for (int i = 0; i < POOLS; i++)
@@ -82,26 +83,51 @@ package tb_fabric_pkg;
       c.counted = r.fabric_counted;
       c.capture = cycle + 2;
       c.timed = timing;
-      c.check_count = r.is_read();
-      c.stray = r.fabric_counted + c.length > r.length;
+      c.check_count = 1;
+      c.slot = h * HDR_SLOTS + s;
+      c.stray = r.fabric_counted + c.length > r.length || (r.kind == REQ_UIO_WRITE && c.has_data);
       if (!c.stray)
         r.fabric_counted += c.length;
-      if (r.lost) begin
-        if (!model.core_reset && cycle > model.core_release_cycle + 8) begin
-          if (model.epoch_known && r.epoch == model.epoch)
+
+      // While the hold is on every completion is dropped as one of an old epoch.
+      if (r.lost || model.hold) begin
+        if (model.epoch_settled()) begin
+          if (!model.hold && model.epoch_known && r.epoch == model.epoch)
             model.strays[r.part]++;
           else
             model.old_epoch_drops++;
         end
+        mark_busy(r.part);
       end else if (c.stray) begin
         model.strays[r.part]++;
+        mark_busy(r.part);
       end else begin
-        r.expected.push_back(c);
+        arrivals.push_back(c);
         if (c.has_data)
           r.data_sent++;
       end
-      if (c.is_last() && !c.stray)
+      if (c.is_last())
+        model.last_arrived(r.epoch);
+      if ((c.is_last() || r.kind == REQ_UIO_WRITE) && !c.stray)
         finish(r);
+    endfunction
+
+    // A dropped completion may still pass a bank pipeline, with no trace on the link.
+    function void mark_busy(int p);
+      if (model.busy_until[p] < cycle + 400)
+        model.busy_until[p] = cycle + 400;
+    endfunction
+
+    // Completions of a fabric beat arrive half 0 first, then in slot order,
+    // which is not the order in which the slots were filled.
+    function void record_arrivals();
+      for (int slot = 0; slot < 2 * HDR_SLOTS; slot++)
+        foreach (arrivals[i])
+          if (arrivals[i].slot == slot) begin
+            arrivals[i].req.expected.push_back(arrivals[i]);
+            model.bank_order[arrivals[i].req.part][arrivals[i].req.port_tag % TAG_BANKS].push_back(arrivals[i]);
+          end
+      arrivals.delete();
     endfunction
 
     function void finish(tb_request r);
@@ -209,6 +235,7 @@ package tb_fabric_pkg;
           pool = int'(e.raw[s][FC_PART_LSB +: 2]) * TAG_BANKS + int'(e.raw[s][1:0]);
           credits[pool]--;
           place(h, s, e.raw[s]);
+          mark_busy(int'(e.raw[s][FC_PART_LSB +: 2]));
           if (e.raw[s][FC_DATA_BIT])
             for (int i = 0; i < 128; i++)
               rx_data[LINE_W * h + 8 * i +: 8] = 8'(rng.next());
@@ -237,11 +264,12 @@ package tb_fabric_pkg;
           fill_random(h);
         rx_valid[h] = |rx_hdr_valid[h * HDR_SLOTS +: HDR_SLOTS];
       end
+      record_arrivals();
     endfunction
 
     function void sample(logic [LANES-1:0] tx_valid, logic [LANES*REQ_HDR_W-1:0] tx_hdr,
                          logic [LANES*DATA_W-1:0] tx_data, logic [16*4-1:0] credit);
-      if (cycle >= 30 && $isunknown({tx_valid, credit})) begin
+      if (cycle >= 40 && $isunknown({tx_valid, credit})) begin
         fail($sformatf("fabric: unknown control output: fab_tx_valid %b fab_rx_credit %h", tx_valid, credit));
         return;
       end

@@ -5,48 +5,52 @@ package tb_ref_model_pkg;
 
   class ref_model;
     // RESET STATE
-    bit core_reset;                             // pin low
-    bit fab_reset;
-    bit ring_reset;
+    bit core_reset = 0;                         // pin low
+    bit fab_reset = 0;
+    bit ring_reset = 0;
     longint core_assert_cycle = -1000;
     longint core_release_cycle = -1000;
     longint fab_assert_cycle = -1000;
     longint fab_release_cycle = -1000;
     longint ring_assert_cycle = -1000;
     longint ring_release_cycle = -1000;
-    int generation;                             // core resets asserted so far
-    int epoch;
-    bit epoch_known;
+    int generation = 0;                         // core resets asserted so far
+    int epoch = 0;
+    bit epoch_known = 0;
+    int epoch_open[4] = '{default: 0};          // UIO requests on the fabric less last completions
+    bit hold = 0;                               // UIO requests held after an advance
 
     // REQUESTS
-    int next_id;
+    int next_id = 0;
     tb_request posted_fifo[PARTS][$];           // taken by the partition, not yet on the fabric
     tb_request uio_fifo[PARTS][$];
     tb_request outstanding[PARTS][$];           // UIO on the fabric, last completion not yet seen on the link
     tb_request fabric_open[$];                  // UIO on the fabric, last completion not yet sent
-    int lost_tags[PARTS];                       // tags the partition holds until the next core reset
-    int lost_lines[PARTS];
-    int last_bank[PARTS];
-    bit bank_known[PARTS];
+    int lost_tags[PARTS] = '{default: 0};       // tags the partition holds until the next core reset
+    int lost_lines[PARTS] = '{default: 0};
+    int last_bank[PARTS] = '{default: 0};
+    bit bank_known[PARTS] = '{default: 0};
+    longint busy_until[PARTS] = '{default: 0};  // last cycle a completion may have been in a bank pipeline
+    tb_completion bank_order[PARTS][TAG_BANKS][$];
 
     // FABRIC TRANSMIT CREDITS
     longint tx_received[PARTS][2];
     longint tx_limit[PARTS][2];                 // highest limit put on the ring
 
     // EVENT COUNTS FOR THE STATUS REGISTERS
-    int strays[PARTS];
-    int reserved_drops[PARTS];
-    int errors_passed[PARTS];
-    int old_epoch_drops;
-    int ring_drops;
+    int strays[PARTS] = '{default: 0};
+    int reserved_drops[PARTS] = '{default: 0};
+    int errors_passed[PARTS] = '{default: 0};
+    int old_epoch_drops = 0;
+    int ring_drops = 0;
 
     // MEASURED
-    longint link_beats[PARTS];
-    longint req_beats[PARTS];
-    longint headers_resolved;
-    longint data_halves;
-    int latency_max;
-    int latency_count;
+    longint link_beats[PARTS] = '{default: 0};
+    longint req_beats[PARTS] = '{default: 0};
+    longint headers_resolved = 0;
+    longint data_halves = 0;
+    int latency_max = 0;
+    int latency_count = 0;
 
     function new();
       epoch = 0;
@@ -75,6 +79,8 @@ package tb_ref_model_pkg;
           outstanding[p][i].lost = 1;
         outstanding[p].delete();
         bank_known[p] = 0;
+        for (int b = 0; b < TAG_BANKS; b++)
+          bank_order[p][b].delete();
       end
     endfunction
 
@@ -85,8 +91,10 @@ package tb_ref_model_pkg;
       if (fab_reset || cycle - fab_release_cycle < 16) begin
         epoch_known = 0;
         epoch = 0;
+        hold = 0;
       end else begin
         epoch = (epoch + 1) % 4;
+        hold = epoch_open[epoch] > 0;
       end
       for (int p = 0; p < PARTS; p++) begin
         lost_tags[p] = 0;
@@ -99,6 +107,11 @@ package tb_ref_model_pkg;
       fab_assert_cycle = cycle;
       epoch = 0;
       epoch_known = 1;
+      hold = 0;
+      for (int e = 0; e < 4; e++)
+        epoch_open[e] = 0;
+      for (int p = 0; p < PARTS; p++)
+        bank_known[p] = 0;
       for (int p = 0; p < PARTS; p++) begin
         for (int i = 0; i < posted_fifo[p].size(); i++)
           posted_fifo[p][i].may_drop = 1;
@@ -138,30 +151,57 @@ package tb_ref_model_pkg;
       ring_release_cycle = cycle;
     endfunction
 
-    // WINDOWS IN WHICH A PORT IS CERTAINLY IN RESET
-    // Two synchronizer stages, one distribution register and one port register give the margins.
+    // RESET WINDOWS
+    // A pin change reaches the logic on the fourth edge of its domain, and a
+    // port may show either behaviour up to the sixth, so the bench judges a
+    // port only outside that window.
+    function longint edge_after(longint pin_cycle, int period, int count);
+      longint first;
+      first = pin_cycle + 1;
+      while (first % period != 0)
+        first++;
+      return first + longint'(period * (count - 1));
+    endfunction
+
     function bit core_port_quiet();
-      return (core_reset && cycle >= core_assert_cycle + 6) ||
-             (!core_reset && cycle <= core_release_cycle + 2);
+      return core_reset && cycle >= edge_after(core_assert_cycle, 1, RESET_WINDOW_EDGES);
     endfunction
 
     function bit fab_port_quiet();
-      return (fab_reset && cycle >= fab_assert_cycle + 8) ||
-             (!fab_reset && cycle <= fab_release_cycle + 3);
+      return fab_reset && cycle >= edge_after(fab_assert_cycle, 2, RESET_WINDOW_EDGES);
     endfunction
 
     function bit ring_port_quiet();
-      return (ring_reset && cycle >= ring_assert_cycle + 16) ||
-             (!ring_reset && cycle <= ring_release_cycle + 8);
+      return ring_reset && cycle >= edge_after(ring_assert_cycle, 4, RESET_WINDOW_EDGES);
     endfunction
 
-    // The fabric side of a reset ends on the third clk_fab edge after the pin rises.
     function bit fabric_running();
-      return !fab_reset && cycle >= fab_release_cycle + 6;
+      return !fab_reset && cycle >= edge_after(fab_release_cycle, 2, RESET_WINDOW_EDGES);
     endfunction
 
     function bit core_settled();
-      return !core_reset && cycle > core_release_cycle + 8;
+      return !core_reset && cycle >= edge_after(core_release_cycle, 1, RESET_WINDOW_EDGES);
+    endfunction
+
+    function bit ring_settled();
+      return !ring_reset && cycle >= edge_after(ring_release_cycle, 4, RESET_WINDOW_EDGES);
+    endfunction
+
+    // The epoch advance crosses from the core into the fabric domain after the core reset ends.
+    function bit epoch_settled();
+      return !core_reset && cycle >= core_release_cycle + EPOCH_SETTLE_CYCLES;
+    endfunction
+
+    // EPOCH COUNTS
+    function void uio_sent(int request_epoch);
+      epoch_open[request_epoch]++;
+    endfunction
+
+    function void last_arrived(int completion_epoch);
+      if (epoch_open[completion_epoch] > 0)
+        epoch_open[completion_epoch]--;
+      if (hold && epoch_open[epoch] == 0)
+        hold = 0;
     endfunction
 
     // EXPECTED REGISTER VALUES
@@ -181,6 +221,22 @@ package tb_ref_model_pkg;
         if (!outstanding[p][i].lost)
           used += outstanding[p][i].lines();
       return POOL_LINES - used;
+    endfunction
+
+    function bit completions_inside(int p);
+      for (int i = 0; i < outstanding[p].size(); i++)
+        if (outstanding[p][i].expected.size() > 0)
+          return 1;
+      return 0;
+    endfunction
+
+    function int bank_tags_in_use(int p, int b);
+      int used;
+      used = lost_tags[p];
+      for (int i = 0; i < outstanding[p].size(); i++)
+        if (!outstanding[p][i].lost && outstanding[p][i].port_tag % TAG_BANKS == b)
+          used++;
+      return used;
     endfunction
 
     function bit link_pending(int p, output tb_request r);

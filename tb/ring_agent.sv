@@ -10,27 +10,27 @@ package tb_ring_pkg;
     logic [RING_W-1:0] in_data;
 
     // CREDIT RETURNS
-    int window[2];
+    int window[2] = '{default: 0};
     bit automatic_limit[PARTS][2];
     bit credit_enable[PARTS][2];
-    int drop_percent;
-    int repeat_percent;
-    int pointer;
+    int drop_percent = 0;
+    int repeat_percent = 0;
+    int pointer = 0;
     bit dropped[PARTS][2];
     logic [RING_W-1:0] repeat_packet;
-    bit repeat_pending;
-    int burst;                                  // pools still owed a packet after a ring reset
-    bit was_in_reset;
+    bit repeat_pending = 0;
+    int burst = 0;                              // pools still owed a packet after a ring reset
+    bit was_in_reset = 0;
 
     // OTHER TRAFFIC
     logic [RING_W-1:0] directed[$];
     logic [RING_W-1:0] first_access[$];         // sent in the first ring cycle after a reset ends
-    int pass_percent;
+    int pass_percent = 0;
     logic hist_valid[3];
     logic [RING_W-1:0] hist_data[3];
 
     // CONFIGURATION READS
-    int next_read;
+    int next_read = 0;
     int read_unit[int];
     int read_addr[int];
     logic [31:0] read_data[int];
@@ -44,6 +44,7 @@ package tb_ring_pkg;
         for (int q = 0; q < 2; q++) begin
           automatic_limit[p][q] = 1;
           credit_enable[p][q] = 1;
+          dropped[p][q] = 0;
         end
       in_valid = 0;
       in_data = '0;
@@ -125,15 +126,17 @@ package tb_ring_pkg;
       if (model.ring_reset) begin
         was_in_reset = 1;
         burst = 0;
-      end else if (was_in_reset && cycle >= model.ring_release_cycle + 12) begin
-        // The hub leaves reset on the third clk_ring edge after the pin rises.
-        // Two full rounds, so every pool is heard within 8 ring cycles even if the partitions leave reset late.
+      end else if (was_in_reset && cycle >= model.edge_after(model.ring_release_cycle, 4, 4)) begin
+        // Credit rounds start on the edge where the reset ends and run for
+        // two rounds, so a pool whose packet fell inside the reset window is
+        // heard again within 8 ring cycles of the window's end.
         was_in_reset = 0;
         burst = 4 * PARTS;
         pointer = 0;
       end
 
-      if (burst == 4 * PARTS && first_access.size() > 0) begin
+      if (first_access.size() > 0 && !model.ring_reset &&
+          cycle == model.edge_after(model.ring_release_cycle, 4, RESET_WINDOW_EDGES)) begin
         value = first_access.pop_front();
         any = 1;
       end else if (burst > 0) begin
@@ -146,8 +149,13 @@ package tb_ring_pkg;
       end else if (directed.size() > 0) begin
         value = directed.pop_front();
         any = 1;
-        if (value[RP_KIND_LSB +: 4] == RING_CFG_READ)
-          read_sent[int'(value[23:0])] = cycle;
+        if (value[RP_KIND_LSB +: 4] == RING_CFG_READ && read_sent.exists(int'(value[23:0]))) begin
+          int id;
+          id = int'(value[23:0]);
+          if (outstanding_reads(read_unit[id]) >= UNIT_READS)
+            fail($sformatf("bench: read %0d would be the fifth outstanding to unit %0d", id, read_unit[id]));
+          read_sent[id] = cycle;
+        end
       end else if (pass_percent > 0 && rng.chance(pass_percent)) begin
         passing(1);
         value = directed.pop_front();
@@ -183,15 +191,25 @@ package tb_ring_pkg;
       hist_data[0] = in_data;
     endfunction
 
+    function int outstanding_reads(int unit);
+      int count;
+      count = 0;
+      foreach (read_done[id])
+        if (!read_done[id] && read_sent[id] >= 0 && read_unit[id] == unit)
+          count++;
+      return count;
+    endfunction
+
+    // Packets that enter inside a reset window may be lost, and leave two ring cycles later.
     function bit near_reset();
-      return model.ring_reset || cycle <= model.ring_release_cycle + 24 ||
-             cycle <= model.ring_assert_cycle + 24;
+      return model.ring_reset || !model.ring_settled() ||
+             cycle <= model.edge_after(model.ring_release_cycle, 4, RESET_WINDOW_EDGES) + 12;
     endfunction
 
     function void sample(logic out_valid, logic [RING_W-1:0] out_data);
       bit passes;
       passes = hist_valid[2] && hist_data[2][RP_DEST_LSB +: 8] != NODE_ID;
-      if (cycle >= 30 && $isunknown(out_valid)) begin
+      if (cycle >= 40 && $isunknown(out_valid)) begin
         fail("ring: ring_out_valid unknown");
         return;
       end
@@ -215,12 +233,14 @@ package tb_ring_pkg;
         fail($sformatf("ring: unexpected packet %h", out_data));
         return;
       end
+      // Each unit answers in the order its reads were sent.
       begin
         int found;
+        int unit;
+        unit = int'(out_data[RP_UNIT_LSB +: 4]);
         found = -1;
         foreach (read_done[id])
-          if (!read_done[id] && read_sent[id] >= 0 && read_unit[id] == int'(out_data[RP_UNIT_LSB +: 4]) &&
-              read_addr[id] == int'(out_data[RP_ADDR_LSB +: 16])) begin
+          if (!read_done[id] && read_sent[id] >= 0 && read_unit[id] == unit) begin
             found = id;
             break;
           end
@@ -228,6 +248,21 @@ package tb_ring_pkg;
           if (!near_reset())
             fail($sformatf("ring: read response %h without a read", out_data));
           return;
+        end
+        if (read_addr[found] != int'(out_data[RP_ADDR_LSB +: 16])) begin
+          int later;
+          later = -1;
+          foreach (read_done[id])
+            if (id > found && !read_done[id] && read_sent[id] >= 0 && read_unit[id] == unit &&
+                read_addr[id] == int'(out_data[RP_ADDR_LSB +: 16])) begin
+              later = id;
+              break;
+            end
+          fail($sformatf("ring: unit %0d answered address %h while its oldest read (address %h, sent at cycle %0d) is open",
+                         unit, out_data[RP_ADDR_LSB +: 16], read_addr[found], read_sent[found]));
+          if (later < 0)
+            return;
+          found = later;
         end
         read_done[found] = 1;
         read_data[found] = out_data[RP_DATA_LSB +: 32];

@@ -7,31 +7,33 @@ package tb_scoreboard_pkg;
   class scoreboard;
     // OPEN DATA COMPLETION ON EACH LINK
     tb_completion open_cpl[PARTS];
-    int open_beat[PARTS];
-    bit timing_check;                           // fail a timed line over the latency limit
-    bit trace_tags;
-    int rotation_misses;
+    int open_beat[PARTS] = '{default: 0};
+    bit timing_check = 0;                       // fail a timed line over the latency limit
+    bit trace_tags = 0;
+    int bank_skips = 0;                         // turns that left a bank out, allowed
+    int strict_turns = 0;                       // turns judged against exact rotation
 
     // REQUESTS AT THE FABRIC
     function void check_tx(logic [LANES-1:0] valid, logic [LANES*REQ_HDR_W-1:0] hdrs,
                            logic [LANES*DATA_W-1:0] datas);
       int per_part[PARTS];
-      bit used[LANES];
+      int low_lane[PARTS];
+      int high_lane[PARTS];
       for (int p = 0; p < PARTS; p++)
         per_part[p] = 0;
-      for (int l = 0; l < LANES; l++)
-        used[l] = 0;
 
       for (int l = 0; l < LANES; l++) begin
         logic [REQ_HDR_W-1:0] hdr;
         logic [DATA_W-1:0] beats[$];
         int p;
-        if (!valid[l] || used[l])
+        if (!valid[l])
           continue;
         hdr = hdrs[REQ_HDR_W*l +: REQ_HDR_W];
         p = int'(hdr[RQ_PART_LSB +: 2]);
+        if (per_part[p] == 0)
+          low_lane[p] = l;
+        high_lane[p] = l;
         per_part[p]++;
-        used[l] = 1;
         beats.push_back(datas[DATA_W*l +: DATA_W]);
         if (hdr[63:50] != 0)
           fail($sformatf("fab_tx lane %0d: reserved header bits %h", l, hdr[63:50]));
@@ -39,38 +41,37 @@ package tb_scoreboard_pkg;
           fail($sformatf("fab_tx lane %0d: beat without first flag outside a TLP, header %h", l, hdr));
           continue;
         end
+
+        // TWO-BEAT TLP ON THE NEXT LANE
         if (!hdr[RQ_LAST_BIT]) begin
+          logic [REQ_HDR_W-1:0] second;
           int m;
-          m = -1;
-          for (int k = l + 1; k < LANES; k++)
-            if (valid[k] && !used[k] && hdrs[REQ_HDR_W*k + RQ_PART_LSB +: 2] == 2'(p)) begin
-              m = k;
-              break;
-            end
-          if (m < 0) begin
-            fail($sformatf("fab_tx lane %0d: two-beat TLP of partition %0d without its second lane in the beat", l, p));
+          m = l + 1;
+          second = hdrs[REQ_HDR_W*m +: REQ_HDR_W];
+          if (m >= LANES || !valid[m] || second[RQ_PART_LSB +: 2] != 2'(p)) begin
+            fail($sformatf("fab_tx lane %0d: two-beat TLP of partition %0d without its second beat on lane %0d", l, p, m));
             continue;
           end
-          used[m] = 1;
+          high_lane[p] = m;
           per_part[p]++;
-          begin
-            logic [REQ_HDR_W-1:0] second;
-            second = hdrs[REQ_HDR_W*m +: REQ_HDR_W];
-            if (second[RQ_FIRST_BIT] || !second[RQ_LAST_BIT])
-              fail($sformatf("fab_tx lane %0d: second beat flags first %b last %b", m, second[RQ_FIRST_BIT], second[RQ_LAST_BIT]));
-            second[RQ_FIRST_BIT] = 1;
-            second[RQ_LAST_BIT] = 0;
-            if (second != hdr)
-              fail($sformatf("fab_tx lanes %0d and %0d: headers of one TLP differ", l, m));
-          end
+          if (second[RQ_FIRST_BIT] || !second[RQ_LAST_BIT])
+            fail($sformatf("fab_tx lane %0d: second beat flags first %b last %b", m, second[RQ_FIRST_BIT], second[RQ_LAST_BIT]));
+          second[RQ_FIRST_BIT] = 1;
+          second[RQ_LAST_BIT] = 0;
+          if (second != hdr)
+            fail($sformatf("fab_tx lanes %0d and %0d: headers of one TLP differ", l, m));
           beats.push_back(datas[DATA_W*m +: DATA_W]);
+          l = m;
         end
         match_tlp(p, hdr, beats);
       end
 
-      for (int p = 0; p < PARTS; p++)
+      for (int p = 0; p < PARTS; p++) begin
         if (per_part[p] > 2)
           fail($sformatf("fab_tx: partition %0d holds %0d lanes of one beat", p, per_part[p]));
+        else if (per_part[p] == 2 && high_lane[p] != low_lane[p] + 1)
+          fail($sformatf("fab_tx: partition %0d on lanes %0d and %0d, which are not adjacent", p, low_lane[p], high_lane[p]));
+      end
     endfunction
 
     function bit same_request(tb_request r, logic [REQ_HDR_W-1:0] hdr);
@@ -154,8 +155,12 @@ package tb_scoreboard_pkg;
         fail($sformatf("fab_tx: partition %0d pool %0d received %0d beats against a limit of %0d", p, pool, model.tx_received[p][pool], model.tx_limit[p][pool]));
 
       r.on_fabric = 1;
-      if (r.is_uio())
+      if (r.is_uio()) begin
+        model.uio_sent(int'(hdr[RQ_EPOCH_LSB +: 2]));
         accept_uio(r, hdr);
+      end else if (hdr[RQ_EPOCH_LSB +: 2] != 0) begin
+        fail($sformatf("fab_tx: %s posted write with epoch field %0d", r.name(), hdr[RQ_EPOCH_LSB +: 2]));
+      end
     endfunction
 
     function void lose(tb_request r, bit holds_tag = 1);
@@ -180,7 +185,7 @@ package tb_scoreboard_pkg;
 
       if (r.generation == model.generation && !model.core_reset) begin
         int open_in_bank[TAG_BANKS];
-        bit relaxed;
+        bit strict;
         // EPOCH
         if (!model.epoch_known && epoch <= 1) begin
           model.epoch = epoch;
@@ -192,26 +197,35 @@ package tb_scoreboard_pkg;
           if (model.fabric_open[i].epoch == epoch && model.fabric_open[i].generation < r.generation)
             fail($sformatf("fab_tx: %s sent in epoch %0d while request %0d of an earlier use of it is outstanding", r.name(), epoch, model.fabric_open[i].id));
 
+        if (model.hold && model.epoch_known)
+          fail($sformatf("fab_tx: %s sent while the epoch hold is on (epoch %0d has %0d requests open)", r.name(), model.epoch, model.epoch_open[model.epoch]));
+
         // PORT TAG
         for (int b = 0; b < TAG_BANKS; b++)
-          open_in_bank[b] = 0;
+          open_in_bank[b] = model.bank_tags_in_use(p, b);
         foreach (model.fabric_open[i])
-          if (model.fabric_open[i].part == p && model.fabric_open[i].generation == r.generation) begin
-            open_in_bank[model.fabric_open[i].port_tag % TAG_BANKS]++;
-            if (model.fabric_open[i].port_tag == tag)
-              fail($sformatf("fab_tx: %s got port tag %h still held by request %0d", r.name(), tag, model.fabric_open[i].id));
-          end
-        relaxed = model.lost_tags[p] > 0;
+          if (model.fabric_open[i].part == p && model.fabric_open[i].generation == r.generation &&
+              model.fabric_open[i].port_tag == tag)
+            fail($sformatf("fab_tx: %s got port tag %h still held by request %0d", r.name(), tag, model.fabric_open[i].id));
+
+        // BANK ORDER
+        // Rotation is exact only while every bank has a free tag and no
+        // completion can be writing back a count, from the request's arrival
+        // to its appearance here. Other turns are counted, not judged.
+        strict = model.bank_known[p] && model.lost_tags[p] == 0 &&
+                 r.accepted > model.busy_until[p] && !model.completions_inside(p);
         for (int b = 0; b < TAG_BANKS; b++)
-          if (open_in_bank[b] > 40)
-            relaxed = 1;
-        // A miss is reported once and counted, so the checks after it still run.
-        if (model.bank_known[p] && !relaxed && tag % TAG_BANKS != (model.last_bank[p] + 1) % TAG_BANKS) begin
-          if (rotation_misses == 0)
-            fail($sformatf("fab_tx: %s got port tag %h, bank %0d after bank %0d, with %0d %0d %0d %0d tags open in banks 0 to 3",
-                           r.name(), tag, tag % TAG_BANKS, model.last_bank[p], open_in_bank[0], open_in_bank[1], open_in_bank[2], open_in_bank[3]));
-          rotation_misses++;
+          if (open_in_bank[b] >= PORT_TAGS / TAG_BANKS)
+            strict = 0;
+        if (model.bank_known[p] && tag % TAG_BANKS != (model.last_bank[p] + 1) % TAG_BANKS) begin
+          if (strict)
+            fail($sformatf("fab_tx: %s got port tag %h, bank %0d after bank %0d, with %0d %0d %0d %0d tags in use in banks 0 to 3 and no completion inside since cycle %0d",
+                           r.name(), tag, tag % TAG_BANKS, model.last_bank[p], open_in_bank[0], open_in_bank[1], open_in_bank[2], open_in_bank[3], r.accepted));
+          else
+            bank_skips++;
         end
+        if (strict)
+          strict_turns++;
         model.last_bank[p] = tag % TAG_BANKS;
         model.bank_known[p] = 1;
         model.outstanding[p].push_back(r);
@@ -226,7 +240,12 @@ package tb_scoreboard_pkg;
     function void check_link(int p, logic [HDR_SLOTS-1:0] hdr_valid, logic [HDR_SLOTS*CPL_HDR_W-1:0] hdrs,
                              logic data_valid, logic sop, logic eop, logic [DATA_W-1:0] data);
       int first_slot;
+      bit bank_seen[TAG_BANKS];
+      int last_bank;
       first_slot = 0;
+      last_bank = -1;
+      for (int b = 0; b < TAG_BANKS; b++)
+        bank_seen[b] = 0;
       if (!data_valid && (sop || eop))
         fail($sformatf("link %0d: sop %b eop %b without data", p, sop, eop));
 
@@ -241,6 +260,8 @@ package tb_scoreboard_pkg;
           end else begin
             open_cpl[p] = check_header(p, hdrs[0 +: CPL_HDR_W], 1);
             open_beat[p] = 0;
+            if (open_cpl[p] != null)
+              bank_seen[open_cpl[p].req.port_tag % TAG_BANKS] = 1;
           end
           first_slot = 1;
         end else if (open_cpl[p] == null) begin
@@ -261,7 +282,7 @@ package tb_scoreboard_pkg;
             end
           end
           if (eop) begin
-            if (beat != beats_of(c.length) - 1)
+            if (beat != link_beats_of(c.length) - 1)
               fail($sformatf("link %0d: %s completion of %0d bytes ends at beat %0d", p, c.req.name(), c.length, beat));
             if (c.timed) begin
               int latency;
@@ -275,15 +296,28 @@ package tb_scoreboard_pkg;
             open_cpl[p] = null;
           end else begin
             open_beat[p]++;
-            if (open_beat[p] >= beats_of(c.length))
+            if (open_beat[p] >= link_beats_of(c.length))
               fail($sformatf("link %0d: %s completion of %0d bytes has no eop", p, c.req.name(), c.length));
           end
         end
       end
 
+      // HEADER-ONLY SLOTS
       for (int s = first_slot; s < HDR_SLOTS; s++)
-        if (hdr_valid[s])
-          void'(check_header(p, hdrs[CPL_HDR_W*s +: CPL_HDR_W], 0));
+        if (hdr_valid[s]) begin
+          tb_completion c;
+          int bank;
+          c = check_header(p, hdrs[CPL_HDR_W*s +: CPL_HDR_W], 0);
+          if (c == null)
+            continue;
+          bank = c.req.port_tag % TAG_BANKS;
+          if (bank_seen[bank])
+            fail($sformatf("link %0d: two headers of bank %0d in one beat, slot %0d holds %s", p, bank, s, c.req.name()));
+          if (sop && bank <= last_bank)
+            fail($sformatf("link %0d: header-only completions of a sop beat not in ascending bank order, bank %0d in slot %0d after bank %0d", p, bank, s, last_bank));
+          bank_seen[bank] = 1;
+          last_bank = bank;
+        end
     endfunction
 
     function tb_completion check_header(int p, logic [CPL_HDR_W-1:0] hdr, bit with_data);
@@ -293,6 +327,7 @@ package tb_scoreboard_pkg;
       logic [9:0] tag;
       int count;
       int low;
+      int bank;
       reqid = hdr[CH_REQID_LSB +: 16];
       tag = hdr[CH_TAG_LSB +: 10];
       r = null;
@@ -310,6 +345,19 @@ package tb_scoreboard_pkg;
         return null;
       end
       c = r.expected.pop_front();
+      if (model.busy_until[p] < cycle)
+        model.busy_until[p] = cycle;
+
+      // ARRIVAL ORDER OF THE BANK
+      bank = r.port_tag % TAG_BANKS;
+      if (model.bank_order[p][bank].size() > 0 && model.bank_order[p][bank][0] != c)
+        fail($sformatf("link %0d: %s completion after %0d bytes overtook an earlier completion of bank %0d (%s)",
+                       p, r.name(), c.counted, bank, model.bank_order[p][bank][0].req.name()));
+      for (int i = 0; i < model.bank_order[p][bank].size(); i++)
+        if (model.bank_order[p][bank][i] == c) begin
+          model.bank_order[p][bank].delete(i);
+          break;
+        end
 
       count = r.length - c.counted;
       low = (int'(r.addr[6:0]) + c.counted) % 128;
@@ -324,7 +372,7 @@ package tb_scoreboard_pkg;
         fail($sformatf("link %0d: %s completion with data %b in a %s slot", p, r.name(), c.has_data, with_data ? "data" : "header-only"));
       if (c.status != 0)
         model.errors_passed[p]++;
-      if (c.is_last()) begin
+      if (c.is_last() || r.kind == REQ_UIO_WRITE) begin
         r.link_done = 1;
         for (int i = 0; i < model.outstanding[p].size(); i++)
           if (model.outstanding[p][i] == r) begin
@@ -332,7 +380,7 @@ package tb_scoreboard_pkg;
             break;
           end
       end
-      return with_data ? c : null;
+      return c;
     endfunction
 
     function void reset_links();

@@ -151,7 +151,7 @@ module tatoosh_tb;
   real period_ns;
   string test;
   int seed;
-  longint watchdog_cycles;
+  longint watchdog_cycles = 0;
   bit core_pin;
   bit fab_pin;
   bit ring_pin;
@@ -266,8 +266,7 @@ module tatoosh_tb;
   endfunction
 
   function automatic void finish_bench();
-    if (board.rotation_misses > 0)
-      $display("port tags out of bank rotation: %0d", board.rotation_misses);
+    $display("port-tag turns judged %0d, banks passed over %0d", board.strict_turns, board.bank_skips);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -304,12 +303,12 @@ module tatoosh_tb;
     end
   end
 
-  initial begin
-    wait (watchdog_cycles > 0);
-    #(1.0 * period_ns * real'(watchdog_cycles + 200));
-    fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
-    finish_bench();
-  end
+  // WATCHDOG
+  always @(posedge clk_core)
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      finish_bench();
+    end
 
   // SEQUENCE HELPERS
   task automatic cycles(int count);
@@ -482,7 +481,7 @@ module tatoosh_tb;
   int model_old;
   int model_ring;
 
-  // Reads go out in waves with one read per unit, and the basic run adds bursts.
+  // Reads go out in waves of at most four to each unit.
   task automatic read_block(int units[$], int addrs[$], output logic [31:0] values[$]);
     int ids[$];
     bit issued[$];
@@ -495,14 +494,14 @@ module tatoosh_tb;
     end
     remaining = units.size();
     while (remaining > 0) begin
-      bit unit_busy[16];
+      int unit_reads[16];
       bit done;
       int wave[$];
       for (int u = 0; u < 16; u++)
-        unit_busy[u] = 0;
+        unit_reads[u] = 0;
       foreach (units[i])
-        if (!issued[i] && !unit_busy[units[i]]) begin
-          unit_busy[units[i]] = 1;
+        if (!issued[i] && unit_reads[units[i]] < UNIT_READS) begin
+          unit_reads[units[i]]++;
           issued[i] = 1;
           ids[i] = ring.read(units[i], addrs[i]);
           wave.push_back(i);
@@ -528,24 +527,63 @@ module tatoosh_tb;
     end
   endtask
 
-  // Several reads of one unit in consecutive ring slots.
+  // Four reads to every unit in consecutive ring slots, followed by passing
+  // packets. Each unit's responses must come back in order.
   task automatic read_burst();
     int ids[$];
     int units[$];
     int addrs[$];
-    for (int u = 0; u < 5; u++)
-      for (int a = 1; a <= 5; a++) begin
-        units.push_back(u == 4 ? 15 : u);
-        addrs.push_back(a);
-        ids.push_back(ring.read(u == 4 ? 15 : u, a));
+    for (int round = 0; round < 2; round++) begin
+      ids.delete();
+      units.delete();
+      addrs.delete();
+      for (int u = 0; u < 5; u++)
+        for (int a = 1; a <= UNIT_READS; a++) begin
+          int unit;
+          unit = (u == 4) ? 15 : u;
+          units.push_back(unit);
+          addrs.push_back(round == 0 ? a : UNIT_READS + 1 - a);
+          ids.push_back(ring.read(unit, addrs[$]));
+        end
+      ring.passing(20);
+      ring.pass_percent = 30;
+      for (int t = 0; t < 800; t++) begin
+        bit done;
+        done = 1;
+        foreach (ids[i])
+          if (!ring.read_done[ids[i]])
+            done = 0;
+        if (done)
+          break;
+        cycles(1);
       end
-    cycles(800);
-    foreach (ids[i])
-      if (!ring.read_done[ids[i]]) begin
-        fail($sformatf("ring: no response to read %0d of a burst, unit %0d address %h", i, units[i], addrs[i]));
-        ring.read_done[ids[i]] = 1;
+      ring.pass_percent = 0;
+      foreach (ids[i]) begin
+        logic [31:0] expected;
+        if (!ring.read_done[ids[i]]) begin
+          fail($sformatf("ring: no response to read %0d of a burst, unit %0d address %h", i, units[i], addrs[i]));
+          ring.read_done[ids[i]] = 1;
+        end else if (gauge(units[i], addrs[i], expected) && ring.read_data[ids[i]] !== expected) begin
+          fail($sformatf("ring: read %0d of a burst, unit %0d address %h, is %0d, expected %0d", i, units[i], addrs[i], ring.read_data[ids[i]], expected));
+        end
       end
+    end
   endtask
+
+  // Registers whose value the model knows while the quad is quiet.
+  function automatic bit gauge(int unit, int addr, output logic [31:0] value);
+    if (unit < PARTS && addr == 2)
+      value = model.tags_in_use(unit);
+    else if (unit < PARTS && addr == 3)
+      value = model.pool_free(unit);
+    else if (unit == 15 && addr == 3)
+      value = LINES;
+    else if (unit == 15 && addr == 1 && model.epoch_known)
+      value = model.epoch;
+    else
+      return 0;
+    return 1;
+  endfunction
 
   task automatic read_counters(output logic [31:0] values[$]);
     int units[$];
@@ -595,19 +633,16 @@ module tatoosh_tb;
     model_ring = model.ring_drops;
   endtask
 
-  task automatic counters_check(bit epoch_drops_as_one = 0);
+  task automatic counters_check();
     logic [31:0] values[$];
-    int stray_sum;
     int rise;
     bit was_enabled;
     pause_fabric(was_enabled);
     read_counters(values);
     fabric.enable = was_enabled;
-    stray_sum = 0;
     for (int p = 0; p < PARTS; p++) begin
       rise = int'(values[3 * p]) - base_strays[p];
-      stray_sum += rise;
-      if (!epoch_drops_as_one && rise != model.strays[p] - model_strays[p])
+      if (rise != model.strays[p] - model_strays[p])
         fail($sformatf("register strays %0d rose by %0d, expected %0d", p, rise, model.strays[p] - model_strays[p]));
       rise = int'(values[3 * p + 1]) - base_reserved[p];
       if (rise != model.reserved_drops[p] - model_reserved[p])
@@ -617,16 +652,8 @@ module tatoosh_tb;
         fail($sformatf("register errors passed %0d rose by %0d, expected %0d", p, rise, model.errors_passed[p] - model_errors[p]));
     end
     rise = int'(values[12]) - base_old;
-    if (epoch_drops_as_one) begin
-      int expected;
-      expected = model.old_epoch_drops - model_old;
-      for (int p = 0; p < PARTS; p++)
-        expected += model.strays[p] - model_strays[p];
-      if (stray_sum + rise != expected)
-        fail($sformatf("old-epoch drops and strays rose by %0d together, expected %0d", stray_sum + rise, expected));
-    end else if (rise != model.old_epoch_drops - model_old) begin
+    if (rise != model.old_epoch_drops - model_old)
       fail($sformatf("register old-epoch drops rose by %0d, expected %0d", rise, model.old_epoch_drops - model_old));
-    end
     if (values[13] != base_noline)
       fail($sformatf("register no-line drops rose by %0d", int'(values[13]) - base_noline));
     rise = int'(values[14]) - base_ring;
@@ -924,6 +951,7 @@ module tatoosh_tb;
       a.terminate_at(2, 3'd2);
       b.terminate_at(0, 3'd1);
       c.insert_empty(0);
+      c.insert_empty_data(1);
       w.terminate_at(0, 3'd4);
       list.push_back(a);
       list.push_back(b);
@@ -948,7 +976,22 @@ module tatoosh_tb;
     ring.directed.push_back(ring.packet(NODE_ID, 4'd0, 4'd1, 16'h0, 32'h0));
     ring.directed.push_back(ring.packet(NODE_ID, 4'd7, 4'd15, 16'h0, 32'h0));
     ring.directed.push_back(ring.packet(NODE_ID, RING_CFG_READ, 4'd9, 16'h0, {BENCH_NODE, 24'h0}));
-    model.ring_drops += 3;
+    ring.directed.push_back(ring.packet(NODE_ID, RING_READ_RESP, 4'd15, 16'h3, 32'h0));
+    ring.directed.push_back(ring.packet(NODE_ID, RING_CREDIT, 4'd15, 16'h0, 32'h0));
+    ring.directed.push_back(ring.packet(NODE_ID, RING_CFG_WRITE, 4'd5, 16'h0, 32'h55));
+    ring.directed.push_back(ring.packet(NODE_ID, 4'd6, 4'd1, 16'h0, 32'h0));
+    model.ring_drops += 7;
+    // Packets a partition drops without counting
+    ring.directed.push_back(ring.packet(NODE_ID, RING_READ_RESP, 4'd2, 16'h3, 32'h0));
+    begin
+      logic [RING_W-1:0] value;
+      value = ring.packet(NODE_ID, RING_CREDIT, 4'd3, 16'h0, 32'h0);
+      value[RP_POOL_LSB +: 2] = 2'd2;
+      value[RP_LIMIT_LSB +: 12] = 12'hFFF;
+      ring.directed.push_back(value);
+      value[RP_POOL_LSB +: 2] = 2'd3;
+      ring.directed.push_back(value);
+    end
     ring.passing(40);
     cycles(300);
     read_burst();
@@ -1036,6 +1079,7 @@ module tatoosh_tb;
     tb_request delayed;
     tb_request next;
     tb_request big;
+    tb_request written;
     tb_completion extra;
 
     // COMPLETIONS IN FLIGHT OVER A CORE RESET
@@ -1062,7 +1106,10 @@ module tatoosh_tb;
     push_stray(2, 8'h52, 0, 0, 100);
     push_stray(0, 8'hC1, 1, 128, 4096);
     big = send(3, REQ_UIO_READ, 64, aligned_addr(128), 1);
+    written = send(2, REQ_UIO_WRITE, 64, random_addr(), 1);
     wait_on_fabric(big);
+    wait_on_fabric(written);
+    // Too many bytes, once with status 0 and once as an error that must not end the read
     extra = new();
     extra.req = big;
     extra.length = 128;
@@ -1070,7 +1117,23 @@ module tatoosh_tb;
     extra.status = 0;
     extra.remain = 256;
     big.plan.push_front(extra);
+    extra = new();
+    extra.req = big;
+    extra.length = 128;
+    extra.has_data = 1;
+    extra.status = 3'd2;
+    extra.remain = 256;
+    big.plan.push_front(extra);
+    // Data for a write tag ahead of its header-only completion
+    extra = new();
+    extra.req = written;
+    extra.length = 32;
+    extra.has_data = 1;
+    extra.status = 0;
+    extra.remain = 64;
+    written.plan.push_front(extra);
     big.hold = 0;
+    written.hold = 0;
     wait_quiet();
     traffic(200);
     wait_quiet();
@@ -1093,7 +1156,7 @@ module tatoosh_tb;
     delayed.hold = 0;
     wait_on_fabric(next);
     wait_quiet();
-    counters_check(1);
+    counters_check();
     check_gauges();
   endtask
 
@@ -1440,15 +1503,17 @@ module tatoosh_tb;
     model.core_asserted();
     model.fab_asserted();
     model.ring_asserted();
-    model.core_assert_cycle = 24;
-    model.fab_assert_cycle = 24;
-    model.ring_assert_cycle = 24;
+    // The pins are low from the start, and the divided clocks keep phase from the strobe's fourth edge.
+    model.core_assert_cycle = 0;
+    model.fab_assert_cycle = strobe_cycle + 3;
+    model.ring_assert_cycle = strobe_cycle + 3;
     $display("test %s seed %0d period %0.4f ns", test, seed, period_ns);
 
     // Strobe first, then release every reset at once after the minimum length.
-    cycles(20);
+    // The phase of the divided outputs is judged once every reset has acted.
+    cycles(40);
     phase_check = 1;
-    cycles(28);
+    cycles(8);
     core_pin = 1;
     fab_pin = 1;
     ring_pin = 1;

@@ -12,6 +12,9 @@ package tb_common_pkg;
   localparam int FAB_RESET_CYCLES = 16;         // clk_fab
   localparam int RING_RESET_CYCLES = 8;         // clk_ring
   localparam int LATENCY_LIMIT = 16;
+  localparam int RESET_WINDOW_EDGES = 6;        // edges of the domain after a pin change
+  localparam int EPOCH_SETTLE_CYCLES = 20;      // clk_core, core reset pin rise to epoch advance
+  localparam int UNIT_READS = 4;                // configuration reads outstanding to one unit
 
   // ERRORS AND TIME
   int unsigned errors = 0;
@@ -78,6 +81,10 @@ package tb_common_pkg;
     return (length + 63) / 64;
   endfunction
 
+  function automatic int link_beats_of(int length);
+    return length == 0 ? 1 : beats_of(length);
+  endfunction
+
   typedef class tb_request;
 
   // ONE FABRIC COMPLETION
@@ -92,6 +99,7 @@ package tb_common_pkg;
     bit check_count;                            // byte count and lower address are defined
     longint capture;                            // clk_core edge of fabric capture
     bit timed;
+    int slot;                                   // header slot of the fabric beat, both halves
 
     function bit is_last();
       return status != 0 || remain == length;
@@ -110,6 +118,7 @@ package tb_common_pkg;
     logic [63:0] addr;
     logic [DATA_W-1:0] data[$];
     int generation;                             // core-reset generation at presentation
+    longint accepted;                           // cycle of its last beat on tl_req
 
     bit may_drop;                               // a reset may have removed it
     bit on_fabric;
@@ -139,8 +148,9 @@ package tb_common_pkg;
       return kind == REQ_UIO_READ;
     endfunction
 
+    // Reserved-type requests travel on posted credits.
     function int pool();
-      return (kind == REQ_POSTED) ? 0 : 1;
+      return is_uio() ? 1 : 0;
     endfunction
 
     function int lines();
@@ -219,6 +229,12 @@ package tb_common_pkg;
       c.status = 0;
       c.remain = length - prior;
       plan.insert(index, c);
+    endfunction
+
+    // Data completion of zero bytes, placed before plan entry index.
+    function void insert_empty_data(int index);
+      insert_empty(index);
+      plan[index].has_data = 1;
     endfunction
 
     // Error completion replacing plan entries from index on.

@@ -6,21 +6,20 @@ package tb_tl_agent_pkg;
   import tb_scoreboard_pkg::*;
 
   class tl_agent;
-    int part;
+    int part = 0;
     tb_request queue[$];                        // waiting for credits
     tb_request current;
-    int beat;
-    int credits[2];                             // posted, UIO
-    int reserved_debt;                          // reserved-type credits not yet seen back
+    int beat = 0;
+    int credits[2] = '{default: 0};             // posted, UIO
     int ready_percent = 100;
     tb_request busy[int];                       // original tags of open UIO requests
-    longint first_credit[2];
-    bit stalled;                                // last completion beat not taken
+    longint first_credit[2] = '{default: 0};
+    bit stalled = 0;                            // last completion beat not taken
     logic [HDR_SLOTS-1:0] held_hdr_valid;
     logic [HDR_SLOTS*CPL_HDR_W-1:0] held_hdrs;
     logic [2:0] held_flags;
     logic [DATA_W-1:0] held_data;
-    bit waiting_credit[2];
+    bit waiting_credit[2] = '{default: 0};
 
     // PINS
     logic req_valid;
@@ -73,7 +72,6 @@ package tb_tl_agent_pkg;
         current = null;
         credits[0] = 0;
         credits[1] = 0;
-        reserved_debt = 0;
         waiting_credit[0] = 1;
         waiting_credit[1] = 1;
         cpl_ready = rng.chance(ready_percent);
@@ -87,8 +85,6 @@ package tb_tl_agent_pkg;
         if (credits[pool] >= r.beats()) begin
           void'(queue.pop_front());
           credits[pool] -= r.beats();
-          if (r.kind == 2'd3)
-            reserved_debt += r.beats();
           start(r);
           current = r;
           beat = 0;
@@ -141,18 +137,11 @@ package tb_tl_agent_pkg;
       // CREDITS
       if (credit_posted) begin
         credits[0]++;
-        if (credits[0] > TL_POSTED_CREDITS && reserved_debt > 0) begin
-          credits[0]--;
-          credits[1]++;
-          reserved_debt--;
-        end
         if (credits[0] > TL_POSTED_CREDITS)
           fail($sformatf("tl%0d: %0d posted credits held", part, credits[0]));
       end
       if (credit_uio) begin
         credits[1]++;
-        if (reserved_debt > 0 && credits[1] + reserved_debt > TL_UIO_CREDITS)
-          reserved_debt--;
         if (credits[1] > TL_UIO_CREDITS)
           fail($sformatf("tl%0d: %0d UIO credits held", part, credits[1]));
       end
@@ -170,6 +159,7 @@ package tb_tl_agent_pkg;
         model.req_beats[part]++;
         beat++;
         if (beat == current.beats()) begin
+          current.accepted = cycle;
           if (current.kind == REQ_POSTED)
             model.posted_fifo[part].push_back(current);
           else if (current.is_uio())
