@@ -759,7 +759,7 @@ takes the tag, the credits and the lines, writes the tag-table entry and
 replaces the tag field with the port tag. Port tags are taken round-robin
 over the tag banks that can allocate in that cycle. A bank is passed over
 while it has no free tag, while its table write port is busy with a count
-write-back, and for three cycles after it gave a tag, so two tags of one bank
+write-back, and for two cycles after it gave a tag, so two tags of one bank
 are never given in consecutive cycles while another bank can give one. The two queues take turns when both can send. The
 fabric credits of a two-beat TLP are checked and taken at its first beat.
 

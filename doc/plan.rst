@@ -192,13 +192,17 @@ enable on ``scan_en``, except the dividers' gates, whose test enable is tied
 low so that the divided clocks stay low in scan.
 
 The ring node of a partition leaves the unit field of its read responses at
-0, and the hub fills in the partition's number. At most two responses wait
-for ``ring_up_ready`` in the node, and a third is lost. The node drops
+0, and the hub fills in the partition's number. Five responses can wait
+for ``ring_up_ready`` in the node (the output register and four entries
+behind it), and a further one is lost. The node drops
 unknown kinds and credit packets of pool 2 or 3 without a count. The hub
 passes kinds 1 to 4 for units 0 to 3 down to the partitions and takes kinds 1
 and 2 for unit 15. It drops and counts the rest (register 0x0005). Its
-response queue has 4 entries. A register response that finds it full is lost
-and counted in the same register, and partition responses are taken one
+response queue has 8 entries. The partitions are given ready only while
+their responses in the queue and in flight stay within 4, so the other 4
+entries are kept for the top's registers. A register response that finds the
+queue full is lost and counted in the same register, which takes more than
+four reads outstanding to the top. Partition responses are taken one
 partition at a time, so one can wait up to 4 ring cycles. A register response
 goes ahead of a partition response that arrives with it. The partitions'
 status counters count in the core domain and clear on the core reset, not on

@@ -245,7 +245,7 @@ module bank_pipeline
       s3_release <= s2_valid && finished;
       rh_valid <= s2_valid && counted;
       rh_drop <= s2_valid && !counted && s2_entry[QE_DATA_BIT];
-      rh_line_back <= s2_valid && counted && s2_entry[QE_DATA_BIT];
+      rh_line_back <= s2_valid && counted && s2_entry[QE_DATA_BIT] && (s2_len != 8'd0);
       stray_pulse <= s2_valid && !counted;
       error_pulse <= s2_valid && counted && (s2_status != 3'd0);
       table_write <= s2_claim ? counted : take;

@@ -60,7 +60,6 @@ module cpl_land
   logic [3:0]              candidate_valid;
   logic [7:0]              candidate_row [BUFFER_GROUPS];
   logic [1:0]              group_turn;
-  logic [3:0]              recent_groups [2];                    // groups of the last two lines, one-hot
   logic [3:0]              preferred;
   logic [3:0]              eligible;
   logic [1:0]              pick;
@@ -88,11 +87,10 @@ module cpl_land
 
   // GROUP PICK
   // Reads wait only on the groups of the lines being read, so the write goes elsewhere when it can.
-  // The crossbar's mask is one cycle old and lacks the two lines landed last, which are added here.
   // The search starts after the last group written, so that writes that cannot avoid reads
   // spread their collisions over the groups.
   always_comb begin
-    preferred = candidate_valid & ~(group_waiting | recent_groups[0] | recent_groups[1]);
+    preferred = candidate_valid & ~group_waiting;
     eligible = preferred != '0 ? preferred : candidate_valid;
     pick = group_turn;
     for (int i = 3; i >= 0; i--) begin
@@ -183,8 +181,6 @@ module cpl_land
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       group_turn <= '0;
-      recent_groups[0] <= '0;
-      recent_groups[1] <= '0;
       free_lines <= 11'(LINES);
       no_line_drops <= '0;
       drop_credit <= '0;
@@ -193,8 +189,6 @@ module cpl_land
       if (allocate) begin
         group_turn <= pick + 2'd1;
       end
-      recent_groups[0] <= allocate ? 4'b0001 << pick : '0;
-      recent_groups[1] <= recent_groups[0];
       free_lines <= free_lines - 11'(allocate) + 11'($countones(line_release));
       if (drop_line && no_line_drops != '1) begin
         no_line_drops <= no_line_drops + 32'd1;

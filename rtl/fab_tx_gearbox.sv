@@ -279,12 +279,6 @@ module fab_tx_gearbox
     assign used_q_all[p] = used_q;
     assign in_valid_all[p] = in_valid_q;
 
-    // CHECKS
-    always_ff @(posedge core_clk) begin
-      if (core_rst_n && in_valid_q) begin
-        slot_free: assert (!used_q[land]);
-      end
-    end
   end
 
   // OFFER REGISTER

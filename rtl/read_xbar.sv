@@ -49,6 +49,9 @@ module read_xbar
   logic [SLOT_W-1:0]       current_slot [4];
   logic [1:0]              current_done [4];                     // halves already read
   logic [3:0]              current_lost;                         // lost its bank last cycle
+  logic [BUFFER_GROUPS-1:0] group_if_load [4];                   // group of the current line after a load
+  logic [BUFFER_GROUPS-1:0] group_if_hold [4];
+  logic [BUFFER_GROUPS-1:0] group_next;
 
   // LINE RELEASE
   logic [3:0]              release_waiting;
@@ -127,17 +130,21 @@ module read_xbar
     end
   end
 
-  // Registered for the landing, which adds the groups of its last two lines itself.
+  // Registered from the lines that are current in the next cycle, so the landing sees the
+  // groups read in the cycle of its write. A write into the group of a line that starts on
+  // that edge would hold back its first half, and a streaming link would lose the beat.
+  always_comb begin
+    group_next = '0;
+    for (int p = 0; p < 4; p++) begin
+      group_next = group_next | (load_current[p] ? group_if_load[p] : group_if_hold[p]);
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       group_waiting <= '0;
     end else begin
-      group_waiting <= '0;
-      for (int p = 0; p < 4; p++) begin
-        if (current_valid[p]) begin
-          group_waiting[current_line[p][1:0]] <= 1'b1;
-        end
-      end
+      group_waiting <= group_next;
     end
   end
 
@@ -199,6 +206,8 @@ module read_xbar
       tail_if_hold = pending_tail[p] + PTR_W'(read_push[p]);
       tail_if_load = pending_empty ? pending_tail[p] : tail_if_hold;
       head_if_load = pending_empty ? pending_head[p] : pending_head[p] + 1'b1;
+      group_if_load[p] = (!pending_empty || read_push[p]) ? BUFFER_GROUPS'(1) << next_entry[1:0] : '0;
+      group_if_hold[p] = current_valid[p] ? BUFFER_GROUPS'(1) << current_line[p][1:0] : '0;
     end
 
     always_ff @(posedge clk_core) begin

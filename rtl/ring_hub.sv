@@ -30,8 +30,9 @@ module ring_hub
   output logic [31:0]           drop_count
 );
 
-  localparam int QUEUE_DEPTH = 4;
-  localparam int PTR_W = 2;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int PTR_W = 3;
+  localparam int PART_ROOM = 4;                     // entries the partitions may fill
 
   logic                 in_valid_q;
   logic [RING_W-1:0]    in_data_q;
@@ -61,6 +62,9 @@ module ring_hub
   logic [PTR_W:0]       count_q;
   logic [PTR_W:0]       count_next;
   logic                 pop;
+  logic                 pop_part;
+  logic [PTR_W:0]       part_count_q;
+  logic [PTR_W:0]       part_next;
   logic                 resp_fits;
   logic                 resp_write;
   logic                 resp_lost;
@@ -170,15 +174,18 @@ module ring_hub
   end
 
   // RESPONSE QUEUE
-  // Responses from the registers cannot wait, so the partitions are offered
-  // ready only while two entries stay free for them after every write in flight.
+  // Responses from the registers cannot wait, so four entries are kept for them.
+  // The partitions are offered ready only while their own share stays within
+  // PART_ROOM after every transfer in flight, and otherwise wait in their nodes.
   assign pop = !pass && count_q != '0;
+  assign pop_part = pop && queue[rd_ptr_q][RP_UNIT_LSB +: 4] != RING_UNIT_TOP;
   assign resp_fits = count_q - (PTR_W+1)'(pop) + (PTR_W+1)'(up_any) < (PTR_W+1)'(QUEUE_DEPTH);
   assign resp_write = read_valid && resp_fits;
   assign resp_lost = read_valid && !resp_fits;
   assign up_ptr = wr_ptr_q + PTR_W'(resp_write);
   assign count_next = count_q + (PTR_W+1)'(resp_write) + (PTR_W+1)'(up_any) - (PTR_W+1)'(pop);
-  assign space_ok = count_next + (PTR_W+1)'(|ring_up_ready) <= (PTR_W+1)'(QUEUE_DEPTH - 3);
+  assign part_next = part_count_q + (PTR_W+1)'(up_any) - (PTR_W+1)'(pop_part);
+  assign space_ok = part_next + (PTR_W+1)'(|ring_up_ready) <= (PTR_W+1)'(PART_ROOM - 1);
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -212,10 +219,12 @@ module ring_hub
       wr_ptr_q <= '0;
       rd_ptr_q <= '0;
       count_q <= '0;
+      part_count_q <= '0;
     end else begin
       wr_ptr_q <= wr_ptr_q + PTR_W'(resp_write) + PTR_W'(up_any);
       rd_ptr_q <= rd_ptr_q + PTR_W'(pop);
       count_q <= count_next;
+      part_count_q <= part_next;
     end
   end
 

@@ -27,6 +27,8 @@ module ring_node
   output logic [11:0]       credit_received
 );
 
+  localparam int WAIT_DEPTH = 4;
+
   logic              in_valid;
   logic [RING_W-1:0] in_data;
   logic [3:0]        in_kind;
@@ -35,8 +37,13 @@ module ring_node
   logic [7:0]        read_source;
   logic [15:0]       read_addr;
   logic [RING_W-1:0] response;
-  logic              waiting_valid;
-  logic [RING_W-1:0] waiting_data;
+  logic [RING_W-1:0] waiting_q [WAIT_DEPTH];
+  logic [1:0]        wait_wr_q;
+  logic [1:0]        wait_rd_q;
+  logic [2:0]        wait_count_q;
+  logic              waiting_any;
+  logic              wait_push;
+  logic              wait_pop;
   logic              up_free;
   logic              fields_unused;
 
@@ -77,32 +84,46 @@ module ring_node
   assign response = {read_source, RING_READ_RESP, 4'd0, read_addr, read_data};
 
   assign up_free = !up_valid || up_ready;
+  assign waiting_any = wait_count_q != 3'd0;
+  assign wait_pop = up_free && waiting_any;
+
+  // A response goes straight to the output register when nothing waits ahead
+  // of it. One that finds the output register and every waiting entry full is
+  // lost, which takes more than four reads outstanding.
+  assign wait_push = read_valid && !(up_free && !waiting_any) && wait_count_q != 3'(WAIT_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       up_valid <= 1'b0;
-      waiting_valid <= 1'b0;
     end else if (up_free) begin
-      up_valid <= waiting_valid || read_valid;
-      waiting_valid <= waiting_valid && read_valid;
-    end else begin
-      waiting_valid <= waiting_valid || read_valid;
+      up_valid <= waiting_any || read_valid;
     end
   end
 
-  // A response that finds both registers full is lost, as a read in flight
-  // during a ring reset is.
   always_ff @(posedge clk) begin
-    if (up_free && waiting_valid) begin
-      up_data <= waiting_data;
+    if (wait_pop) begin
+      up_data <= waiting_q[wait_rd_q];
     end else if (up_free && read_valid) begin
       up_data <= response;
     end
   end
 
+  // WAITING RESPONSES
   always_ff @(posedge clk) begin
-    if (read_valid && (up_free ? waiting_valid : !waiting_valid)) begin
-      waiting_data <= response;
+    if (wait_push) begin
+      waiting_q[wait_wr_q] <= response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_wr_q <= '0;
+      wait_rd_q <= '0;
+      wait_count_q <= '0;
+    end else begin
+      wait_wr_q <= wait_wr_q + 2'(wait_push);
+      wait_rd_q <= wait_rd_q + 2'(wait_pop);
+      wait_count_q <= wait_count_q + 3'(wait_push) - 3'(wait_pop);
     end
   end
 
