@@ -1,0 +1,60 @@
+source flow/platform.tcl
+source flow/$::env(LEVEL)/settings.tcl
+read_stage scan_stitch slow
+
+# CONSTRAINTS
+# The SDC reads its port budgets against ideal clocks until the tree is built.
+set ::clock_tree_built 0
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -skip_initial_place -density [placement_density $density_margin $density_least]
+estimate_parasitics -placement
+report_worst_slack -max
+
+# REPAIR DESIGN
+# A port that runs straight to a partition pin keeps its plain wire: the partition buffers its own pins, and a
+# port buffer could only stand in rows far from the pin.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {$feedthrough_ports ne "" && [regexp $feedthrough_ports [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+buffer_ports
+repair_design
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+report_worst_slack -max
+
+# REPAIR TIMING
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > [report_file place_setup.rpt]
+report_failing_paths -format tsv -max_count 200 -file [report_file place_failing.tsv]
+report_design_area
+
+# THRESHOLD SHARES
+set flavors {}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    dict incr flavors $flavor
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $flavors]]
+set report [open [report_file place_cells.rpt] w]
+dict for {flavor count} $flavors {
+  puts $report [format "%-3s %7d %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
+}
+close $report
+
+write_stage place

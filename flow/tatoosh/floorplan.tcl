@@ -1,0 +1,101 @@
+source flow/platform.tcl
+source flow/tatoosh/settings.tcl
+
+# DESIGN
+read_platform_lefs $macro_lefs
+read_corner_libraries slow $macro_libs
+read_verilog $::env(NETLIST)
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set partition_master [$db findMaster tatoosh_port]
+set bank_master [$db findMaster fakeram_256x128]
+set partition_width [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+
+# OUTLINE
+# The width is set by the row of partitions. The height is what the measured areas need at the target
+# utilization, but never less than the stack of partition, transport band, two bank rows and gearbox band.
+lassign [instance_areas] cell_area block_area
+set partition_pitch [expr {ceil(($partition_width + $partition_channel) / $track_step) * $track_step}]
+set channel [expr {$partition_pitch - $partition_width}]
+set core_width [expr {3 * $partition_pitch + $partition_width}]
+set core_sites [expr {int(ceil($core_width / $site_width))}]
+set core_width [expr {$core_sites * $site_width}]
+set area_height [expr {($cell_area + $block_area) / ($utilization / 100.0) / $core_width}]
+set stack_height [expr {$partition_height + $transport_band + 2 * $bank_height + $bank_row_gap + $gearbox_band}]
+set core_rows [expr {int(ceil(max($area_height, $stack_height) / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+
+# Height beyond the stack goes to the two logic bands in proportion.
+set spare [expr {$core_height - $stack_height}]
+set transport [expr {$transport_band + $spare * $transport_band / ($transport_band + $gearbox_band)}]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+puts [format "outline: cells %.1f um2, blocks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%, channel %.3f um" \
+  $cell_area $block_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $block_area) / ($core_width * $core_height)}] $channel]
+
+# PARTITIONS
+# Each partition abuts the bottom edge of the core above its transaction layer pins.
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$core_margin + $index * $partition_pitch}]
+  place_macro -macro_name u_port$index -location [list $x $core_margin] -orientation R0 -exact
+}
+
+# BANKS
+# Cluster k stands above u_port<k>. Its two facing pairs share the logic channel between their pin edges, and
+# each pair holds the two halves of one group: groups 0 and 1 in the lower row, 2 and 3 in the upper row.
+# A cluster is centred on its partition, and a back-to-back gap no narrower than the partition channel keeps
+# it from overhanging the partition.
+set pair_width [expr {2 * $bank_width + $logic_channel}]
+set back_gap [expr {($partition_pitch - 2 * $pair_width) / 2}]
+set least_gap [expr {max($back_gap_least, $channel)}]
+if {$back_gap > $back_gap_limit || $back_gap < $least_gap} {
+  set back_gap [expr {min($back_gap_limit, max($least_gap, $back_gap))}]
+  set pair_width [expr {$partition_pitch / 2 - $back_gap}]
+}
+set cluster_offset [expr {($partition_width - 2 * $pair_width - $back_gap) / 2}]
+set channel_width [expr {$pair_width - 2 * $bank_width}]
+set row_bottom [expr {$core_margin + $partition_height + $transport}]
+set bank_count 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $bank_master} continue
+  if {![regexp $bank_pattern [$inst getName] -> cluster group half]} {
+    error "bank [$inst getName] does not match the bank pattern"
+  }
+  set pair [expr {$group % 2}]
+  set row [expr {$group / 2}]
+  set x [expr {$core_margin + $cluster * $partition_pitch + $cluster_offset + $pair * ($pair_width + $back_gap)}]
+  if {$half} {
+    set x [expr {$x + $bank_width + $channel_width}]
+    set orientation R0
+  } else {
+    set orientation MY
+  }
+  set y [expr {$row_bottom + $row * ($bank_height + $bank_row_gap)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  incr bank_count
+}
+if {$bank_count != 32} {
+  error "expected 32 banks, found $bank_count"
+}
+puts [format "banks: logic channel %.3f um, back-to-back gap %.3f um, transport band %.3f um" \
+  $channel_width $back_gap $transport]
+
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
+
+# PINS
+source flow/tatoosh/pins.tcl
+
+write_stage floorplan

@@ -1,0 +1,67 @@
+# DESIGN
+set design tatoosh
+set partition_dir $::env(PARTITION_DIR)
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $partition_dir/tatoosh_port.estimate.lef]
+set macro_libs [list $lib_dir/fakeram_256x128.lib $partition_dir/tatoosh_port_CORNER.estimate.lib]
+
+# FLOORPLAN
+set utilization 62.0                    ;# cells, banks and partition outlines over the core, percent
+set core_margin 2.16                    ;# die to core on every side, um
+set track_step 0.144
+set partition_channel 3.0               ;# least plain channel between partitions, um
+set transport_band 10.0                 ;# crossbar registers above the partitions, um
+set gearbox_band 14.0                   ;# under the fabric pins, um
+set bank_row_gap 2.16                   ;# between the two bank rows, um
+set logic_channel 35.0                  ;# between the pin edges of a facing pair, um
+set back_gap_limit 10.0                 ;# between back-to-back pairs, um
+set back_gap_least 2.0
+set halo_x 4.0
+set halo_y 1.08
+set row_min_width 14.0
+set routing_layers M2-M7
+set clock_layers M4-M7
+# Bank name to its cluster, group and half; cluster k holds slices k and k+4 of every group.
+set bank_pattern {u_cluster([0-3])\.u_bank_g([0-3])_h([01])\.}
+
+# PINS
+set pin_layers_top {M5 M7}
+set pin_layers_left {M4 M6}
+set pin_corner_keepout 4.0
+set header_span 110.0                   ;# middle of the top edge for the fabric headers, um
+
+# POWER GRID
+set tap_distance 25
+set grid_pin_layers {M7}
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
+set core_straps [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7]
+# Vias between M6 and M7 need a wider cut pitch than pdngen's default to meet the via spacing rule.
+set core_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 {0.08 0.08}}}
+set macro_grids {
+  {fakeram_256x128 1.0 {{M4 M5}}}
+  {tatoosh_port 0.0 {{M6 M7 {0.08 0.08}}}}
+}
+
+# SCAN
+set scan_chains 8
+set scan_domains {core fab ring}
+# Registers of these instances stay off the chains: the divider and the phase strobe registers.
+set scan_exclude {{(^|\.)u_div\.} {(^|\.)u_strobe_[^.]*\.}}
+set scan_domain_roots {
+  core {port clk_core}
+  fab {inst {(^|\.)u_div\.(g_half\.)?u_half_buf\.}}
+  ring {inst {(^|\.)u_div\.u_quarter_buf\.}}
+}
+# Database names keep the backslash before a bracket.
+set scan_sync_first {{(^|\.)u_[a-z]*_sync\.stage\\?\[0\\?\]}}
+set scan_en_fanout 24
+set scan_en_buffer BUFx4_ASAP7_75t_R
+
+# PLACEMENT
+set density_margin 0.05                  ;# over the least density that the cells need
+set density_least 0.55
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* *_ASAP7_75t_SL}
+set setup_margin 0
+set feedthrough_ports {^tl[0-3]_}
