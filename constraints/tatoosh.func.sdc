@@ -66,6 +66,9 @@ set_input_delay {*}$core -max 300 [get_ports {clk_scan scan_mode scan_en scan_in
 set_input_delay {*}$core -min 0 [get_ports {clk_scan scan_mode scan_en scan_in*}]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# A scan output carries no functional data, since scan_en is 0 in this mode;
+# the chains are timed in the scan mode.
+set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # The reset pins are asynchronous and each feeds only the first register of its

@@ -39,24 +39,33 @@ set_output_delay {*}$core -max 300 [get_ports -filter "direction == output" tl_*
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" tl_*]
 
 # LINKS FROM THE TOP
+# The top keeps its register for every partition port beside the pin, so a
+# budget covers its clock-to-output (95 ps), under 40 um of wire, and 120 ps
+# of skew between the levels.
 set links_in [get_ports {cpl_hdr_valid* cpl_hdr[*] xb_valid xb_slot[*] xb_half xb_data* tx_ready tx_uio_hold div_sync rst_core_n}]
-set_input_delay {*}$core -max 450 $links_in
+set_input_delay {*}$core -max 250 $links_in
 set_input_delay {*}$core -min 0 $links_in
 
 # LINKS TO THE TOP
 set links_out [get_ports {cpl_credit* xb_slot_release* tx_valid tx_hdr* tx_data*}]
-set_output_delay {*}$core -max 400 $links_out
+set_output_delay {*}$core -max 250 $links_out
 set_output_delay {*}$core -min 0 $links_out
 
 # RING LINK
+# The partition's timing view relates its ring pins to its clk_core pin, since
+# clk_ring is made inside it, so the top times the ring link against one core
+# period. These budgets keep the partition's side of it within 420 ps.
 set ring [at_mean_arrival clk_ring]
-set_input_delay {*}$ring -max 600 [get_ports {ring_dn_valid ring_dn_data* ring_up_ready rst_ring_n}]
+set_input_delay {*}$ring -max 2450 [get_ports {ring_dn_valid ring_dn_data* ring_up_ready rst_ring_n}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_dn_valid ring_dn_data* ring_up_ready rst_ring_n}]
-set_output_delay {*}$ring -max 600 [get_ports {ring_up_valid ring_up_data*}]
+set_output_delay {*}$ring -max 2450 [get_ports {ring_up_valid ring_up_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_up_valid ring_up_data*}]
 
 # TEST PORTS
-set_input_delay {*}$core -max 450 [get_ports {scan_mode scan_en scan_in*}]
+set_input_delay {*}$core -max 250 [get_ports {scan_mode scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_mode scan_en scan_in*}]
-set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -max 250 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# A scan output carries no functional data, since scan_en is 0 in this mode;
+# the chains are timed in the scan mode.
+set_false_path -to [get_ports scan_out*]

@@ -455,6 +455,48 @@ The skew limits are 60 ps inside a partition, 120 ps for a domain across the
 hierarchy and 120 ps between ``clk_core`` and a divided clock at every
 crossing register. SRAM clock pins count as sinks of the same balance.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides of every partition port are registered, and the top keeps its
+register for each partition port beside the pin (a register slice per
+partition in the transport band for the request and ring links), so the
+boundary wire is short. A budget is the top's share of the cycle at the
+partition pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - top's share
+     - derivation
+     - partition's share
+   * - ``cpl_*``, ``xb_*``, ``tx_ready``, ``tx_uio_hold``, ``div_sync``, ``rst_core_n`` (in)
+     - ``clk_core``
+     - 250 ps
+     - clock-to-output 95 ps, under 40 um of wire 20 ps, derate 6 ps, skew
+       between the levels up to 120 ps
+     - 468 ps
+   * - ``cpl_credit``, ``xb_slot_release``, ``tx_valid``, ``tx_hdr``, ``tx_data`` (out)
+     - ``clk_core``
+     - 250 ps
+     - wire 20 ps, setup 25 ps, derate 3 ps, skew up to 120 ps, margin
+     - 468 ps
+   * - ``tl_*``
+     - ``clk_core``
+     - 300 ps
+     - the transaction layer's budget, across the abutted edge
+     - 418 ps
+   * - ``ring_*``, ``rst_ring_n``
+     - ``clk_ring``
+     - 2,450 ps
+     - the partition's timing view relates its ring pins to its ``clk_core``
+       pin, because ``clk_ring`` is made inside it, so the top times the ring
+       link against one core period; the partition keeps its side within
+       that
+     - 424 ps
+
 Modes
 -----
 

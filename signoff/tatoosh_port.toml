@@ -28,9 +28,10 @@ stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains; the RTL ties scan_out low"
 
 # PORT BUDGETS
-# Both sides of every partition port are registered. A budget is the top's
-# share of the cycle: its clock-to-output and up to 450 um of boundary wire for
-# an input, the wire and its setup for an output, and the skew between levels.
+# Both sides of every partition port are registered, and the top keeps its
+# register beside the pin. A budget is the top's share of the cycle: its
+# clock-to-output or setup, under 40 um of wire, and the skew between levels.
+# The ring pins are timed by the top against one core period (see the SDC).
 [[timing.port]]
 name = ["tl_*"]
 modes = ["func"]
@@ -42,22 +43,22 @@ load_ff = 5.0
 [[timing.port]]
 name = ["cpl_hdr_valid", "cpl_hdr", "xb_valid", "xb_slot", "xb_half", "xb_data", "tx_ready", "tx_uio_hold", "div_sync", "rst_core_n", "scan_mode", "scan_en", "scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.250]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["cpl_credit", "xb_slot_release", "tx_valid", "tx_hdr", "tx_data", "scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.250]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["ring_*", "rst_ring_n"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 2.450]
+output_ns = [0.0, 2.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
