@@ -1,0 +1,67 @@
+Runs
+====
+
+Every run below was made from the commit named in its record, on the
+project's machine (15 cores, 48 GB), with 4 threads. Slack is at the slow
+corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, in
+func mode, with 5% OCV and the specification's uncertainty. Placement slack
+uses ideal clocks and estimated wires, so it is a step towards sign-off, not
+a sign-off figure. Figures that rest on the SRAM views are estimates, since
+both SRAMs have a typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - router DRC
+     - cell area (um2)
+   * - S1
+     - partition
+     - synthesis
+     - -191
+     - -17,493
+     - n/a
+     - n/a
+     - n/a
+     - 16,120
+   * - S1
+     - top
+     - synthesis
+     - -241
+     - -51,204
+     - n/a
+     - n/a
+     - n/a
+     - 59,665 (with banks)
+   * - P1
+     - partition
+     - placement
+     - -20.7
+     - -38.9
+     - -5.5
+     - not routed
+     - not routed
+     - 19,736
+   * - P1
+     - top
+     - placement
+     - -416
+     - -53,210
+     - -8.4
+     - not routed
+     - not routed
+     - see record
+
+Records
+-------
+
+- ``s1_synthesis.rst``: first synthesis at full size, cell counts by level
+  and unit, and the choice of ``HDR_SLOTS``.
+- ``p1_placement.rst``: first placement of both levels and what it decided.
+- ``b1_bench.rst``: first runs of the testbench on the integrated RTL.
