@@ -32,6 +32,8 @@
     "rtl/ring_node.sv",
     "rtl/status_counter.sv",
     "rtl/tatoosh_port.sv",
+    "rtl/port_slice.sv",
+    "rtl/tx_link_queue.sv",
     "rtl/tatoosh.sv"
   ],
   "inc": [],

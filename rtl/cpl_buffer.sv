@@ -8,6 +8,7 @@ module cpl_buffer
   input  logic                            scan_en,
 
   // LINE WRITE
+  input  logic                            line_valid,
   input  logic                            write_valid,
   input  logic [1:0]                      write_group,
   input  logic [7:0]                      write_row,
@@ -29,7 +30,7 @@ module cpl_buffer
   // CLUSTERS
   buffer_cluster u_cluster0 (
     .clk_core(clk_core), .rst_core_n(rst_core_n), .scan_en(scan_en),
-    .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
+    .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[4*128 +: 128], write_data[0*128 +: 128]}),
     .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
     .read_data(cluster_data[0])
@@ -37,7 +38,7 @@ module cpl_buffer
 
   buffer_cluster u_cluster1 (
     .clk_core(clk_core), .rst_core_n(rst_core_n), .scan_en(scan_en),
-    .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
+    .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[5*128 +: 128], write_data[1*128 +: 128]}),
     .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
     .read_data(cluster_data[1])
@@ -45,7 +46,7 @@ module cpl_buffer
 
   buffer_cluster u_cluster2 (
     .clk_core(clk_core), .rst_core_n(rst_core_n), .scan_en(scan_en),
-    .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
+    .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[6*128 +: 128], write_data[2*128 +: 128]}),
     .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
     .read_data(cluster_data[2])
@@ -53,7 +54,7 @@ module cpl_buffer
 
   buffer_cluster u_cluster3 (
     .clk_core(clk_core), .rst_core_n(rst_core_n), .scan_en(scan_en),
-    .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
+    .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[7*128 +: 128], write_data[3*128 +: 128]}),
     .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
     .read_data(cluster_data[3])

@@ -60,6 +60,7 @@ module cpl_land
   logic [3:0]              candidate_valid;
   logic [7:0]              candidate_row [BUFFER_GROUPS];
   logic [1:0]              group_turn;
+  logic [3:0]              group_written;                        // one-hot group of the last cycle's write
   logic [3:0]              preferred;
   logic [3:0]              eligible;
   logic [1:0]              pick;
@@ -69,6 +70,7 @@ module cpl_land
   logic [LINE_IDX_W-1:0]   new_line;
   logic [10:0]             free_lines;
   logic [31:0]             no_line_drops;
+  logic                    no_line_full;                         // the drop count has saturated
 
   // INPUT REGISTERS
   logic [4*EGRESS_SLOTS-1:0] slot_release;
@@ -90,7 +92,7 @@ module cpl_land
   // The search starts after the last group written, so that writes that cannot avoid reads
   // spread their collisions over the groups.
   always_comb begin
-    preferred = candidate_valid & ~group_waiting;
+    preferred = candidate_valid & ~group_waiting & ~group_written;
     eligible = preferred != '0 ? preferred : candidate_valid;
     pick = group_turn;
     for (int i = 3; i >= 0; i--) begin
@@ -181,18 +183,22 @@ module cpl_land
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       group_turn <= '0;
+      group_written <= '0;
       free_lines <= 11'(LINES);
       no_line_drops <= '0;
+      no_line_full <= 1'b0;
       drop_credit <= '0;
       slot_release <= '0;
     end else begin
       if (allocate) begin
         group_turn <= pick + 2'd1;
       end
+      group_written <= allocate ? 4'b1 << pick : '0;
       free_lines <= free_lines - 11'(allocate) + 11'($countones(line_release));
-      if (drop_line && no_line_drops != '1) begin
+      if (drop_line && !no_line_full) begin
         no_line_drops <= no_line_drops + 32'd1;
       end
+      no_line_full <= no_line_full || (drop_line && no_line_drops == 32'hFFFF_FFFE);
       drop_credit <= '0;
       if (drop_line) begin
         drop_credit[{lane_partition[0], lane_fields[0][DH_TAG_LSB +: 2]}] <= 1'b1;
@@ -233,10 +239,28 @@ module cpl_land
     logic [ROW_W-1:0]         tail_row;
     logic [ROW_W-1:0]         tail_row_next;
     logic [COUNT_W-1:0]       count;
+    logic [H-1:0]             head_onehot;                       // head_bank, one-hot
+    logic [QUEUE_ROWS-1:0]    bank_row [H];                      // row each bank reads at the head, one-hot
+    logic [H-1:0]             drain_onehot;                      // copy of head_onehot for the drain
+    logic [QUEUE_ROWS-1:0]    drain_row [H];                     // copy of bank_row for the drain
+    logic [H-1:0]             bank_has_data;
+    logic [H-1:0]             head_has_data;
+    logic [H:0]               step;                              // one-hot number of entries drained
+    logic [BANK_W-1:0]        bank_after [H+1];
+    logic [ROW_W-1:0]         row_after [H+1];
+    logic [ROW_W-1:0]         row_next_after [H+1];
+    logic [COUNT_W-1:0]       count_after [H+1];
+    logic [H-1:0]             onehot_after [H+1];
+    logic [QUEUE_ROWS-1:0]    bank_row_after [H+1][H];
+    logic [BANK_W-1:0]        head_bank_next;
+    logic [ROW_W-1:0]         head_row_new;
+    logic [ROW_W-1:0]         head_row_next_new;
+    logic [COUNT_W-1:0]       count_next;
+    logic [H-1:0]             head_onehot_next;
+    logic [QUEUE_ROWS-1:0]    bank_row_next [H];
     logic [ENTRY_W-1:0]       bank_out [H];
     logic [ENTRY_W-1:0]       head_entry [H];
     logic [H-1:0]             drain;
-    logic [LANE_W-1:0]        drained;
     logic                     drain_data;
     logic [LINE_IDX_W-1:0]    drain_line;
     logic                     bypass;
@@ -248,6 +272,7 @@ module cpl_land
     logic [H-1:0]             staged;                            // lanes waiting to be written
     logic [LANE_W-1:0]        staged_position [H];
     logic [LANE_W-1:0]        staged_count;
+    logic [LANE_W-1:0]        staged_total;                      // staged lanes, counted when they are staged
     logic [COUNT_W-1:0]       count_base;
 
     // ARRIVALS
@@ -271,14 +296,38 @@ module cpl_land
 
     // QUEUE HEAD
     // Entry n of the queue sits in bank n mod H, so the H oldest entries are in distinct banks.
+    // The head is read through one-hot row and bank registers, which keeps the pointer decode
+    // out of the drain.
     always_comb begin
       for (int b = 0; b < H; b++) begin
-        logic [ROW_W-1:0] row;
-        row = BANK_W'(b) < head_bank ? head_row_next : head_row;
-        bank_out[b] = storage[b][row];
+        bank_out[b] = '0;
+        for (int r = 0; r < QUEUE_ROWS; r++) begin
+          bank_out[b] = bank_out[b] | (storage[b][r] & {ENTRY_W{bank_row[b][r]}});
+        end
       end
       for (int i = 0; i < H; i++) begin
-        head_entry[i] = bank_out[add_bank(head_bank, i)];
+        head_entry[i] = '0;
+        for (int b = 0; b < H; b++) begin
+          head_entry[i] = head_entry[i] | (bank_out[add_bank(BANK_W'(b), i)] & {ENTRY_W{head_onehot[b]}});
+        end
+      end
+    end
+
+    // The drain needs only the has-data bits. They are read through their own copies of the
+    // one-hot registers, which must stay separate in synthesis, so that the wide header select
+    // does not load the start of the drain.
+    always_comb begin
+      for (int b = 0; b < H; b++) begin
+        bank_has_data[b] = 1'b0;
+        for (int r = 0; r < QUEUE_ROWS; r++) begin
+          bank_has_data[b] = bank_has_data[b] | (storage[b][r][DH_DATA_BIT] && drain_row[b][r]);
+        end
+      end
+      for (int i = 0; i < H; i++) begin
+        head_has_data[i] = 1'b0;
+        for (int b = 0; b < H; b++) begin
+          head_has_data[i] = head_has_data[i] | (bank_has_data[add_bank(BANK_W'(b), i)] && drain_onehot[b]);
+        end
       end
     end
 
@@ -288,19 +337,55 @@ module cpl_land
     always_comb begin
       logic run;
       run = 1'b1;
-      drained = '0;
       for (int i = 0; i < H; i++) begin
         if (COUNT_W'(i) >= count) begin
           run = 1'b0;
         end
-        if (head_entry[i][DH_DATA_BIT] && (i != 0 || !slot_ready)) begin
+        if (head_has_data[i] && (i != 0 || !slot_ready)) begin
           run = 1'b0;
         end
         drain[i] = run;
-        drained = drained + LANE_W'(run);
       end
-      drain_data = drain[0] && head_entry[0][DH_DATA_BIT];
+      drain_data = drain[0] && head_has_data[0];
       drain_line = head_entry[0][FIELDS_W +: LINE_IDX_W];
+      step[0] = !drain[0];
+      for (int i = 1; i < H; i++) begin
+        step[i] = drain[i-1] && !drain[i];
+      end
+      step[H] = drain[H-1];
+    end
+
+    // HEAD AFTER THE DRAIN
+    // Every outcome is prepared from registers, and the drain only picks one of them.
+    always_comb begin
+      for (int i = 0; i <= H; i++) begin
+        bank_after[i] = add_bank(head_bank, i);
+        row_after[i] = bank_carry(head_bank, i) ? head_row_next : head_row;
+        row_next_after[i] = bank_carry(head_bank, i) ? next_row(head_row_next) : head_row_next;
+        count_after[i] = count_base - COUNT_W'(i);
+        onehot_after[i] = H'(1) << bank_after[i];
+        for (int b = 0; b < H; b++) begin
+          bank_row_after[i][b] = QUEUE_ROWS'(1) << (BANK_W'(b) < bank_after[i] ? row_next_after[i] : row_after[i]);
+        end
+      end
+      head_bank_next = '0;
+      head_row_new = '0;
+      head_row_next_new = '0;
+      count_next = '0;
+      head_onehot_next = '0;
+      for (int b = 0; b < H; b++) begin
+        bank_row_next[b] = '0;
+      end
+      for (int i = 0; i <= H; i++) begin
+        head_bank_next = head_bank_next | (bank_after[i] & {BANK_W{step[i]}});
+        head_row_new = head_row_new | (row_after[i] & {ROW_W{step[i]}});
+        head_row_next_new = head_row_next_new | (row_next_after[i] & {ROW_W{step[i]}});
+        count_next = count_next | (count_after[i] & {COUNT_W{step[i]}});
+        head_onehot_next = head_onehot_next | (onehot_after[i] & {H{step[i]}});
+        for (int b = 0; b < H; b++) begin
+          bank_row_next[b] = bank_row_next[b] | (bank_row_after[i][b] & {QUEUE_ROWS{step[i]}});
+        end
+      end
     end
 
     always_comb begin
@@ -319,7 +404,7 @@ module cpl_land
         staged_position[s] = staged_count;
         staged_count = staged_count + LANE_W'(staged[s]);
       end
-      count_base = count + COUNT_W'(staged_count);
+      count_base = count + COUNT_W'(staged_total);
       for (int b = 0; b < H; b++) begin
         logic [BANK_W-1:0] offset;
         offset = sub_bank(BANK_W'(b), tail_bank);
@@ -361,25 +446,37 @@ module cpl_land
         head_bank <= '0;
         head_row <= '0;
         head_row_next <= ROW_W'(QUEUE_ROWS > 1 ? 1 : 0);
+        head_onehot <= H'(1);
+        drain_onehot <= H'(1);
+        for (int b = 0; b < H; b++) begin
+          bank_row[b] <= QUEUE_ROWS'(1);
+          drain_row[b] <= QUEUE_ROWS'(1);
+        end
         tail_bank <= '0;
         tail_row <= '0;
         tail_row_next <= ROW_W'(QUEUE_ROWS > 1 ? 1 : 0);
         count <= '0;
         staged <= '0;
+        staged_total <= '0;
         slot_free <= '1;
       end else begin
-        head_bank <= add_bank(head_bank, int'(drained));
-        if (bank_carry(head_bank, int'(drained))) begin
-          head_row <= head_row_next;
-          head_row_next <= next_row(head_row_next);
+        head_bank <= head_bank_next;
+        head_row <= head_row_new;
+        head_row_next <= head_row_next_new;
+        head_onehot <= head_onehot_next;
+        drain_onehot <= head_onehot_next;
+        for (int b = 0; b < H; b++) begin
+          bank_row[b] <= bank_row_next[b];
+          drain_row[b] <= bank_row_next[b];
         end
         staged <= enqueue ? mine : '0;
+        staged_total <= enqueue ? LANE_W'($countones(mine)) : '0;
         tail_bank <= add_bank(tail_bank, int'(staged_count));
         if (bank_carry(tail_bank, int'(staged_count))) begin
           tail_row <= tail_row_next;
           tail_row_next <= next_row(tail_row_next);
         end
-        count <= count_base - COUNT_W'(drained);
+        count <= count_next;
         slot_free <= (slot_free & ~(EGRESS_SLOTS'(slot_taken) << free_slot)) | slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
       end
     end

@@ -15,7 +15,7 @@ module read_xbar
   output logic [1:0]                      line_release,          // port r serves partitions 2r and 2r+1
   output logic [2*LINE_IDX_W-1:0]         line_release_index,
 
-  // LINE WRITE OF THIS CYCLE
+  // LINE WRITE OF THE LANDING
   input  logic                            write_valid,
   input  logic [1:0]                      write_group,
 
@@ -51,6 +51,7 @@ module read_xbar
   logic [3:0]              current_lost;                         // lost its bank last cycle
   logic [BUFFER_GROUPS-1:0] group_if_load [4];                   // group of the current line after a load
   logic [BUFFER_GROUPS-1:0] group_if_hold [4];
+  logic [BUFFER_GROUPS-1:0] group_if_wait [4];                   // group of the line behind the current one
   logic [BUFFER_GROUPS-1:0] group_next;
 
   // LINE RELEASE
@@ -58,6 +59,8 @@ module read_xbar
   logic [LINE_IDX_W-1:0]   release_line [4];
 
   // ARBITRATION
+  logic                    bank_write_valid;                     // line write the banks take this cycle
+  logic [1:0]              bank_write_group;
   logic [1:0]              turn;
   logic [5:0]              lower_first;                          // per pair of partitions
   logic [3:0]              ahead [4];                            // ahead[p][q]: q goes before p
@@ -76,7 +79,7 @@ module read_xbar
   logic [2:0]              access_bank [4];
   logic [SLOT_W-1:0]       access_slot [4];
   logic [3:0]              output_valid;
-  logic [2:0]              output_bank [4];
+  logic [3:0]              output_half;
   logic [SLOT_W-1:0]       output_slot [4];
 
   // DATA STAGES
@@ -99,6 +102,21 @@ module read_xbar
     end
   end
 
+  // BANK WRITE
+  // The clusters register the landing's write before their banks, and this copy
+  // follows them so the grant sees the write in the cycle the banks take it.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      bank_write_valid <= 1'b0;
+    end else begin
+      bank_write_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    bank_write_group <= write_group;
+  end
+
   // GRANTS
   // A partition gives way to a higher-ranked one on the same group and half, and every read
   // gives way to the line write of this cycle in its group. Each bank finds the same winner
@@ -111,7 +129,7 @@ module read_xbar
           grant[p] = 1'b0;
         end
       end
-      if (write_valid && write_group == current_line[p][1:0]) begin
+      if (bank_write_valid && bank_write_group == current_line[p][1:0]) begin
         grant[p] = 1'b0;
       end
       finish[p] = grant[p] && current_done[p] != 2'b00;
@@ -130,13 +148,15 @@ module read_xbar
     end
   end
 
-  // Registered from the lines that are current in the next cycle, so the landing sees the
-  // groups read in the cycle of its write. A write into the group of a line that starts on
-  // that edge would hold back its first half, and a streaming link would lose the beat.
+  // The banks take a landing write one cycle after the landing picks its group, so the landing
+  // is shown every group that can be read in that later cycle: the lines current in the next
+  // cycle and the line that waits behind each. A write into the group of a line that starts on
+  // that edge would hold back its first half, and a streaming link would lose the beat. The
+  // line the landing has just pushed is left to the landing, which keeps its last group.
   always_comb begin
     group_next = '0;
     for (int p = 0; p < 4; p++) begin
-      group_next = group_next | (load_current[p] ? group_if_load[p] : group_if_hold[p]);
+      group_next = group_next | (load_current[p] ? group_if_load[p] : group_if_hold[p]) | group_if_wait[p];
     end
   end
 
@@ -194,6 +214,9 @@ module read_xbar
     logic [PTR_W-1:0]         tail_if_load;
     logic [PTR_W-1:0]         tail_if_hold;
     logic [PTR_W-1:0]         head_if_load;
+    logic [PTR_W-1:0]         head_after;
+    logic [PTR_W:0]           count_after;
+    logic [1:0]               wait_group;
     logic [PENDING-1:0]       entry_clock;
     logic [ENTRY_W-1:0]       pending [PENDING];
 
@@ -208,6 +231,13 @@ module read_xbar
       head_if_load = pending_empty ? pending_head[p] : pending_head[p] + 1'b1;
       group_if_load[p] = (!pending_empty || read_push[p]) ? BUFFER_GROUPS'(1) << next_entry[1:0] : '0;
       group_if_hold[p] = current_valid[p] ? BUFFER_GROUPS'(1) << current_line[p][1:0] : '0;
+    end
+
+    always_comb begin
+      head_after = load_current[p] ? head_if_load : pending_head[p];
+      count_after = load_current[p] ? count_if_load : count_if_hold;
+      wait_group = read_push[p] && head_after == pending_tail[p] ? push_entry[1:0] : pending[head_after][1:0];
+      group_if_wait[p] = count_after != '0 ? BUFFER_GROUPS'(1) << wait_group : '0;
     end
 
     always_ff @(posedge clk_core) begin
@@ -320,23 +350,29 @@ module read_xbar
       issue_slot[p] <= current_slot[p];
       access_bank[p] <= issue_bank[p];
       access_slot[p] <= issue_slot[p];
-      output_bank[p] <= access_bank[p];
+      output_half[p] <= access_bank[p][0];
       output_slot[p] <= access_slot[p];
     end
   end
 
   // CLUSTER SELECT AND TRANSPORT
   // Cluster k holds slices k and k+4 of every group, so each partition picks one of the eight
-  // banks of each cluster. The select feeds the first transport register directly and the
-  // second one drives the partition port.
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int k = 0; k < 4; k++) begin
+  // banks of each cluster. Each stream of each cluster has its own one-hot select register
+  // beside the cluster, so no select drives more than its own 128 bits. These copies hold the
+  // same value and must be kept apart by synthesis. The select feeds the first transport
+  // register directly and the second one drives the partition port.
+  for (genvar p = 0; p < 4; p++) begin : g_stream
+    for (genvar k = 0; k < 4; k++) begin : g_cluster
+      logic [7:0] select_q;                                      // one-hot bank of the cluster
+
+      always_ff @(posedge clk_core) begin
+        select_q <= 8'b1 << access_bank[p];
+      end
+
+      always_comb begin
         select_data[p][k] = '0;
         for (int b = 0; b < 8; b++) begin
-          if (output_bank[p] == 3'(b)) begin
-            select_data[p][k] = bank_data[(8*(b/2) + 4*(b%2) + k)*128 +: 128];
-          end
+          select_data[p][k] = select_data[p][k] | (bank_data[(8*(b/2) + 4*(b%2) + k)*128 +: 128] & {128{select_q[b]}});
         end
       end
     end
@@ -355,7 +391,7 @@ module read_xbar
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 4; p++) begin
       transport_slot[p] <= output_slot[p];
-      transport_half[p] <= output_bank[p][0];
+      transport_half[p] <= output_half[p];
       transport_data[p] <= {select_data[p][3], select_data[p][2], select_data[p][1], select_data[p][0]};
       xb_slot[SLOT_W*p +: SLOT_W] <= transport_slot[p];
       xb_half[p] <= transport_half[p];

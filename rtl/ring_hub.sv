@@ -74,6 +74,7 @@ module ring_hub
   logic                 space_ok;
   logic                 dn_clk;
   logic [1:0]           drop_step;
+  logic [32:0]          drop_sum;                   // carry out saturates the count
 
   // INPUT REGISTER
   // The destination is compared on the way in, because ring_node_id is timed
@@ -247,15 +248,16 @@ module ring_hub
 
   // DROP COUNT
   assign drop_step = 2'(dropped) + 2'(resp_lost);
+  assign drop_sum = {1'b0, drop_count} + 33'(drop_step);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= '0;
     end else if (drop_step != 2'd0) begin
-      if (drop_count > 32'hFFFF_FFFF - 32'(drop_step)) begin
+      if (drop_sum[32]) begin
         drop_count <= 32'hFFFF_FFFF;
       end else begin
-        drop_count <= drop_count + 32'(drop_step);
+        drop_count <= drop_sum[31:0];
       end
     end
   end

@@ -108,6 +108,7 @@ module tatoosh
 
 
   localparam int LANE_HDR_W = 22;               // landing header, as the gearbox packs it
+  localparam int TX_LINK_DEPTH = 6;             // gearbox-side request entries per partition
 
   logic                                core_root;
   logic                                fab_root;
@@ -128,6 +129,7 @@ module tatoosh
   logic [HDR_SLOTS-1:0]                land_hdr_valid;
   logic [HDR_SLOTS*LANE_HDR_W-1:0]     land_hdr;
   logic [LINE_W-1:0]                   land_data;
+  logic                                land_line_valid;
   logic                                write_valid;
   logic [1:0]                          write_group;
   logic [7:0]                          write_row;
@@ -155,12 +157,25 @@ module tatoosh
   logic [3:0]                          tx_ready;
   logic [4*REQ_HDR_W-1:0]              tx_hdr;
   logic [4*DATA_W-1:0]                 tx_data;
+  logic [3:0]                          port_tx_valid;
+  logic [3:0]                          port_tx_ready;
+  logic [4*REQ_HDR_W-1:0]              port_tx_hdr;
+  logic [4*DATA_W-1:0]                 port_tx_data;
+  logic [3:0]                          link_tx_valid;
+  logic [4*REQ_HDR_W-1:0]              link_tx_hdr;
+  logic [4*DATA_W-1:0]                 link_tx_data;
+  logic [3:0]                          link_tx_credit;
 
   logic [3:0]                          ring_dn_valid;
   logic [RING_W-1:0]                   ring_dn_data;
   logic [3:0]                          ring_up_valid;
   logic [4*RING_W-1:0]                 ring_up_data;
   logic [3:0]                          ring_up_ready;
+  logic [3:0]                          port_ring_dn_valid;
+  logic [4*RING_W-1:0]                 port_ring_dn_data;
+  logic [3:0]                          port_ring_up_valid;
+  logic [4*RING_W-1:0]                 port_ring_up_data;
+  logic [3:0]                          port_ring_up_ready;
   logic                                access_valid;
   logic                                access_write;
   logic [15:0]                         access_addr;
@@ -256,10 +271,13 @@ module tatoosh
   );
 
   // SHARED BUFFER
+  assign land_line_valid = land_hdr_valid[0] && land_hdr[DH_DATA_BIT];
+
   cpl_buffer u_cpl_buffer (
     .clk_core    (core_root),
     .rst_core_n  (core_rst_n),
     .scan_en     (scan_en),
+    .line_valid  (land_line_valid),
     .write_valid (write_valid),
     .write_group (write_group),
     .write_row   (write_row),
@@ -364,6 +382,185 @@ module tatoosh
     .status           ({status_ring_drops, status_no_line_drops, status_free_lines, status_old_drops, status_epoch})
   );
 
+  // PARTITION LINK SLICES
+  // Each slice is placed beside its partition's pins and each queue beside the
+  // gearbox, so the long wires between them run from register to register.
+  port_slice #(
+    .TX_CREDITS(TX_LINK_DEPTH)
+  ) u_port_slice0 (
+    .clk_core          (core_root),
+    .clk_ring          (ring_root),
+    .rst_core_n        (core_rst_n),
+    .rst_ring_n        (ring_rst_n),
+    .scan_en           (scan_en),
+    .port_tx_valid     (port_tx_valid[0]),
+    .port_tx_ready     (port_tx_ready[0]),
+    .port_tx_hdr       (port_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
+    .port_tx_data      (port_tx_data[0*DATA_W +: DATA_W]),
+    .link_tx_valid     (link_tx_valid[0]),
+    .link_tx_hdr       (link_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
+    .link_tx_data      (link_tx_data[0*DATA_W +: DATA_W]),
+    .link_tx_credit    (link_tx_credit[0]),
+    .port_ring_dn_valid(port_ring_dn_valid[0]),
+    .port_ring_dn_data (port_ring_dn_data[0*RING_W +: RING_W]),
+    .port_ring_up_valid(port_ring_up_valid[0]),
+    .port_ring_up_data (port_ring_up_data[0*RING_W +: RING_W]),
+    .port_ring_up_ready(port_ring_up_ready[0]),
+    .hub_dn_valid      (ring_dn_valid[0]),
+    .hub_dn_data       (ring_dn_data),
+    .hub_up_valid      (ring_up_valid[0]),
+    .hub_up_data       (ring_up_data[0*RING_W +: RING_W]),
+    .hub_up_ready      (ring_up_ready[0])
+  );
+
+  tx_link_queue #(
+    .DEPTH(TX_LINK_DEPTH)
+  ) u_tx_link_queue0 (
+    .clk_core   (core_root),
+    .rst_core_n (core_rst_n),
+    .scan_en    (scan_en),
+    .link_valid (link_tx_valid[0]),
+    .link_hdr   (link_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
+    .link_data  (link_tx_data[0*DATA_W +: DATA_W]),
+    .link_credit(link_tx_credit[0]),
+    .tx_valid   (tx_valid[0]),
+    .tx_ready   (tx_ready[0]),
+    .tx_hdr     (tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data    (tx_data[0*DATA_W +: DATA_W])
+  );
+
+  port_slice #(
+    .TX_CREDITS(TX_LINK_DEPTH)
+  ) u_port_slice1 (
+    .clk_core          (core_root),
+    .clk_ring          (ring_root),
+    .rst_core_n        (core_rst_n),
+    .rst_ring_n        (ring_rst_n),
+    .scan_en           (scan_en),
+    .port_tx_valid     (port_tx_valid[1]),
+    .port_tx_ready     (port_tx_ready[1]),
+    .port_tx_hdr       (port_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
+    .port_tx_data      (port_tx_data[1*DATA_W +: DATA_W]),
+    .link_tx_valid     (link_tx_valid[1]),
+    .link_tx_hdr       (link_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
+    .link_tx_data      (link_tx_data[1*DATA_W +: DATA_W]),
+    .link_tx_credit    (link_tx_credit[1]),
+    .port_ring_dn_valid(port_ring_dn_valid[1]),
+    .port_ring_dn_data (port_ring_dn_data[1*RING_W +: RING_W]),
+    .port_ring_up_valid(port_ring_up_valid[1]),
+    .port_ring_up_data (port_ring_up_data[1*RING_W +: RING_W]),
+    .port_ring_up_ready(port_ring_up_ready[1]),
+    .hub_dn_valid      (ring_dn_valid[1]),
+    .hub_dn_data       (ring_dn_data),
+    .hub_up_valid      (ring_up_valid[1]),
+    .hub_up_data       (ring_up_data[1*RING_W +: RING_W]),
+    .hub_up_ready      (ring_up_ready[1])
+  );
+
+  tx_link_queue #(
+    .DEPTH(TX_LINK_DEPTH)
+  ) u_tx_link_queue1 (
+    .clk_core   (core_root),
+    .rst_core_n (core_rst_n),
+    .scan_en    (scan_en),
+    .link_valid (link_tx_valid[1]),
+    .link_hdr   (link_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
+    .link_data  (link_tx_data[1*DATA_W +: DATA_W]),
+    .link_credit(link_tx_credit[1]),
+    .tx_valid   (tx_valid[1]),
+    .tx_ready   (tx_ready[1]),
+    .tx_hdr     (tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data    (tx_data[1*DATA_W +: DATA_W])
+  );
+
+  port_slice #(
+    .TX_CREDITS(TX_LINK_DEPTH)
+  ) u_port_slice2 (
+    .clk_core          (core_root),
+    .clk_ring          (ring_root),
+    .rst_core_n        (core_rst_n),
+    .rst_ring_n        (ring_rst_n),
+    .scan_en           (scan_en),
+    .port_tx_valid     (port_tx_valid[2]),
+    .port_tx_ready     (port_tx_ready[2]),
+    .port_tx_hdr       (port_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
+    .port_tx_data      (port_tx_data[2*DATA_W +: DATA_W]),
+    .link_tx_valid     (link_tx_valid[2]),
+    .link_tx_hdr       (link_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
+    .link_tx_data      (link_tx_data[2*DATA_W +: DATA_W]),
+    .link_tx_credit    (link_tx_credit[2]),
+    .port_ring_dn_valid(port_ring_dn_valid[2]),
+    .port_ring_dn_data (port_ring_dn_data[2*RING_W +: RING_W]),
+    .port_ring_up_valid(port_ring_up_valid[2]),
+    .port_ring_up_data (port_ring_up_data[2*RING_W +: RING_W]),
+    .port_ring_up_ready(port_ring_up_ready[2]),
+    .hub_dn_valid      (ring_dn_valid[2]),
+    .hub_dn_data       (ring_dn_data),
+    .hub_up_valid      (ring_up_valid[2]),
+    .hub_up_data       (ring_up_data[2*RING_W +: RING_W]),
+    .hub_up_ready      (ring_up_ready[2])
+  );
+
+  tx_link_queue #(
+    .DEPTH(TX_LINK_DEPTH)
+  ) u_tx_link_queue2 (
+    .clk_core   (core_root),
+    .rst_core_n (core_rst_n),
+    .scan_en    (scan_en),
+    .link_valid (link_tx_valid[2]),
+    .link_hdr   (link_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
+    .link_data  (link_tx_data[2*DATA_W +: DATA_W]),
+    .link_credit(link_tx_credit[2]),
+    .tx_valid   (tx_valid[2]),
+    .tx_ready   (tx_ready[2]),
+    .tx_hdr     (tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data    (tx_data[2*DATA_W +: DATA_W])
+  );
+
+  port_slice #(
+    .TX_CREDITS(TX_LINK_DEPTH)
+  ) u_port_slice3 (
+    .clk_core          (core_root),
+    .clk_ring          (ring_root),
+    .rst_core_n        (core_rst_n),
+    .rst_ring_n        (ring_rst_n),
+    .scan_en           (scan_en),
+    .port_tx_valid     (port_tx_valid[3]),
+    .port_tx_ready     (port_tx_ready[3]),
+    .port_tx_hdr       (port_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
+    .port_tx_data      (port_tx_data[3*DATA_W +: DATA_W]),
+    .link_tx_valid     (link_tx_valid[3]),
+    .link_tx_hdr       (link_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
+    .link_tx_data      (link_tx_data[3*DATA_W +: DATA_W]),
+    .link_tx_credit    (link_tx_credit[3]),
+    .port_ring_dn_valid(port_ring_dn_valid[3]),
+    .port_ring_dn_data (port_ring_dn_data[3*RING_W +: RING_W]),
+    .port_ring_up_valid(port_ring_up_valid[3]),
+    .port_ring_up_data (port_ring_up_data[3*RING_W +: RING_W]),
+    .port_ring_up_ready(port_ring_up_ready[3]),
+    .hub_dn_valid      (ring_dn_valid[3]),
+    .hub_dn_data       (ring_dn_data),
+    .hub_up_valid      (ring_up_valid[3]),
+    .hub_up_data       (ring_up_data[3*RING_W +: RING_W]),
+    .hub_up_ready      (ring_up_ready[3])
+  );
+
+  tx_link_queue #(
+    .DEPTH(TX_LINK_DEPTH)
+  ) u_tx_link_queue3 (
+    .clk_core   (core_root),
+    .rst_core_n (core_rst_n),
+    .scan_en    (scan_en),
+    .link_valid (link_tx_valid[3]),
+    .link_hdr   (link_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
+    .link_data  (link_tx_data[3*DATA_W +: DATA_W]),
+    .link_credit(link_tx_credit[3]),
+    .tx_valid   (tx_valid[3]),
+    .tx_ready   (tx_ready[3]),
+    .tx_hdr     (tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data    (tx_data[3*DATA_W +: DATA_W])
+  );
+
   // PARTITIONS
   tatoosh_port u_port0 (
     .clk_core            (core_root),
@@ -398,16 +595,16 @@ module tatoosh
     .xb_half             (xb_half[0]),
     .xb_data             (xb_data[0*DATA_W +: DATA_W]),
     .xb_slot_release     (xb_slot_release[0*EGRESS_SLOTS +: EGRESS_SLOTS]),
-    .tx_valid            (tx_valid[0]),
-    .tx_ready            (tx_ready[0]),
-    .tx_hdr              (tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
-    .tx_data             (tx_data[0*DATA_W +: DATA_W]),
+    .tx_valid            (port_tx_valid[0]),
+    .tx_ready            (port_tx_ready[0]),
+    .tx_hdr              (port_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data             (port_tx_data[0*DATA_W +: DATA_W]),
     .tx_uio_hold         (port_uio_hold[0]),
-    .ring_dn_valid       (ring_dn_valid[0]),
-    .ring_dn_data        (ring_dn_data),
-    .ring_up_valid       (ring_up_valid[0]),
-    .ring_up_data        (ring_up_data[0*RING_W +: RING_W]),
-    .ring_up_ready       (ring_up_ready[0])
+    .ring_dn_valid       (port_ring_dn_valid[0]),
+    .ring_dn_data        (port_ring_dn_data[0*RING_W +: RING_W]),
+    .ring_up_valid       (port_ring_up_valid[0]),
+    .ring_up_data        (port_ring_up_data[0*RING_W +: RING_W]),
+    .ring_up_ready       (port_ring_up_ready[0])
   );
 
   tatoosh_port u_port1 (
@@ -443,16 +640,16 @@ module tatoosh
     .xb_half             (xb_half[1]),
     .xb_data             (xb_data[1*DATA_W +: DATA_W]),
     .xb_slot_release     (xb_slot_release[1*EGRESS_SLOTS +: EGRESS_SLOTS]),
-    .tx_valid            (tx_valid[1]),
-    .tx_ready            (tx_ready[1]),
-    .tx_hdr              (tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
-    .tx_data             (tx_data[1*DATA_W +: DATA_W]),
+    .tx_valid            (port_tx_valid[1]),
+    .tx_ready            (port_tx_ready[1]),
+    .tx_hdr              (port_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data             (port_tx_data[1*DATA_W +: DATA_W]),
     .tx_uio_hold         (port_uio_hold[1]),
-    .ring_dn_valid       (ring_dn_valid[1]),
-    .ring_dn_data        (ring_dn_data),
-    .ring_up_valid       (ring_up_valid[1]),
-    .ring_up_data        (ring_up_data[1*RING_W +: RING_W]),
-    .ring_up_ready       (ring_up_ready[1])
+    .ring_dn_valid       (port_ring_dn_valid[1]),
+    .ring_dn_data        (port_ring_dn_data[1*RING_W +: RING_W]),
+    .ring_up_valid       (port_ring_up_valid[1]),
+    .ring_up_data        (port_ring_up_data[1*RING_W +: RING_W]),
+    .ring_up_ready       (port_ring_up_ready[1])
   );
 
   tatoosh_port u_port2 (
@@ -488,16 +685,16 @@ module tatoosh
     .xb_half             (xb_half[2]),
     .xb_data             (xb_data[2*DATA_W +: DATA_W]),
     .xb_slot_release     (xb_slot_release[2*EGRESS_SLOTS +: EGRESS_SLOTS]),
-    .tx_valid            (tx_valid[2]),
-    .tx_ready            (tx_ready[2]),
-    .tx_hdr              (tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
-    .tx_data             (tx_data[2*DATA_W +: DATA_W]),
+    .tx_valid            (port_tx_valid[2]),
+    .tx_ready            (port_tx_ready[2]),
+    .tx_hdr              (port_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data             (port_tx_data[2*DATA_W +: DATA_W]),
     .tx_uio_hold         (port_uio_hold[2]),
-    .ring_dn_valid       (ring_dn_valid[2]),
-    .ring_dn_data        (ring_dn_data),
-    .ring_up_valid       (ring_up_valid[2]),
-    .ring_up_data        (ring_up_data[2*RING_W +: RING_W]),
-    .ring_up_ready       (ring_up_ready[2])
+    .ring_dn_valid       (port_ring_dn_valid[2]),
+    .ring_dn_data        (port_ring_dn_data[2*RING_W +: RING_W]),
+    .ring_up_valid       (port_ring_up_valid[2]),
+    .ring_up_data        (port_ring_up_data[2*RING_W +: RING_W]),
+    .ring_up_ready       (port_ring_up_ready[2])
   );
 
   tatoosh_port u_port3 (
@@ -533,16 +730,16 @@ module tatoosh
     .xb_half             (xb_half[3]),
     .xb_data             (xb_data[3*DATA_W +: DATA_W]),
     .xb_slot_release     (xb_slot_release[3*EGRESS_SLOTS +: EGRESS_SLOTS]),
-    .tx_valid            (tx_valid[3]),
-    .tx_ready            (tx_ready[3]),
-    .tx_hdr              (tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
-    .tx_data             (tx_data[3*DATA_W +: DATA_W]),
+    .tx_valid            (port_tx_valid[3]),
+    .tx_ready            (port_tx_ready[3]),
+    .tx_hdr              (port_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data             (port_tx_data[3*DATA_W +: DATA_W]),
     .tx_uio_hold         (port_uio_hold[3]),
-    .ring_dn_valid       (ring_dn_valid[3]),
-    .ring_dn_data        (ring_dn_data),
-    .ring_up_valid       (ring_up_valid[3]),
-    .ring_up_data        (ring_up_data[3*RING_W +: RING_W]),
-    .ring_up_ready       (ring_up_ready[3])
+    .ring_dn_valid       (port_ring_dn_valid[3]),
+    .ring_dn_data        (port_ring_dn_data[3*RING_W +: RING_W]),
+    .ring_up_valid       (port_ring_up_valid[3]),
+    .ring_up_data        (port_ring_up_data[3*RING_W +: RING_W]),
+    .ring_up_ready       (port_ring_up_ready[3])
   );
 
 endmodule

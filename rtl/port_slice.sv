@@ -1,0 +1,171 @@
+// Registers beside one partition's pins for its request and ring links.
+module port_slice
+  import tatoosh_pkg::*;
+#(
+  parameter int TX_CREDITS = 6
+)
+(
+  input  logic                  clk_core,
+  input  logic                  clk_ring,
+  input  logic                  rst_core_n,
+  input  logic                  rst_ring_n,
+  input  logic                  scan_en,
+
+  // PARTITION REQUEST PINS
+  input  logic                  port_tx_valid,
+  output logic                  port_tx_ready,
+  input  logic [REQ_HDR_W-1:0]  port_tx_hdr,
+  input  logic [DATA_W-1:0]     port_tx_data,
+
+  // REQUEST LINK TO THE GEARBOX
+  output logic                  link_tx_valid,
+  output logic [REQ_HDR_W-1:0]  link_tx_hdr,
+  output logic [DATA_W-1:0]     link_tx_data,
+  input  logic                  link_tx_credit,
+
+  // PARTITION RING PINS
+  output logic                  port_ring_dn_valid,
+  output logic [RING_W-1:0]     port_ring_dn_data,
+  input  logic                  port_ring_up_valid,
+  input  logic [RING_W-1:0]     port_ring_up_data,
+  output logic                  port_ring_up_ready,
+
+  // RING LINK TO THE HUB
+  input  logic                  hub_dn_valid,
+  input  logic [RING_W-1:0]     hub_dn_data,
+  output logic                  hub_up_valid,
+  output logic [RING_W-1:0]     hub_up_data,
+  input  logic                  hub_up_ready
+);
+
+  localparam int CREDIT_W = $clog2(TX_CREDITS + 1);
+  localparam int UP_DEPTH = 2;
+
+  logic                 tx_ready_q;
+  logic                 tx_valid_q;
+  logic [REQ_HDR_W-1:0] tx_hdr_q;
+  logic [DATA_W-1:0]    tx_data_q;
+  logic [CREDIT_W-1:0]  tx_credit_q;
+  logic [CREDIT_W-1:0]  tx_credit_next;
+  logic                 tx_credit_seen_q;
+  logic                 tx_take;
+  logic                 tx_clk;
+
+  logic                 dn_valid_q;
+  logic [RING_W-1:0]    dn_data_q;
+  logic                 dn_clk;
+
+  logic                 up_ready_q;
+  logic [RING_W-1:0]    up_entry [UP_DEPTH];
+  logic [UP_DEPTH-1:0]  up_clk;
+  logic                 up_wr_q;
+  logic                 up_rd_q;
+  logic [1:0]           up_count_q;
+  logic [1:0]           up_count_next;
+  logic                 up_push;
+  logic                 up_pop;
+
+  // REQUEST INPUT
+  // Credits count the free entries of the gearbox-side queue. Ready is raised
+  // only with two credits left, because it covers the beat on its own edge and
+  // the one after.
+  assign tx_take = port_tx_valid && tx_ready_q;
+  assign tx_credit_next = tx_credit_q - CREDIT_W'(tx_take) + CREDIT_W'(tx_credit_seen_q);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      tx_ready_q <= 1'b0;
+      tx_valid_q <= 1'b0;
+      tx_credit_q <= CREDIT_W'(TX_CREDITS);
+      tx_credit_seen_q <= 1'b0;
+    end else begin
+      tx_ready_q <= tx_credit_next >= CREDIT_W'(2);
+      tx_valid_q <= tx_take;
+      tx_credit_q <= tx_credit_next;
+      tx_credit_seen_q <= link_tx_credit;
+    end
+  end
+
+  clk_gate u_tx_gate (
+    .clk      (clk_core),
+    .enable   (tx_take),
+    .scan_en  (scan_en),
+    .gated_clk(tx_clk)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    tx_hdr_q <= port_tx_hdr;
+    tx_data_q <= port_tx_data;
+  end
+
+  assign port_tx_ready = tx_ready_q;
+  assign link_tx_valid = tx_valid_q;
+  assign link_tx_hdr = tx_hdr_q;
+  assign link_tx_data = tx_data_q;
+
+  // RING DOWN
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      dn_valid_q <= 1'b0;
+    end else begin
+      dn_valid_q <= hub_dn_valid;
+    end
+  end
+
+  clk_gate u_dn_gate (
+    .clk      (clk_ring),
+    .enable   (hub_dn_valid),
+    .scan_en  (scan_en),
+    .gated_clk(dn_clk)
+  );
+
+  always_ff @(posedge dn_clk) begin
+    dn_data_q <= hub_dn_data;
+  end
+
+  assign port_ring_dn_valid = dn_valid_q;
+  assign port_ring_dn_data = dn_data_q;
+
+  // RING UP
+  // Ready is offered while an entry is free after the edge, so a response
+  // taken on that edge always has room whether or not the hub drains one.
+  assign up_push = port_ring_up_valid && up_ready_q;
+  assign up_pop = hub_up_valid && hub_up_ready;
+  assign up_count_next = up_count_q + 2'(up_push) - 2'(up_pop);
+
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      up_ready_q <= 1'b0;
+      up_wr_q <= 1'b0;
+      up_rd_q <= 1'b0;
+      up_count_q <= '0;
+    end else begin
+      up_ready_q <= up_count_next < 2'(UP_DEPTH);
+      up_wr_q <= up_wr_q ^ up_push;
+      up_rd_q <= up_rd_q ^ up_pop;
+      up_count_q <= up_count_next;
+    end
+  end
+
+  for (genvar i = 0; i < UP_DEPTH; i++) begin : g_up
+    clk_gate u_gate (
+      .clk      (clk_ring),
+      .enable   (up_push && up_wr_q == 1'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(up_clk[i])
+    );
+
+    logic [RING_W-1:0] entry_q;
+
+    always_ff @(posedge up_clk[i]) begin
+      entry_q <= port_ring_up_data;
+    end
+
+    assign up_entry[i] = entry_q;
+  end
+
+  assign port_ring_up_ready = up_ready_q;
+  assign hub_up_valid = up_count_q != '0;
+  assign hub_up_data = up_entry[up_rd_q];
+
+endmodule
