@@ -369,8 +369,10 @@ configuration reads outstanding to it, in the order received, and a
 requester keeps no more than four reads outstanding to one unit. Within that
 limit no response is lost, however full the ring is. A read beyond the limit
 may be lost, and a lost response of the top's registers is counted in
-register 0x0005. The partitions' responses are taken with ``ring_up_ready``, one partition at a
-time, so a partition's response can wait up to 4 ``clk_ring`` cycles. A
+register 0x0005. A partition's responses are taken with ``ring_up_ready``, a
+register of the top that is high while the top has room for the response on
+that edge. The top passes them on to the hub one partition at a time, so a
+response can wait up to 4 ``clk_ring`` cycles inside the top. A
 response of the top's registers enters the queue ahead of a partition's
 response that arrives in the same cycle. The hub sets [51:48] of a
 partition's response to that partition's number.
@@ -696,7 +698,7 @@ Partition links to the top
    * - ``ring_up_ready``
      - in
      - 1
-     - the hub takes the packet (``clk_ring``)
+     - the top takes the packet (``clk_ring``)
 
 Dispatched header (24 bits):
 
@@ -816,7 +818,7 @@ than 5 edges after the later of its header and its second half line was
 captured, and the second beat one edge after that, while ``tl_cpl_ready`` is
 high.
 
-On the request side at least 3 ``clk_core`` cycles pass from the edge on
+On the request side at least 5 ``clk_core`` cycles pass from the edge on
 which a ``tx`` beat is accepted to the ``clk_fab`` edge that puts it on
 ``fab_tx``.
 

@@ -202,9 +202,14 @@ response queue has 8 entries. The partitions are given ready only while
 their responses in the queue and in flight stay within 4, so the other 4
 entries are kept for the top's registers. A register response that finds the
 queue full is lost and counted in the same register, which takes more than
-four reads outstanding to the top. Partition responses are taken one
-partition at a time, so one can wait up to 4 ring cycles. A register response
-goes ahead of a partition response that arrives with it. The partitions'
+four reads outstanding to the top. Each partition's ring link passes through
+its slice on ``clk_ring``. The slice registers the packet going down, and
+takes responses into two entries behind a ready register of its own, which
+is the partition's ``ring_up_ready``. The hub takes the slices' responses one
+partition at a time, so one can wait up to 4 ring cycles in its slice. A
+register response goes ahead of a partition response that arrives with it.
+The slices add one ring cycle each way between hub and partition and do not
+touch the pass-through. The partitions'
 status counters count in the core domain and clear on the core reset, not on
 the ring reset.
 
@@ -235,15 +240,15 @@ earlier because it lands straight from the fabric registers. Headers are on
      -
      -
    * - 2
-     - landing: slice write registers, per-bank enable, write and address, ``cpl_hdr`` lanes, read request push
+     - landing: cluster write-stage registers (write, group, row and the half line), ``cpl_hdr`` lanes, read request push
      -
      -
    * - 3
-     - SRAM write
+     - slice write registers, per-bank enable, write and address
      - crossbar current-line register
      -
    * - 4
-     -
+     - SRAM write
      - bank input registers
      -
    * - 5
@@ -256,7 +261,7 @@ earlier because it lands straight from the fabric registers. Headers are on
      - SRAM read
    * - 7
      -
-     - cluster 8:1 select into transport register 1
+     - cluster 8:1 select, by the stream's one-hot select register, into transport register 1
      - bank read registers
    * - 8
      -
@@ -267,7 +272,19 @@ earlier because it lands straight from the fabric registers. Headers are on
      -
      - ``xb`` output registers
 
-The measured worst case is edge 9, which meets the budget. In the landing
+The measured worst case is edge 9, which meets the budget. The landing's
+write request is registered in each cluster beside its banks, so the banks
+and the crossbar's grant take a line write one cycle after the landing picks
+the group. The line is first read at edge 5, after its write at edge 4, so the
+stage adds no latency. Because the write lands a cycle later, the crossbar
+shows the landing the groups of the lines current in the next cycle and of
+the line waiting behind each, and the landing also avoids the group of its
+own write of the cycle before, whose line may start on that edge. The
+crossbar's bank select is a one-hot register for each partition stream and
+cluster (``u_read_xbar.g_stream[p].g_cluster[k].select_q``), placed by the
+cluster, and the 16 copies hold the same value by design.
+
+In the landing
 each header goes on the lane of its fabric slot within the half, so a
 partition's lanes can have gaps. Headers that wait in a partition's dispatch
 queue are packed from lane 0 when they leave. A data completion leaves that
@@ -321,11 +338,20 @@ are used unregistered, because a valid/ready transfer on one edge cannot
 wait for a registered ready. Every other port is registered inside. Fabric
 credits of a two-beat TLP are checked and taken at its first beat.
 
-In the top each partition has an input register and four slots, one for each
-lane, filled in ring order. A two-beat TLP never starts in slot 3 and starts
-in slot 0 instead, and slot s leaves only on lane s. ``tx_ready`` is a
-register that promises room for the beat arriving on its edge and for the
-next one.
+In the top a beat crosses the transport band in a link slice beside the
+partition's pins (``u_port_slice<n>``) and waits in a queue of 6 entries
+beside the gearbox (``u_tx_link_queue<n>``), so both long wires run from
+register to register. The slice's ``tx_ready`` register is raised while it
+holds credits for two beats, which covers the beat on its edge and the one
+after. A credit is one free queue entry and comes back through a register
+at each end when the gearbox takes the entry. The credit loop is 5 cycles,
+so 6 entries keep one beat a cycle flowing for one partition.
+
+In the gearbox each partition has an input register and four slots, one for
+each lane, filled in ring order. A two-beat TLP never starts in slot 3 and
+starts in slot 0 instead, and slot s leaves only on lane s. The gearbox takes
+a queued beat while its own ready register is high, which promises room for
+that beat and the next one.
 
 .. list-table::
    :header-rows: 1
@@ -333,10 +359,14 @@ next one.
    * - edge
      - registers loaded
    * - t
-     - gearbox input register (``tx`` beat accepted)
+     - slice register (``tx`` beat accepted)
    * - t+1
-     - partition slot; offer register if t+1 is a ``clk_fab`` edge, and a beat written on that edge joins the offer
-   * - next ``clk_fab`` edge, t+3 at the earliest
+     - queue entry beside the gearbox
+   * - t+2
+     - gearbox input register, at the earliest
+   * - t+3
+     - partition slot; offer register if t+3 is a ``clk_fab`` edge, and a beat written on that edge joins the offer
+   * - next ``clk_fab`` edge, t+5 at the earliest
      - grant and ``fab_tx`` lane registers
 
 On the core cycle that ends on a ``clk_fab`` edge each partition offers its
@@ -569,40 +599,100 @@ running throughout, so the order in which they are released is free.
 Floorplan
 ---------
 
-Utilization is counted as in the requirements: in a partition, cells and
-macros over the partition core (at most 64%); in the top, the top's cells,
-the banks and the partition outlines over the top core (at most 62%). Plain
-channels are at most 10 um.
+Utilization is counted as in the requirements, on the placed design: in a
+partition, cells and macros over the partition core (at most 64%); in the
+top, the top's cells, the banks and the partition outlines over the top core
+(at most 62%). Taps and the buffers of repair count as cells. Plain channels
+are at most 10 um.
+
+Each outline is sized from the netlist as it will be placed, not as it is
+synthesized. The scan swap (``DFFHQN`` to ``SDFH``) adds about 19% to the
+cell area, and stitching and repair add a share that we measure in each
+placement. A few points of the target are kept for the taps, the clock tree
+and the hold buffers that come later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top
+   * - synthesized cells
+     - 15,194 um2
+     - 15,635 um2
+   * - after the scan swap
+     - 18,048 um2
+     - 18,319 um2
+   * - stitching and repair, measured
+     - 4.5%
+     - 50%
+   * - cells as placed
+     - 18,860 um2
+     - 27,479 um2
+   * - macros or blocks
+     - 936 um2
+     - 179,227 um2
+   * - points kept for taps, tree and hold
+     - 3.5
+     - 2.0
+   * - sizing utilization
+     - 60.5%
+     - 60.0%
+   * - core
+     - 208.224 x 157.410 um
+     - 850.608 x 405.270 um
+   * - die
+     - 210.384 x 159.570 um
+     - 854.928 x 409.590 um
+   * - placed utilization
+     - 60.9%
+     - 60.4%
+
+The last outlines (partition core 182.7 x 138.2 um, top core 748.7 x 354.2
+um) were sized from the synthesized area and came out at 78.7% and 66.6% as
+placed. ``scripts/check_floorplan.tcl`` judges the placed figure and fails
+above the target or more than 10 points under it.
 
 Partition
 ~~~~~~~~~
 
-With about 0.15 um2 a cell, 64,000 cells need 9,600 um2, and the four tag
-SRAMs (8.36 x 28 um) 936 um2. At 64% the core is 16,460 um2, about 148 x 112
-um. TL pins are on the bottom edge, and all pins towards the top on the top
-edge in the order of the top's clusters, on M3 and M5. The partition routes
-to M6. The outline is set from the measured area at RTL freeze.
+The four tag SRAMs (8.36 x 28 um) stand in the middle of the side edges. The
+core keeps the height-to-width ratio 112 / 148 of the first estimate, and its
+width is a whole number of track steps. The partition has about 39,000
+registers, so the tree takes some 2,000 buffers (about 1.2 points), and the
+hold buffers on the SRAM inputs and short paths take about 2 more. TL pins
+are on the bottom edge, and all pins towards the top on the top edge in the
+order of the top's clusters, on M3 and M5. The partition routes to M6.
 
 Top
 ~~~
 
 The partitions stand in a row along the bottom edge with plain channels of 3
 to 8 um, ``clk_core`` entering in the channel between ``u_port1`` and
-``u_port2``. Above them a transport band of about 10 um holds the crossbar
-pipeline registers. The bank array has two rows of 16 banks (16.72 x 84 um),
-R0 and MY in facing pairs with a logic channel of about 35 um between the pin
-edges and back-to-back pairs at most 10 um apart. A cluster is two facing
-pairs in each row, 2 x 68.4 + 10 = 146.9 um wide, so cluster k stands above
-``u_port<k>``. A gearbox band of about 14 um lies under the fabric pins along
-the top edge, which are ordered so that the bytes of cluster k lie above
-cluster k. Ring hub, reset and scan pins are on the left edge. The top
-routes to M7, with pins on M5 and M7 on the top edge and M4 and M6 on the
-left edge.
+``u_port2``. Above them lies the transport band. The bank array has two rows
+of 16 banks (16.72 x 84 um), R0 and MY in facing pairs with a logic channel
+of at least 35 um between the pin edges and back-to-back pairs at most 10 um
+apart. A cluster is two facing pairs in each row and stands above its
+partition (cluster k above ``u_port<k>``). A gearbox band lies under the
+fabric pins along the top edge, which are ordered so that the bytes of
+cluster k lie above cluster k. Ring hub, reset and scan pins are on the left
+edge. The top routes to M7, with pins on M5 and M7 on the top edge and M4
+and M6 on the left edge.
 
-The stack is 112 + 10 + 2 x 84 + 14 um = 304 um plus halos, and the area is
-4 x 16,460 um2 (partitions) + 32 x 1,404 um2 (banks) + 5,250 um2 (the top's
-cells) = 116,000 um2, which at 62% needs 187,000 um2: a die of about 601 x
-312 um.
+The width is four partitions at a pitch of 213.4 um (3.0 um channels). The
+height is what the area needs at 60%, 405.3 um, which is more than the stack
+of 159.6 + 10 + 2 x 84 + 2.2 + 14 = 353.8 um. The 51 um beyond the stack go
+to the transport band (31.5 um) and the gearbox band (43.8 um) in
+proportion to their least heights of 10 and 14 um. The logic channels come
+out at 63.3 um.
+
+Each partition's link slice (``u_port_slice<k>``) and every register of the
+top on one of its ports is held in a placement region that covers the
+transport band above that partition. Port registers are found by tracing the
+partition pins through buffers and inverters, and those that serve all four
+partitions (reset and strobe fan-outs) are left free. The band is 31.5 um
+high, so a register stands within 40 um of its pin, as the port budgets
+assume.
 
 Power grid
 ----------
