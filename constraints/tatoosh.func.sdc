@@ -66,8 +66,10 @@ set_input_delay {*}$core -max 300 [get_ports {clk_scan scan_mode scan_en scan_in
 set_input_delay {*}$core -min 0 [get_ports {clk_scan scan_mode scan_en scan_in*}]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-# A scan output carries no functional data, since scan_en is 0 in this mode;
-# the chains are timed in the scan mode.
+# Scan inputs and outputs carry no functional data, since scan_en is 0 in this
+# mode and every scan flop takes its functional input; the chains are timed in
+# the scan mode.
+set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # RESETS
