@@ -182,7 +182,7 @@ Units
      - die ring node, ring links to the partitions, top registers
    * - top
      - ``clk_ctrl``, ``reset_ctrl``
-     - root muxes, divider, strobe registers, reset synchronizers and distribution
+     - root muxes, divider, strobe registers, reset synchronizers, distribution and unit copies
 
 SRAMs, clock gates, clock muxes, the generated-clock buffers, the dividers
 and the synchronizers stand behind wrappers (``sram_256x128``,
@@ -221,8 +221,8 @@ Completion path in the top
 
 Edges count ``clk_core`` edges from the ``clk_fab`` edge that captures the
 fabric beat. The table follows the second half's line. Half 0 runs one edge
-earlier because it lands straight from the fabric registers. Headers are on
-``cpl_hdr`` from edge 2.
+earlier because it lands straight from the fabric registers. Headers leave
+the landing at edge 2 and are on ``cpl_hdr`` from edge 3.
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +240,11 @@ earlier because it lands straight from the fabric registers. Headers are on
      -
      -
    * - 2
-     - landing: cluster write-stage registers (write, group, row and the half line), ``cpl_hdr`` lanes, read request push
+     - landing: cluster write-stage registers (write, group, row and the half line), dispatch lane registers, read request push
      -
      -
    * - 3
-     - slice write registers, per-bank enable, write and address
+     - slice write registers, per-bank enable, write and address; header registers in each link slice (``cpl_hdr``)
      - crossbar current-line register
      -
    * - 4
@@ -283,6 +283,15 @@ own write of the cycle before, whose line may start on that edge. The
 crossbar's bank select is a one-hot register for each partition stream and
 cluster (``u_read_xbar.g_stream[p].g_cluster[k].select_q``), placed by the
 cluster, and the 16 copies hold the same value by design.
+
+The landing's dispatch registers stay by the landing, and each link slice
+registers its partition's ``cpl_hdr_valid`` and ``cpl_hdr`` once more beside
+the pins, so the wire across the die runs from register to register. A
+header reaches the partition at edge 3, still 6 edges ahead of its second
+half line, so the worst beat keeps its latency. The slices also hold the
+top's only register on ``cpl_credit`` and ``xb_slot_release``. The gearbox's
+credit sums and the landing's slot map take the slice registers directly,
+so the header credit and egress slot loops are as long as before.
 
 In the landing
 each header goes on the lane of its fabric slot within the half, so a
@@ -490,8 +499,8 @@ Partition port budgets
 
 Both sides of every partition port are registered, and the top keeps its
 register for each partition port beside the pin (a register slice per
-partition in the transport band for the request and ring links), so the
-boundary wire is short. A budget is the top's share of the cycle at the
+partition in the transport band for the header, credit, slot release,
+request and ring links), so the boundary wire is short. A budget is the top's share of the cycle at the
 partition pin.
 
 .. list-table::
@@ -548,10 +557,51 @@ Each functional domain has its own asynchronous reset pin at the top
 (``rst_core_n``, ``rst_fab_n``, ``rst_ring_n``). The top synchronizes each
 into its domain with two registers and distributes the core and ring resets
 to the partitions through one register. The partition registers each reset
-once more, and the top's own logic uses its copy after two matching
-registers, so every copy of a domain leaves reset on the same edge. Logic
-uses synchronous resets, because no ASAP7 scan flop has an asynchronous
-reset.
+once more. The top's own logic matches that depth with a second register of
+its own per unit or region, fed from the distribution register and placed
+by its unit, so every copy of a domain leaves reset on the same edge and no
+reset leaves a single register for the far side of the die. The copies hold
+equal values by design, and the synthesis keeps them apart. The fabric reset
+serves only the two gearboxes at the fabric edge and is taken straight from
+its synchronizer. Logic uses synchronous resets, because no ASAP7 scan flop
+has an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - second register
+     - clock
+     - resets
+   * - ``u_reset_ctrl.core_rx_q``
+     - ``clk_core``
+     - core side of ``u_fab_rx_gearbox``
+   * - ``u_reset_ctrl.core_tx_q``
+     - ``clk_core``
+     - core side of ``u_fab_tx_gearbox``
+   * - ``u_reset_ctrl.core_queue_q``
+     - ``clk_core``
+     - ``u_tx_link_queue0`` to ``u_tx_link_queue3``, beside the gearbox
+   * - ``u_reset_ctrl.core_land_q``
+     - ``clk_core``
+     - ``u_cpl_land``
+   * - ``u_reset_ctrl.core_xbar_q``
+     - ``clk_core``
+     - ``u_read_xbar``
+   * - ``u_reset_ctrl.core_cluster_q[k]``
+     - ``clk_core``
+     - ``u_cpl_buffer.u_cluster<k>``
+   * - ``u_port_slice<n>.core_reset_q``
+     - ``clk_core``
+     - core side of the slice
+   * - ``u_reset_ctrl.ring_hub_q``
+     - ``clk_ring``
+     - ``u_ring_hub``
+   * - ``u_reset_ctrl.ring_cfg_q``
+     - ``clk_ring``
+     - ``u_cfg_regs``
+   * - ``u_port_slice<n>.ring_reset_q``
+     - ``clk_ring``
+     - ring side of the slice
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -606,10 +656,12 @@ top, the top's cells, the banks and the partition outlines over the top core
 are at most 10 um.
 
 Each outline is sized from the netlist as it will be placed, not as it is
-synthesized. The scan swap (``DFFHQN`` to ``SDFH``) adds about 19% to the
-cell area, and stitching and repair add a share that we measure in each
-placement. A few points of the target are kept for the taps, the clock tree
-and the hold buffers that come later.
+synthesized. The scan swap (``DFFHQN`` to ``SDFH``) adds about 19% to a
+partition's cell area, and stitching and repair add a share that we measure
+in each placement and carry into the next outline. A few points of the
+target are kept for the taps, the clock tree and the hold buffers that come
+later. ``scripts/check_floorplan.tcl`` judges the placed figure and fails
+above the target or more than 10 points under it.
 
 .. list-table::
    :header-rows: 1
@@ -619,19 +671,19 @@ and the hold buffers that come later.
      - top
    * - synthesized cells
      - 15,194 um2
-     - 15,635 um2
+     - 22,916 um2
    * - after the scan swap
      - 18,048 um2
-     - 18,319 um2
-   * - stitching and repair, measured
-     - 4.5%
-     - 50%
+     - 27,068 um2
+   * - stitching and repair, from the last placement
+     - 5%
+     - 45%
    * - cells as placed
-     - 18,860 um2
-     - 27,479 um2
-   * - macros or blocks
+     - 18,950 um2
+     - 39,248 um2
+   * - macros, or banks and partitions
      - 936 um2
-     - 179,227 um2
+     - 179,958 um2
    * - points kept for taps, tree and hold
      - 3.5
      - 2.0
@@ -639,30 +691,30 @@ and the hold buffers that come later.
      - 60.5%
      - 60.0%
    * - core
-     - 208.224 x 157.410 um
-     - 850.608 x 405.270 um
+     - 208.656 x 157.950 um
+     - 852.336 x 428.760 um
    * - die
-     - 210.384 x 159.570 um
-     - 854.928 x 409.590 um
+     - 210.816 x 160.110 um
+     - 856.656 x 433.080 um
    * - placed utilization
      - 60.9%
-     - 60.4%
+     - 59.6%
 
-The last outlines (partition core 182.7 x 138.2 um, top core 748.7 x 354.2
-um) were sized from the synthesized area and came out at 78.7% and 66.6% as
-placed. ``scripts/check_floorplan.tcl`` judges the placed figure and fails
-above the target or more than 10 points under it.
+The outlines before these (partition core 182.7 x 138.2 um, top core 748.7 x
+354.2 um) were sized from the synthesized area and came out at 78.7% and
+66.6% as placed.
 
 Partition
 ~~~~~~~~~
 
 The four tag SRAMs (8.36 x 28 um) stand in the middle of the side edges. The
 core keeps the height-to-width ratio 112 / 148 of the first estimate, and its
-width is a whole number of track steps. The partition has about 39,000
-registers, so the tree takes some 2,000 buffers (about 1.2 points), and the
-hold buffers on the SRAM inputs and short paths take about 2 more. TL pins
-are on the bottom edge, and all pins towards the top on the top edge in the
-order of the top's clusters, on M3 and M5. The partition routes to M6.
+width is a whole number of track steps. The taps take 0.3 points. The
+partition has about 39,000 registers, so the tree takes some 2,000 buffers
+(about 1.2 points), and the hold buffers on the SRAM inputs and short paths
+take most of the rest of the 3.5 points. TL pins are on the bottom edge, and
+all pins towards the top on the top edge in the order of the top's clusters,
+on M3 and M5. The partition routes to M6.
 
 Top
 ~~~
@@ -679,20 +731,23 @@ cluster k lie above cluster k. Ring hub, reset and scan pins are on the left
 edge. The top routes to M7, with pins on M5 and M7 on the top edge and M4
 and M6 on the left edge.
 
-The width is four partitions at a pitch of 213.4 um (3.0 um channels). The
-height is what the area needs at 60%, 405.3 um, which is more than the stack
-of 159.6 + 10 + 2 x 84 + 2.2 + 14 = 353.8 um. The 51 um beyond the stack go
-to the transport band (31.5 um) and the gearbox band (43.8 um) in
-proportion to their least heights of 10 and 14 um. The logic channels come
-out at 63.3 um.
+The width is four partitions at a pitch of 213.84 um (3.02 um channels). The
+height is what the area needs at 60%, 428.8 um, which is more than the stack
+of 160.1 + 10 + 2 x 84 + 2.2 + 14 = 354.3 um. The 74.5 um beyond the stack go
+to the transport band (41.0 um) and the gearbox band (57.5 um) in proportion
+to their least heights of 10 and 14 um. The logic channels come out at 63.5
+um. The taps take 0.2 points, and the rest of the 2 points is kept for the
+tree of about 57,000 registers and the hold buffers on the bank inputs.
 
 Each partition's link slice (``u_port_slice<k>``) and every register of the
-top on one of its ports is held in a placement region that covers the
-transport band above that partition. Port registers are found by tracing the
-partition pins through buffers and inverters, and those that serve all four
-partitions (reset and strobe fan-outs) are left free. The band is 31.5 um
-high, so a register stands within 40 um of its pin, as the port budgets
-assume.
+top on one of its ports is held in a placement region 16 um high along the
+partition's top edge, which leaves 24 um of the 40 um budget for the run
+along the edge. Port registers are found from the partition pins, back
+through buffers and inverters to the driving register and forward through
+buffers, inverters and one gate (the synchronous reset or enable) to the
+registers they feed. Registers that serve all four partitions (the reset and
+strobe fan-outs) are left free. The region holds about 1,475 cells above each
+partition.
 
 Power grid
 ----------

@@ -4,7 +4,7 @@ module cpl_buffer
 (
   // CLOCKS, RESETS, TEST
   input  logic                            clk_core,
-  input  logic                            rst_core_n,
+  input  logic [3:0]                      rst_core_n,            // one copy per cluster
   input  logic                            scan_en,
 
   // LINE WRITE
@@ -29,7 +29,7 @@ module cpl_buffer
 
   // CLUSTERS
   buffer_cluster u_cluster0 (
-    .clk_core(clk_core), .rst_core_n(rst_core_n), .scan_en(scan_en),
+    .clk_core(clk_core), .rst_core_n(rst_core_n[0]), .scan_en(scan_en),
     .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[4*128 +: 128], write_data[0*128 +: 128]}),
     .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
@@ -37,7 +37,7 @@ module cpl_buffer
   );
 
   buffer_cluster u_cluster1 (
-    .clk_core(clk_core), .rst_core_n(rst_core_n), .scan_en(scan_en),
+    .clk_core(clk_core), .rst_core_n(rst_core_n[1]), .scan_en(scan_en),
     .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[5*128 +: 128], write_data[1*128 +: 128]}),
     .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
@@ -45,7 +45,7 @@ module cpl_buffer
   );
 
   buffer_cluster u_cluster2 (
-    .clk_core(clk_core), .rst_core_n(rst_core_n), .scan_en(scan_en),
+    .clk_core(clk_core), .rst_core_n(rst_core_n[2]), .scan_en(scan_en),
     .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[6*128 +: 128], write_data[2*128 +: 128]}),
     .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
@@ -53,7 +53,7 @@ module cpl_buffer
   );
 
   buffer_cluster u_cluster3 (
-    .clk_core(clk_core), .rst_core_n(rst_core_n), .scan_en(scan_en),
+    .clk_core(clk_core), .rst_core_n(rst_core_n[3]), .scan_en(scan_en),
     .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[7*128 +: 128], write_data[3*128 +: 128]}),
     .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),

@@ -21,7 +21,7 @@ module cpl_land
   // DISPATCH TO THE PARTITIONS
   output logic [4*HDR_SLOTS-1:0]          cpl_hdr_valid,         // u_port<n>.cpl_hdr_valid at [n*HDR_SLOTS +: HDR_SLOTS]
   output logic [4*HDR_SLOTS*DISP_HDR_W-1:0] cpl_hdr,             // u_port<n>.cpl_hdr at [n*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]
-  input  logic [4*EGRESS_SLOTS-1:0]       xb_slot_release,       // u_port<n>.xb_slot_release at [16n +: 16]
+  input  logic [4*EGRESS_SLOTS-1:0]       xb_slot_release,       // u_port<n>.xb_slot_release at [16n +: 16], registered in the slice
 
   // READ REQUESTS TO THE CROSSBAR
   output logic [3:0]                      read_push,
@@ -71,9 +71,6 @@ module cpl_land
   logic [10:0]             free_lines;
   logic [31:0]             no_line_drops;
   logic                    no_line_full;                         // the drop count has saturated
-
-  // INPUT REGISTERS
-  logic [4*EGRESS_SLOTS-1:0] slot_release;
 
   // LANES
   always_comb begin
@@ -188,7 +185,6 @@ module cpl_land
       no_line_drops <= '0;
       no_line_full <= 1'b0;
       drop_credit <= '0;
-      slot_release <= '0;
     end else begin
       if (allocate) begin
         group_turn <= pick + 2'd1;
@@ -203,7 +199,6 @@ module cpl_land
       if (drop_line) begin
         drop_credit[{lane_partition[0], lane_fields[0][DH_TAG_LSB +: 2]}] <= 1'b1;
       end
-      slot_release <= xb_slot_release;
     end
   end
 
@@ -477,7 +472,7 @@ module cpl_land
           tail_row_next <= next_row(tail_row_next);
         end
         count <= count_next;
-        slot_free <= (slot_free & ~(EGRESS_SLOTS'(slot_taken) << free_slot)) | slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
+        slot_free <= (slot_free & ~(EGRESS_SLOTS'(slot_taken) << free_slot)) | xb_slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
       end
     end
 

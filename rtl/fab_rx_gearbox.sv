@@ -23,7 +23,7 @@ module fab_rx_gearbox
   output logic                            uio_hold,
 
   // HEADER CREDITS (clk_core)
-  input  logic [4*TAG_BANKS-1:0]          cpl_credit,            // u_port<n>.cpl_credit at [4n +: 4]
+  input  logic [4*TAG_BANKS-1:0]          cpl_credit,            // u_port<n>.cpl_credit at [4n +: 4], registered in the slice
   input  logic [4*TAG_BANKS-1:0]          drop_credit,           // headers dropped for want of a line, pool 4n+b
 
   // HALF LINES TO THE LANDING (clk_core)
@@ -63,7 +63,6 @@ module fab_rx_gearbox
   logic [HDR_SLOTS-1:0]    hold_valid;
   logic [LANE_HDR_W-1:0]   hold_hdr [HDR_SLOTS];
   logic [LINE_W-1:0]       hold_data;
-  logic [4*TAG_BANKS-1:0]  credit_pulse;
   logic [2:0]              credit_sum [POOLS];
 
   // CAPTURE
@@ -230,17 +229,15 @@ module fab_rx_gearbox
   // Each sum covers the two core cycles of one clk_fab cycle and is read on the clk_fab edge.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      credit_pulse <= '0;
       for (int q = 0; q < POOLS; q++) begin
         credit_sum[q] <= '0;
       end
     end else begin
-      credit_pulse <= cpl_credit;
       for (int q = 0; q < POOLS; q++) begin
         if (second_cycle) begin
-          credit_sum[q] <= 3'(credit_pulse[q]) + 3'(drop_credit[q]);
+          credit_sum[q] <= 3'(cpl_credit[q]) + 3'(drop_credit[q]);
         end else begin
-          credit_sum[q] <= credit_sum[q] + 3'(credit_pulse[q]) + 3'(drop_credit[q]);
+          credit_sum[q] <= credit_sum[q] + 3'(cpl_credit[q]) + 3'(drop_credit[q]);
         end
       end
     end

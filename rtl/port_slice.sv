@@ -1,4 +1,4 @@
-// Registers beside one partition's pins for its request and ring links.
+// Registers beside one partition's pins for its completion, request and ring links.
 module port_slice
   import tatoosh_pkg::*;
 #(
@@ -7,9 +7,20 @@ module port_slice
 (
   input  logic                  clk_core,
   input  logic                  clk_ring,
-  input  logic                  rst_core_n,
-  input  logic                  rst_ring_n,
+  input  logic                  core_dist_n,                  // reset distribution registers
+  input  logic                  ring_dist_n,
+  input  logic                  scan_mode,
   input  logic                  scan_en,
+
+  // COMPLETION HEADERS AND RETURNS
+  input  logic [HDR_SLOTS-1:0]            land_hdr_valid,
+  input  logic [HDR_SLOTS*DISP_HDR_W-1:0] land_hdr,
+  output logic [HDR_SLOTS-1:0]            port_hdr_valid,
+  output logic [HDR_SLOTS*DISP_HDR_W-1:0] port_hdr,
+  input  logic [TAG_BANKS-1:0]            port_cpl_credit,
+  output logic [TAG_BANKS-1:0]            link_cpl_credit,
+  input  logic [EGRESS_SLOTS-1:0]         port_slot_release,
+  output logic [EGRESS_SLOTS-1:0]         link_slot_release,
 
   // PARTITION REQUEST PINS
   input  logic                  port_tx_valid,
@@ -41,6 +52,16 @@ module port_slice
   localparam int CREDIT_W = $clog2(TX_CREDITS + 1);
   localparam int UP_DEPTH = 2;
 
+  logic                 core_reset_q;
+  logic                 ring_reset_q;
+  logic                 rst_core_n;
+  logic                 rst_ring_n;
+
+  logic [HDR_SLOTS-1:0]            hdr_valid_q;
+  logic [HDR_SLOTS*DISP_HDR_W-1:0] hdr_q;
+  logic [TAG_BANKS-1:0]            cpl_credit_q;
+  logic [EGRESS_SLOTS-1:0]         slot_release_q;
+
   logic                 tx_ready_q;
   logic                 tx_valid_q;
   logic [REQ_HDR_W-1:0] tx_hdr_q;
@@ -64,6 +85,51 @@ module port_slice
   logic [1:0]           up_count_next;
   logic                 up_push;
   logic                 up_pop;
+
+  // RESET COPIES
+  // Each slice keeps its own copy of the top's second reset register, so the
+  // reset reaches the slice from a register beside it and still ends on the
+  // same edge as the partition's own.
+  always_ff @(posedge clk_core) begin
+    core_reset_q <= core_dist_n;
+  end
+
+  always_ff @(posedge clk_ring) begin
+    ring_reset_q <= ring_dist_n;
+  end
+
+  assign rst_core_n = core_reset_q | scan_mode;
+  assign rst_ring_n = ring_reset_q | scan_mode;
+
+  // COMPLETION HEADERS
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      hdr_valid_q <= '0;
+    end else begin
+      hdr_valid_q <= land_hdr_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    hdr_q <= land_hdr;
+  end
+
+  assign port_hdr_valid = hdr_valid_q;
+  assign port_hdr = hdr_q;
+
+  // HEADER CREDITS AND SLOT RELEASES
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      cpl_credit_q <= '0;
+      slot_release_q <= '0;
+    end else begin
+      cpl_credit_q <= port_cpl_credit;
+      slot_release_q <= port_slot_release;
+    end
+  end
+
+  assign link_cpl_credit = cpl_credit_q;
+  assign link_slot_release = slot_release_q;
 
   // REQUEST INPUT
   // Credits count the free entries of the gearbox-side queue. Ready is raised

@@ -116,15 +116,24 @@ module tatoosh
   logic                                port_div_sync;
   logic                                port_core_rst_n;
   logic                                port_ring_rst_n;
-  logic                                core_rst_n;
+  logic                                core_dist_n;
+  logic                                ring_dist_n;
+  logic                                rx_rst_n;
+  logic                                tx_rst_n;
+  logic                                queue_rst_n;
+  logic                                land_rst_n;
+  logic                                xbar_rst_n;
+  logic [3:0]                          cluster_rst_n;
   logic                                fab_rst_n;
-  logic                                ring_rst_n;
+  logic                                hub_rst_n;
+  logic                                cfg_rst_n;
 
   logic [1:0]                          epoch;
   logic                                uio_hold;
   logic [3:0]                          port_uio_hold;
   logic [2:0]                          tx_uio_sent;
   logic [4*TAG_BANKS-1:0]              cpl_credit;
+  logic [4*TAG_BANKS-1:0]              port_cpl_credit;
   logic [4*TAG_BANKS-1:0]              drop_credit;
   logic [HDR_SLOTS-1:0]                land_hdr_valid;
   logic [HDR_SLOTS*LANE_HDR_W-1:0]     land_hdr;
@@ -135,7 +144,10 @@ module tatoosh
   logic [7:0]                          write_row;
   logic [4*HDR_SLOTS-1:0]              cpl_hdr_valid;
   logic [4*HDR_SLOTS*DISP_HDR_W-1:0]   cpl_hdr;
+  logic [4*HDR_SLOTS-1:0]              port_hdr_valid;
+  logic [4*HDR_SLOTS*DISP_HDR_W-1:0]   port_hdr;
   logic [4*EGRESS_SLOTS-1:0]           xb_slot_release;
+  logic [4*EGRESS_SLOTS-1:0]           port_slot_release;
   logic [3:0]                          read_push;
   logic [4*LINE_IDX_W-1:0]             read_line;
   logic [4*SLOT_W-1:0]                 read_slot;
@@ -212,9 +224,17 @@ module tatoosh
     .rst_ring_n     (rst_ring_n),
     .port_core_rst_n(port_core_rst_n),
     .port_ring_rst_n(port_ring_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_dist_n    (core_dist_n),
+    .ring_dist_n    (ring_dist_n),
+    .rx_rst_n       (rx_rst_n),
+    .tx_rst_n       (tx_rst_n),
+    .queue_rst_n    (queue_rst_n),
+    .land_rst_n     (land_rst_n),
+    .xbar_rst_n     (xbar_rst_n),
+    .cluster_rst_n  (cluster_rst_n),
     .fab_rst_n      (fab_rst_n),
-    .ring_rst_n     (ring_rst_n)
+    .hub_rst_n      (hub_rst_n),
+    .cfg_rst_n      (cfg_rst_n)
   );
 
   // SCAN
@@ -227,7 +247,7 @@ module tatoosh
   fab_rx_gearbox u_fab_rx_gearbox (
     .clk_core        (core_root),
     .clk_fab         (fab_root),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (rx_rst_n),
     .rst_fab_n       (fab_rst_n),
     .fab_rx_valid    (fab_rx_valid),
     .fab_rx_hdr_valid(fab_rx_hdr_valid),
@@ -249,7 +269,7 @@ module tatoosh
   // LANDING
   cpl_land u_cpl_land (
     .clk_core            (core_root),
-    .rst_core_n          (core_rst_n),
+    .rst_core_n          (land_rst_n),
     .scan_en             (scan_en),
     .land_hdr_valid      (land_hdr_valid),
     .land_hdr            (land_hdr),
@@ -275,7 +295,7 @@ module tatoosh
 
   cpl_buffer u_cpl_buffer (
     .clk_core    (core_root),
-    .rst_core_n  (core_rst_n),
+    .rst_core_n  (cluster_rst_n),
     .scan_en     (scan_en),
     .line_valid  (land_line_valid),
     .write_valid (write_valid),
@@ -293,7 +313,7 @@ module tatoosh
   // READ CROSSBAR
   read_xbar u_read_xbar (
     .clk_core          (core_root),
-    .rst_core_n        (core_rst_n),
+    .rst_core_n        (xbar_rst_n),
     .scan_en           (scan_en),
     .read_push         (read_push),
     .read_line         (read_line),
@@ -319,7 +339,7 @@ module tatoosh
   fab_tx_gearbox u_fab_tx_gearbox (
     .core_clk    (core_root),
     .fab_clk     (fab_root),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (tx_rst_n),
     .fab_rst_n   (fab_rst_n),
     .scan_en     (scan_en),
     .tx_valid    (tx_valid),
@@ -344,7 +364,7 @@ module tatoosh
   // DIE RING
   ring_hub u_ring_hub (
     .clk              (ring_root),
-    .rst_n            (ring_rst_n),
+    .rst_n            (hub_rst_n),
     .scan_en          (scan_en),
     .ring_node_id     (ring_node_id),
     .ring_in_valid    (ring_in_valid),
@@ -372,7 +392,7 @@ module tatoosh
     .STATUS_REGS(5)
   ) u_cfg_regs (
     .clk              (ring_root),
-    .rst_n            (ring_rst_n),
+    .rst_n            (cfg_rst_n),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),
@@ -390,9 +410,18 @@ module tatoosh
   ) u_port_slice0 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
-    .rst_core_n        (core_rst_n),
-    .rst_ring_n        (ring_rst_n),
+    .core_dist_n       (core_dist_n),
+    .ring_dist_n       (ring_dist_n),
+    .scan_mode         (scan_mode),
     .scan_en           (scan_en),
+    .land_hdr_valid    (cpl_hdr_valid[0*HDR_SLOTS +: HDR_SLOTS]),
+    .land_hdr          (cpl_hdr[0*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .port_hdr_valid    (port_hdr_valid[0*HDR_SLOTS +: HDR_SLOTS]),
+    .port_hdr          (port_hdr[0*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .port_cpl_credit   (port_cpl_credit[0*TAG_BANKS +: TAG_BANKS]),
+    .link_cpl_credit   (cpl_credit[0*TAG_BANKS +: TAG_BANKS]),
+    .port_slot_release (port_slot_release[0*EGRESS_SLOTS +: EGRESS_SLOTS]),
+    .link_slot_release (xb_slot_release[0*EGRESS_SLOTS +: EGRESS_SLOTS]),
     .port_tx_valid     (port_tx_valid[0]),
     .port_tx_ready     (port_tx_ready[0]),
     .port_tx_hdr       (port_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
@@ -417,7 +446,7 @@ module tatoosh
     .DEPTH(TX_LINK_DEPTH)
   ) u_tx_link_queue0 (
     .clk_core   (core_root),
-    .rst_core_n (core_rst_n),
+    .rst_core_n (queue_rst_n),
     .scan_en    (scan_en),
     .link_valid (link_tx_valid[0]),
     .link_hdr   (link_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
@@ -434,9 +463,18 @@ module tatoosh
   ) u_port_slice1 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
-    .rst_core_n        (core_rst_n),
-    .rst_ring_n        (ring_rst_n),
+    .core_dist_n       (core_dist_n),
+    .ring_dist_n       (ring_dist_n),
+    .scan_mode         (scan_mode),
     .scan_en           (scan_en),
+    .land_hdr_valid    (cpl_hdr_valid[1*HDR_SLOTS +: HDR_SLOTS]),
+    .land_hdr          (cpl_hdr[1*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .port_hdr_valid    (port_hdr_valid[1*HDR_SLOTS +: HDR_SLOTS]),
+    .port_hdr          (port_hdr[1*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .port_cpl_credit   (port_cpl_credit[1*TAG_BANKS +: TAG_BANKS]),
+    .link_cpl_credit   (cpl_credit[1*TAG_BANKS +: TAG_BANKS]),
+    .port_slot_release (port_slot_release[1*EGRESS_SLOTS +: EGRESS_SLOTS]),
+    .link_slot_release (xb_slot_release[1*EGRESS_SLOTS +: EGRESS_SLOTS]),
     .port_tx_valid     (port_tx_valid[1]),
     .port_tx_ready     (port_tx_ready[1]),
     .port_tx_hdr       (port_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
@@ -461,7 +499,7 @@ module tatoosh
     .DEPTH(TX_LINK_DEPTH)
   ) u_tx_link_queue1 (
     .clk_core   (core_root),
-    .rst_core_n (core_rst_n),
+    .rst_core_n (queue_rst_n),
     .scan_en    (scan_en),
     .link_valid (link_tx_valid[1]),
     .link_hdr   (link_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
@@ -478,9 +516,18 @@ module tatoosh
   ) u_port_slice2 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
-    .rst_core_n        (core_rst_n),
-    .rst_ring_n        (ring_rst_n),
+    .core_dist_n       (core_dist_n),
+    .ring_dist_n       (ring_dist_n),
+    .scan_mode         (scan_mode),
     .scan_en           (scan_en),
+    .land_hdr_valid    (cpl_hdr_valid[2*HDR_SLOTS +: HDR_SLOTS]),
+    .land_hdr          (cpl_hdr[2*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .port_hdr_valid    (port_hdr_valid[2*HDR_SLOTS +: HDR_SLOTS]),
+    .port_hdr          (port_hdr[2*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .port_cpl_credit   (port_cpl_credit[2*TAG_BANKS +: TAG_BANKS]),
+    .link_cpl_credit   (cpl_credit[2*TAG_BANKS +: TAG_BANKS]),
+    .port_slot_release (port_slot_release[2*EGRESS_SLOTS +: EGRESS_SLOTS]),
+    .link_slot_release (xb_slot_release[2*EGRESS_SLOTS +: EGRESS_SLOTS]),
     .port_tx_valid     (port_tx_valid[2]),
     .port_tx_ready     (port_tx_ready[2]),
     .port_tx_hdr       (port_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
@@ -505,7 +552,7 @@ module tatoosh
     .DEPTH(TX_LINK_DEPTH)
   ) u_tx_link_queue2 (
     .clk_core   (core_root),
-    .rst_core_n (core_rst_n),
+    .rst_core_n (queue_rst_n),
     .scan_en    (scan_en),
     .link_valid (link_tx_valid[2]),
     .link_hdr   (link_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
@@ -522,9 +569,18 @@ module tatoosh
   ) u_port_slice3 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
-    .rst_core_n        (core_rst_n),
-    .rst_ring_n        (ring_rst_n),
+    .core_dist_n       (core_dist_n),
+    .ring_dist_n       (ring_dist_n),
+    .scan_mode         (scan_mode),
     .scan_en           (scan_en),
+    .land_hdr_valid    (cpl_hdr_valid[3*HDR_SLOTS +: HDR_SLOTS]),
+    .land_hdr          (cpl_hdr[3*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .port_hdr_valid    (port_hdr_valid[3*HDR_SLOTS +: HDR_SLOTS]),
+    .port_hdr          (port_hdr[3*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .port_cpl_credit   (port_cpl_credit[3*TAG_BANKS +: TAG_BANKS]),
+    .link_cpl_credit   (cpl_credit[3*TAG_BANKS +: TAG_BANKS]),
+    .port_slot_release (port_slot_release[3*EGRESS_SLOTS +: EGRESS_SLOTS]),
+    .link_slot_release (xb_slot_release[3*EGRESS_SLOTS +: EGRESS_SLOTS]),
     .port_tx_valid     (port_tx_valid[3]),
     .port_tx_ready     (port_tx_ready[3]),
     .port_tx_hdr       (port_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
@@ -549,7 +605,7 @@ module tatoosh
     .DEPTH(TX_LINK_DEPTH)
   ) u_tx_link_queue3 (
     .clk_core   (core_root),
-    .rst_core_n (core_rst_n),
+    .rst_core_n (queue_rst_n),
     .scan_en    (scan_en),
     .link_valid (link_tx_valid[3]),
     .link_hdr   (link_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
@@ -587,14 +643,14 @@ module tatoosh
     .tl_cpl_data_sop     (tl0_cpl_data_sop),
     .tl_cpl_data_eop     (tl0_cpl_data_eop),
     .tl_cpl_data         (tl0_cpl_data),
-    .cpl_hdr_valid       (cpl_hdr_valid[0*HDR_SLOTS +: HDR_SLOTS]),
-    .cpl_hdr             (cpl_hdr[0*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
-    .cpl_credit          (cpl_credit[0*TAG_BANKS +: TAG_BANKS]),
+    .cpl_hdr_valid       (port_hdr_valid[0*HDR_SLOTS +: HDR_SLOTS]),
+    .cpl_hdr             (port_hdr[0*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .cpl_credit          (port_cpl_credit[0*TAG_BANKS +: TAG_BANKS]),
     .xb_valid            (xb_valid[0]),
     .xb_slot             (xb_slot[0*SLOT_W +: SLOT_W]),
     .xb_half             (xb_half[0]),
     .xb_data             (xb_data[0*DATA_W +: DATA_W]),
-    .xb_slot_release     (xb_slot_release[0*EGRESS_SLOTS +: EGRESS_SLOTS]),
+    .xb_slot_release     (port_slot_release[0*EGRESS_SLOTS +: EGRESS_SLOTS]),
     .tx_valid            (port_tx_valid[0]),
     .tx_ready            (port_tx_ready[0]),
     .tx_hdr              (port_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
@@ -632,14 +688,14 @@ module tatoosh
     .tl_cpl_data_sop     (tl1_cpl_data_sop),
     .tl_cpl_data_eop     (tl1_cpl_data_eop),
     .tl_cpl_data         (tl1_cpl_data),
-    .cpl_hdr_valid       (cpl_hdr_valid[1*HDR_SLOTS +: HDR_SLOTS]),
-    .cpl_hdr             (cpl_hdr[1*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
-    .cpl_credit          (cpl_credit[1*TAG_BANKS +: TAG_BANKS]),
+    .cpl_hdr_valid       (port_hdr_valid[1*HDR_SLOTS +: HDR_SLOTS]),
+    .cpl_hdr             (port_hdr[1*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .cpl_credit          (port_cpl_credit[1*TAG_BANKS +: TAG_BANKS]),
     .xb_valid            (xb_valid[1]),
     .xb_slot             (xb_slot[1*SLOT_W +: SLOT_W]),
     .xb_half             (xb_half[1]),
     .xb_data             (xb_data[1*DATA_W +: DATA_W]),
-    .xb_slot_release     (xb_slot_release[1*EGRESS_SLOTS +: EGRESS_SLOTS]),
+    .xb_slot_release     (port_slot_release[1*EGRESS_SLOTS +: EGRESS_SLOTS]),
     .tx_valid            (port_tx_valid[1]),
     .tx_ready            (port_tx_ready[1]),
     .tx_hdr              (port_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
@@ -677,14 +733,14 @@ module tatoosh
     .tl_cpl_data_sop     (tl2_cpl_data_sop),
     .tl_cpl_data_eop     (tl2_cpl_data_eop),
     .tl_cpl_data         (tl2_cpl_data),
-    .cpl_hdr_valid       (cpl_hdr_valid[2*HDR_SLOTS +: HDR_SLOTS]),
-    .cpl_hdr             (cpl_hdr[2*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
-    .cpl_credit          (cpl_credit[2*TAG_BANKS +: TAG_BANKS]),
+    .cpl_hdr_valid       (port_hdr_valid[2*HDR_SLOTS +: HDR_SLOTS]),
+    .cpl_hdr             (port_hdr[2*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .cpl_credit          (port_cpl_credit[2*TAG_BANKS +: TAG_BANKS]),
     .xb_valid            (xb_valid[2]),
     .xb_slot             (xb_slot[2*SLOT_W +: SLOT_W]),
     .xb_half             (xb_half[2]),
     .xb_data             (xb_data[2*DATA_W +: DATA_W]),
-    .xb_slot_release     (xb_slot_release[2*EGRESS_SLOTS +: EGRESS_SLOTS]),
+    .xb_slot_release     (port_slot_release[2*EGRESS_SLOTS +: EGRESS_SLOTS]),
     .tx_valid            (port_tx_valid[2]),
     .tx_ready            (port_tx_ready[2]),
     .tx_hdr              (port_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
@@ -722,14 +778,14 @@ module tatoosh
     .tl_cpl_data_sop     (tl3_cpl_data_sop),
     .tl_cpl_data_eop     (tl3_cpl_data_eop),
     .tl_cpl_data         (tl3_cpl_data),
-    .cpl_hdr_valid       (cpl_hdr_valid[3*HDR_SLOTS +: HDR_SLOTS]),
-    .cpl_hdr             (cpl_hdr[3*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
-    .cpl_credit          (cpl_credit[3*TAG_BANKS +: TAG_BANKS]),
+    .cpl_hdr_valid       (port_hdr_valid[3*HDR_SLOTS +: HDR_SLOTS]),
+    .cpl_hdr             (port_hdr[3*HDR_SLOTS*DISP_HDR_W +: HDR_SLOTS*DISP_HDR_W]),
+    .cpl_credit          (port_cpl_credit[3*TAG_BANKS +: TAG_BANKS]),
     .xb_valid            (xb_valid[3]),
     .xb_slot             (xb_slot[3*SLOT_W +: SLOT_W]),
     .xb_half             (xb_half[3]),
     .xb_data             (xb_data[3*DATA_W +: DATA_W]),
-    .xb_slot_release     (xb_slot_release[3*EGRESS_SLOTS +: EGRESS_SLOTS]),
+    .xb_slot_release     (port_slot_release[3*EGRESS_SLOTS +: EGRESS_SLOTS]),
     .tx_valid            (port_tx_valid[3]),
     .tx_ready            (port_tx_ready[3]),
     .tx_hdr              (port_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
