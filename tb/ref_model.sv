@@ -158,7 +158,7 @@ package tb_ref_model_pkg;
     function longint edge_after(longint pin_cycle, int period, int count);
       longint first;
       first = pin_cycle + 1;
-      while (first % period != 0)
+      while ((first + 4 - longint'(phase)) % period != 0)
         first++;
       return first + longint'(period * (count - 1));
     endfunction

@@ -198,7 +198,7 @@ module tatoosh_tb;
         model.ring_released();
       end
     end
-    div_sync = (cycle == strobe_cycle) || (strobe_every > 0 && cycle > strobe_cycle && cycle % strobe_every == 0);
+    div_sync = (cycle == strobe_cycle) || (strobe_every > 0 && cycle > strobe_cycle && (cycle - phase) % strobe_every == 0);
 
     for (int p = 0; p < PARTS; p++) begin
       bit was_idle;
@@ -216,14 +216,14 @@ module tatoosh_tb;
       req_data[p] = tl[p].req_data;
       cpl_ready[p] = tl[p].cpl_ready;
     end
-    if (cycle % 2 == 0) begin
+    if (divided_step() % 2 == 0) begin
       fabric.drive();
       fab_rx_valid = fabric.rx_valid;
       fab_rx_hdr_valid = fabric.rx_hdr_valid;
       fab_rx_hdr = fabric.rx_hdr;
       fab_rx_data = fabric.rx_data;
     end
-    if (cycle % 4 == 0) begin
+    if (divided_step() == 0) begin
       ring.drive();
       ring_in_valid = ring.in_valid;
       ring_in_data = ring.in_data;
@@ -232,9 +232,9 @@ module tatoosh_tb;
 
   // OUTPUT SAMPLING
   function automatic void sample_pins();
-    if (trace[0] && cycle % 4 == 0 && (ring_in_valid || ring_out_valid))
+    if (trace[0] && divided_step() == 0 && (ring_in_valid || ring_out_valid))
       $display("ring %0d: in %b %h out %b %h", cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
-    if (trace[1] && cycle % 2 == 0 && (fab_rx_valid != 0 || fab_tx_valid != 0 || fab_rx_credit != 0))
+    if (trace[1] && divided_step() % 2 == 0 && (fab_rx_valid != 0 || fab_tx_valid != 0 || fab_rx_credit != 0))
       $display("fab %0d: rx %b %b tx %b credit %h", cycle, fab_rx_valid, fab_rx_hdr_valid, fab_tx_valid, fab_rx_credit);
     if (trace[2])
       for (int p = 0; p < PARTS; p++)
@@ -246,7 +246,7 @@ module tatoosh_tb;
                    cpl_data_valid[p], cpl_data_sop[p], cpl_data_eop[p], cpl_data[p]);
 
     // Outputs of a divided domain may change only on the edges where its reference clock rises.
-    if (cycle % 2 == 0) begin
+    if (divided_step() % 2 == 0) begin
       fabric.sample(fab_tx_valid, fab_tx_hdr, fab_tx_data, fab_rx_credit);
       held_tx_valid = fab_tx_valid;
       held_tx_hdr = fab_tx_hdr;
@@ -254,7 +254,7 @@ module tatoosh_tb;
     end else if (phase_check && (fab_tx_valid !== held_tx_valid || fab_tx_hdr !== held_tx_hdr || fab_rx_credit !== held_credit)) begin
       fail("clk_fab outputs changed on an edge where clk_fab does not rise");
     end
-    if (cycle % 4 == 0) begin
+    if (divided_step() == 0) begin
       ring.sample(ring_out_valid, ring_out_data);
       held_ring_valid = ring_out_valid;
       held_ring_data = ring_out_data;
@@ -292,8 +292,10 @@ module tatoosh_tb;
     #(half);
     forever begin
       clk_core = 1;
-      clk_fab = cycle % 2 == 0;
-      clk_ring = cycle % 4 < 2;
+      if (cycle == strobe_cycle)
+        phase = int'(cycle % 4);
+      clk_fab = divided_step() % 2 == 0;
+      clk_ring = divided_step() < 2;
       #(half);
       clk_core = 0;
       drive_pins();
@@ -677,8 +679,32 @@ module tatoosh_tb;
   endtask
 
   task automatic align(int modulo, int offset);
-    while (cycle % modulo != offset)
+    while (divided_step() % modulo != offset)
       cycles(1);
+  endtask
+
+  // A strobe that disagrees with the running phase gives one short divided
+  // cycle, so the ring and the fabric are quiet for four ring cycles either
+  // side of it and the phase check rests until the dividers have moved.
+  task automatic move_phase(int shift);
+    bit was_enabled;
+    wait_quiet();
+    for (int p = 0; p < PARTS; p++)
+      for (int q = 0; q < 2; q++)
+        ring.credit_enable[p][q] = 0;
+    was_enabled = fabric.enable;
+    fabric.enable = 0;
+    cycles(16);
+    phase_check = 0;
+    strobe_cycle = cycle + 4 + (shift + 4 - divided_step()) % 4;
+    while (cycle < strobe_cycle + 16)
+      cycles(1);
+    phase_check = 1;
+    fabric.enable = was_enabled;
+    for (int p = 0; p < PARTS; p++)
+      for (int q = 0; q < 2; q++)
+        ring.credit_enable[p][q] = 1;
+    $display("divided clocks moved to phase %0d at cycle %0d", phase, strobe_cycle);
   endtask
 
   // ========================================================================
@@ -742,6 +768,24 @@ module tatoosh_tb;
     e.raw[0] = stray_header(p, tag, has_data, length, remain);
     fabric.directed.push_back(e);
     model.strays[p]++;
+  endfunction
+
+  function automatic int free_port_tag(int p, int start);
+    for (int i = 0; i < 256; i++) begin
+      int tag;
+      bit used;
+      tag = (start + i) % 256;
+      used = 0;
+      foreach (model.outstanding[p][k])
+        if (model.outstanding[p][k].port_tag == tag)
+          used = 1;
+      foreach (model.fabric_open[k])
+        if (model.fabric_open[k].part == p && model.fabric_open[k].port_tag == tag)
+          used = 1;
+      if (!used)
+        return tag;
+    end
+    return start % 256;
   endfunction
 
   // The head of each queue becomes a one-beat request, so its start after the reset is timed exactly.
@@ -966,6 +1010,15 @@ module tatoosh_tb;
       void'(send(p, 2'd3, 32, random_addr()));
     wait_quiet();
 
+    // SINGLE UIO REQUESTS AFTER IDLE CYCLES
+    // Each tag is taken with the allocator idle and every pipeline empty, so each turn is judged.
+    for (int i = 0; i < 6; i++) begin
+      for (int p = 0; p < PARTS; p++)
+        void'(send(p, i % 2 ? REQ_UIO_READ : REQ_UIO_WRITE, 32, random_addr()));
+      cycles(120);
+    end
+    wait_quiet();
+
     // CONFIGURATION OVER THE RING
     write_scratch(32'hC0DE_5A00);
     check_scratch(32'hC0DE_5A00, 0);
@@ -1003,6 +1056,23 @@ module tatoosh_tb;
     wait_quiet();
     counters_check();
     check_gauges();
+
+    // PHASE MOVED THREE TIMES BY ONE CYCLE
+    for (int k = 0; k < 3; k++) begin
+      strobe_every = 0;
+      move_phase(1);
+      strobe_every = 256;
+      counters_mark();
+      write_scratch(32'h7A5E_0000 + 32'(k));
+      check_scratch(32'h7A5E_0000 + 32'(k), 0);
+      ring.pass_percent = 20;
+      traffic(300);
+      ring.pass_percent = 0;
+      wait_quiet();
+      read_burst();
+      counters_check();
+      check_gauges();
+    end
   endtask
 
   // FORWARDING
@@ -1077,7 +1147,6 @@ module tatoosh_tb;
   task automatic run_epoch();
     tb_request list[$];
     tb_request delayed;
-    tb_request next;
     tb_request big;
     tb_request written;
     tb_completion extra;
@@ -1149,12 +1218,19 @@ module tatoosh_tb;
     end
     cycles(40);
     counters_mark();
-    next = send(1, REQ_UIO_READ, 128, aligned_addr(128));
+    list.delete();
+    for (int p = 0; p < PARTS; p++)
+      list.push_back(send(p, REQ_UIO_READ, 128, aligned_addr(128)));
     cycles(300);
-    if (next.on_fabric)
-      fail("a request went out in an epoch that still had a request outstanding");
+    // No UIO beat leaves a partition's queue during the hold, so no UIO credit comes back.
+    foreach (list[p]) begin
+      if (list[p].on_fabric)
+        fail($sformatf("partition %0d sent a request in an epoch that still had a request outstanding", p));
+      if (tl[p].credits[1] != TL_UIO_CREDITS - list[p].beats())
+        fail($sformatf("tl%0d holds %0d UIO credits during the epoch hold, expected %0d", p, tl[p].credits[1], TL_UIO_CREDITS - list[p].beats()));
+    end
     delayed.hold = 0;
-    wait_on_fabric(next);
+    wait_all_on_fabric(list);
     wait_quiet();
     counters_check();
     check_gauges();
@@ -1417,6 +1493,35 @@ module tatoosh_tb;
     ring.window[1] = 128;
     wait_quiet();
     check_gauges();
+
+    // TWO-BEAT UIO WRITES AGAINST A TIGHT UIO LIMIT
+    // Only the UIO pools get packets, so each arrives every fourth ring cycle
+    // and often lands in the cycle of a send, where the limit is easiest to overrun.
+    for (int p = 0; p < PARTS; p++)
+      ring.credit_enable[p][0] = 0;
+    ring.window[1] = 6;
+    for (int i = 0; i < 600; i++) begin
+      for (int p = 0; p < PARTS; p++)
+        if (tl[p].queue.size() < 3)
+          void'(send(p, REQ_UIO_WRITE, rng.range(65, 128), random_addr()));
+      cycles(1);
+    end
+    wait_quiet();
+
+    // A window of two leaves the limit at the sent count when a packet comes in with no send.
+    ring.window[1] = 2;
+    for (int i = 0; i < 400; i++) begin
+      for (int p = 0; p < PARTS; p++)
+        if (tl[p].queue.size() < 3)
+          void'(send(p, REQ_UIO_WRITE, rng.chance(50) ? rng.range(1, 64) : rng.range(65, 128), random_addr()));
+      cycles(1);
+    end
+    wait_quiet();
+    ring.window[1] = 128;
+    for (int p = 0; p < PARTS; p++)
+      ring.credit_enable[p][0] = 1;
+    wait_quiet();
+    check_gauges();
   endtask
 
   // ERRORS
@@ -1435,6 +1540,32 @@ module tatoosh_tb;
         list[i].terminate_at(rng.range(0, list[i].plan.size() - 1), 3'(rng.range(1, 7)));
       release_all(list);
       wait_quiet();
+      check_gauges();
+    end
+
+    // ZERO-BYTE DATA AND STRAYS WITH THE EGRESS SLOTS BACKED UP
+    // A slow link keeps most slots busy, so these completions land on high slots too.
+    for (int round = 0; round < 2; round++) begin
+      list.delete();
+      for (int p = 0; p < PARTS; p++) begin
+        tl[p].ready_percent = 6;
+        for (int i = 0; i < 4; i++)
+          list.push_back(send(p, REQ_UIO_READ, 512, aligned_addr(128), 1));
+      end
+      wait_all_on_fabric(list);
+      foreach (list[i]) begin
+        list[i].insert_empty_data(rng.range(0, 4));
+        list[i].insert_empty_data(rng.range(0, 5));
+      end
+      release_all(list);
+      for (int k = 0; k < 6; k++) begin
+        cycles(rng.range(4, 30));
+        for (int p = 0; p < PARTS; p++)
+          push_stray(p, free_port_tag(p, rng.range(0, 255)), 1, rng.range(1, 128), 4000);
+      end
+      wait_quiet();
+      for (int p = 0; p < PARTS; p++)
+        tl[p].ready_percent = 100;
       check_gauges();
     end
 

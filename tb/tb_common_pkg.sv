@@ -19,7 +19,13 @@ package tb_common_pkg;
   // ERRORS AND TIME
   int unsigned errors = 0;
   longint cycle = 0;                            // clk_core cycles since the first edge
+  int phase = 0;                                // cycle modulo 4 on which the divided clocks rise
   int unsigned max_errors = 20;
+
+  // Cycles since the divided clocks last rose together
+  function automatic int divided_step();
+    return int'((cycle + 4 - longint'(phase)) % 4);
+  endfunction
 
   function automatic void fail(string text);
     errors++;

@@ -20,6 +20,7 @@ package tb_tl_agent_pkg;
     logic [2:0] held_flags;
     logic [DATA_W-1:0] held_data;
     bit waiting_credit[2] = '{default: 0};
+    tb_random noise;                            // header bits outside a first beat
 
     // PINS
     logic req_valid;
@@ -39,6 +40,15 @@ package tb_tl_agent_pkg;
       cpl_ready = 1;
       credits[0] = 0;
       credits[1] = 0;
+      noise = new(64'(p) * 64'h1000_0001 + 64'(rng.state));
+    endfunction
+
+    // tl_req_hdr is only valid with sop, so all other cycles carry random bits there.
+    function logic [REQ_HDR_W-1:0] junk_header();
+      logic [REQ_HDR_W-1:0] value;
+      for (int i = 0; i < (REQ_HDR_W + 31) / 32; i++)
+        value[32*i +: 32] = noise.next();
+      return value;
     endfunction
 
     function int max_credits(int pool);
@@ -69,6 +79,7 @@ package tb_tl_agent_pkg;
     function void drive();
       if (model.core_reset) begin
         req_valid = 0;
+        req_hdr = junk_header();
         current = null;
         credits[0] = 0;
         credits[1] = 0;
@@ -94,12 +105,13 @@ package tb_tl_agent_pkg;
         req_valid = 1;
         req_sop = beat == 0;
         req_eop = beat == current.beats() - 1;
-        req_hdr = (beat == 0) ? current.header() : '0;
+        req_hdr = (beat == 0) ? current.header() : junk_header();
         req_data = current.data[beat];
       end else begin
         req_valid = 0;
         req_sop = 0;
         req_eop = 0;
+        req_hdr = junk_header();
       end
       cpl_ready = rng.chance(ready_percent);
     endfunction
