@@ -20,11 +20,15 @@ PNR_ENV_tatoosh := NETLIST=$(PNR_NETLIST_tatoosh) SDC=constraints/tatoosh.func.s
 
 pnr: pnr-port pnr-top
 
-pnr-port: $(PORT)/reports/place_slow.rpt $(PORT)/reports/place_fast.rpt $(PORT_VIEWS)
+pnr-port: $(PORT)/reports/place_slow.rpt $(PORT)/reports/place_fast.rpt $(PORT_VIEWS) \
+  $(PORT)/abstract/tatoosh_port_typical.estimate.lib
 
 pnr-top: $(TOP)/reports/place_slow.rpt $(TOP)/reports/place_fast.rpt
 
 pnr-force:
+
+# A stage that fails leaves no output behind, so that a report cut short is not taken as built.
+.DELETE_ON_ERROR:
 
 # A stage's stamp holds the md5 sums of its inputs and is rewritten only when they change, so the stage reruns
 # on changed content and not on a newer time.
@@ -41,9 +45,44 @@ $(1): $(BUILD)/$(3)/stamps/$(6).sum
 	  || { tail -30 $(BUILD)/$(3)/logs/$(6).log; exit 1; }
 endef
 
+# ROUTER HOOKS
+# The layout scripts keep to OpenROAD's commands and run the router's own at hook points, from files that the
+# build writes for each level and rewrites only when their text changes. At the start of placement the long
+# nets that the script found keep to the upper layers. The top is mostly blocks and has room to spare, so its
+# repair may spend cell area on the long register-to-register wires: by default the router prices area so high
+# that it stops with those ends far behind.
+define PLACE_START_tatoosh_port
+if {[llength $$long_nets]} {
+  set_net_routing -layers $$long_net_layers [get_nets $$long_nets]
+}
+endef
+
+define PLACE_START_tatoosh
+set_opt_config -area_per_period 20 -close_reachable 1
+if {[llength $$long_nets]} {
+  set_net_routing -layers $$long_net_layers [get_nets $$long_nets]
+}
+endef
+
+define PLACE_REPORTS
+report_failing_paths -format tsv -max_count 200 -file [report_file place_failing.tsv]
+endef
+
+# $(1) level, $(2) hook, $(3) text
+define pnr_hook
+$(BUILD)/$(1)/hooks/$(2).tcl: export HOOK_TEXT = $$($(3))
+$(BUILD)/$(1)/hooks/$(2).tcl: pnr-force
+	@mkdir -p $$(@D)
+	@printf '%s\n' "$$$$HOOK_TEXT" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 # STAGES
 # $(1) level
 define pnr_level
+$(call pnr_hook,$(1),place_start,PLACE_START_$(1))
+$(call pnr_hook,$(1),place_reports,PLACE_REPORTS)
+
 $(call pnr_step,$(BUILD)/$(1)/floorplan.odb,flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/settings.tcl \
   flow/platform.tcl $(PNR_NETLIST_$(1)) $(PNR_INPUTS_$(1)),$(1),flow/$(1)/floorplan.tcl,$(PNR_ENV_$(1)),floorplan)
 
@@ -57,7 +96,8 @@ $(call pnr_step,$(BUILD)/$(1)/scan_stitch.odb,flow/scan_stitch.tcl flow/$(1)/set
   $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/scan_swap.odb,$(1),flow/scan_stitch.tcl,$(PNR_ENV_$(1)),scan_stitch)
 
 $(call pnr_step,$(BUILD)/$(1)/place.odb,flow/place.tcl flow/$(1)/settings.tcl flow/platform.tcl $(PNR_SDC_$(1)) \
-  $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/scan_stitch.odb,$(1),flow/place.tcl,$(PNR_ENV_$(1)),place)
+  $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/scan_stitch.odb $(BUILD)/$(1)/hooks/place_start.tcl \
+  $(BUILD)/$(1)/hooks/place_reports.tcl,$(1),flow/place.tcl,$(PNR_ENV_$(1)) HOOK_DIR=$(BUILD)/$(1)/hooks,place)
 
 $(call pnr_step,$(BUILD)/$(1)/reports/place_slow.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
   $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/place.odb,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=place CORNER=slow,place_slow)
@@ -70,25 +110,29 @@ $(eval $(call pnr_level,tatoosh_port))
 $(eval $(call pnr_level,tatoosh))
 
 # PARTITION VIEWS
-# Each corner's timing view is written in a session of its own; the slow session also writes the LEF.
+# Each corner's timing view is written in a session of its own; the slow session also writes the LEF. The top's
+# layout reads the slow and fast views, and sign-off the typical one too.
 $(eval $(call pnr_step,$(PORT)/abstract/tatoosh_port_slow.estimate.lib,flow/abstract.tcl flow/tatoosh_port/settings.tcl \
   flow/platform.tcl $(PNR_SDC_tatoosh_port) $(PORT)/place.odb,tatoosh_port,flow/abstract.tcl,$(PNR_ENV_tatoosh_port) CORNER=slow,abstract_slow))
 $(eval $(call pnr_step,$(PORT)/abstract/tatoosh_port_fast.estimate.lib,flow/abstract.tcl flow/tatoosh_port/settings.tcl \
   flow/platform.tcl $(PNR_SDC_tatoosh_port) $(PORT)/place.odb,tatoosh_port,flow/abstract.tcl,$(PNR_ENV_tatoosh_port) CORNER=fast,abstract_fast))
+$(eval $(call pnr_step,$(PORT)/abstract/tatoosh_port_typical.estimate.lib,flow/abstract.tcl flow/tatoosh_port/settings.tcl \
+  flow/platform.tcl $(PNR_SDC_tatoosh_port) $(PORT)/place.odb,tatoosh_port,flow/abstract.tcl,$(PNR_ENV_tatoosh_port) CORNER=typical,abstract_typical))
 $(PORT)/abstract/tatoosh_port.estimate.lef: $(PORT)/abstract/tatoosh_port_slow.estimate.lib ;
 
 # PICTURES
+# Cells are drawn as their density, blocks and placement regions as outlines.
+IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram_256x128.lef)
+PNR_IMAGE := python3 flow/image.py $(foreach lef,$(IMAGE_LEFS),--lef $(lef))
+
 pnr-images: doc/tatoosh_port_placed.png doc/tatoosh_placed.png
 
-doc/tatoosh_port_placed.png: $(PORT)/place.odb flow/image.tcl
-	LEVEL=tatoosh_port BUILD_DIR=$(PORT) STAGE=place IMAGE=$@ IMAGE_WIDTH=900 $(PNR_VIEWER) flow/image.tcl \
-	  > $(PORT)/logs/image.log 2>&1
-	test -s $@
+doc/tatoosh_port_placed.png: $(PORT)/place.odb flow/image.py
+	$(PNR_IMAGE) --def $(PORT)/place.def --width 900 --out $@
 
-doc/tatoosh_placed.png: $(TOP)/place.odb flow/image.tcl
-	LEVEL=tatoosh BUILD_DIR=$(TOP) PARTITION_DIR=$(PORT)/abstract STAGE=place IMAGE=$@ IMAGE_WIDTH=1200 \
-	  $(PNR_VIEWER) flow/image.tcl > $(TOP)/logs/image.log 2>&1
-	test -s $@
+doc/tatoosh_placed.png: $(TOP)/place.odb $(PORT)/abstract/tatoosh_port.estimate.lef flow/image.py
+	$(PNR_IMAGE) --lef $(PORT)/abstract/tatoosh_port.estimate.lef --def $(TOP)/place.def --width 1200 --out $@
 
 # FLOORPLAN AND SCAN CHECKS
 PNR_CHECK = $(PNR_VIEWER) scripts/check_floorplan.tcl
@@ -106,9 +150,33 @@ pnr-check-bad:
 	  grep -E '^(FAIL|PASS)' $(BUILD)/check_floorplan_bad.log; echo "check_floorplan failed on the bad floorplan, as it must"; \
 	fi
 
+# PLACED SLACK
+# Setup at the slow corner and hold at the fast one must not be negative unless signoff/pending holds the level's
+# slack row, and no endpoint may be unconstrained.
+SLACK_CHECK := python3 scripts/check_slack.py
+SLACK_REPORTS := $(foreach level,$(PORT) $(TOP),$(level)/reports/place_slow.rpt $(level)/reports/place_fast.rpt)
+
+.PHONY: pnr-slack pnr-slack-bad
+
+pnr-slack: $(SLACK_REPORTS)
+	$(SLACK_CHECK) --build $(BUILD) --pending signoff/pending tatoosh_port tatoosh
+
+# The case holds a setup miss that no pending row covers, unconstrained endpoints and a cut-off report, so the
+# check must fail on it.
+pnr-slack-bad:
+	@mkdir -p $(BUILD)
+	@if $(SLACK_CHECK) --build tests/cases/slack_bad --pending tests/cases/slack_bad/pending tatoosh_port tatoosh \
+	  > $(BUILD)/check_slack_bad.log 2>&1; then \
+	  cat $(BUILD)/check_slack_bad.log; echo "check_slack passed bad reports"; exit 1; \
+	else \
+	  cat $(BUILD)/check_slack_bad.log; echo "check_slack failed on the bad reports, as it must"; \
+	fi
+
 # TARGETS THE BUILD NAMES
-.PHONY: place floorplan-check
+.PHONY: place floorplan-check slack-check
 
 place: pnr
 
 floorplan-check: pnr-check pnr-check-bad
+
+slack-check: pnr-slack pnr-slack-bad

@@ -12,15 +12,27 @@ SYNTH_UNITS_tatoosh_port := req_ingress cpl_resolve cpl_egress credit_unit ring_
 SYNTH_UNITS_tatoosh := fab_rx_gearbox fab_tx_gearbox cpl_land cpl_buffer read_xbar ring_hub cfg_regs
 SYNTH_BOXES_tatoosh := -blackbox tatoosh_port $(if $(PORT_LIB),-lib $(PORT_LIB))
 
-.PHONY: synth synth-counts
+.PHONY: synth synth-counts synth-force
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 
 synth-counts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/counts.txt)
 
 # NETLISTS
+# A level's stamp holds its options, its file list and the md5 sums of its inputs, and is rewritten only when
+# they change, so synthesis reruns on changed content and not on a newer date (as after a fresh checkout). The
+# design file is read for its file list alone, so a change to its bench part does not rerun synthesis.
 define synth_rules
-$(BUILD)/$(1)/synth/synth.v: tools/synth.tcl designs/$(1).json constraints/$(1).func.sdc $(call rtl_files,$(1))
+SYNTH_INPUTS_$(1) := tools/synth.tcl constraints/$(1).func.sdc $(call rtl_files,$(1)) \
+  $(if $(filter tatoosh,$(1)),$(PORT_LIB))
+
+$(BUILD)/$(1)/synth/inputs.sum: synth-force designs/$(1).json $$(SYNTH_INPUTS_$(1))
+	@mkdir -p $$(@D)
+	@{ echo "options $(strip $(SYNTH_BOXES_$(1)))"; echo "files $(call rtl_files,$(1))"; \
+	  md5sum $$(SYNTH_INPUTS_$(1)); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sum
 	mkdir -p $$(@D)
 	rm -rf $$(@D)/stages
 	$(SYNTH_ENV) $(SYNTH) tools/synth.tcl $(1) $$(@D) $(SYNTH_BOXES_$(1)) $(call rtl_files,$(1)) > $$(@D)/synth.log 2>&1 \
