@@ -671,16 +671,16 @@ above the target or more than 10 points under it.
      - top
    * - synthesized cells
      - 15,194 um2
-     - 22,916 um2
+     - 23,046 um2
    * - after the scan swap
      - 18,048 um2
-     - 27,068 um2
+     - 27,229 um2
    * - stitching and repair, from the last placement
      - 5%
      - 45%
    * - cells as placed
      - 18,950 um2
-     - 39,248 um2
+     - 39,481 um2
    * - macros, or banks and partitions
      - 936 um2
      - 179,958 um2
@@ -692,13 +692,16 @@ above the target or more than 10 points under it.
      - 60.0%
    * - core
      - 208.656 x 157.950 um
-     - 852.336 x 428.760 um
+     - 852.336 x 429.300 um
    * - die
      - 210.816 x 160.110 um
-     - 856.656 x 433.080 um
+     - 856.656 x 433.620 um
    * - placed utilization
-     - 60.9%
-     - 59.6%
+     - 60.5%
+     - 59.8%
+   * - stitching and repair, measured in this placement
+     - 4.7%
+     - 40.5%
 
 The outlines before these (partition core 182.7 x 138.2 um, top core 748.7 x
 354.2 um) were sized from the synthesized area and came out at 78.7% and
@@ -732,9 +735,9 @@ edge. The top routes to M7, with pins on M5 and M7 on the top edge and M4
 and M6 on the left edge.
 
 The width is four partitions at a pitch of 213.84 um (3.02 um channels). The
-height is what the area needs at 60%, 428.8 um, which is more than the stack
-of 160.1 + 10 + 2 x 84 + 2.2 + 14 = 354.3 um. The 74.5 um beyond the stack go
-to the transport band (41.0 um) and the gearbox band (57.5 um) in proportion
+height is what the area needs at 60%, 429.3 um, which is more than the stack
+of 160.1 + 10 + 2 x 84 + 2.2 + 14 = 354.3 um. The 75.0 um beyond the stack go
+to the transport band (41.3 um) and the gearbox band (57.8 um) in proportion
 to their least heights of 10 and 14 um. The logic channels come out at 63.5
 um. The taps take 0.2 points, and the rest of the 2 points is kept for the
 tree of about 57,000 registers and the hold buffers on the bank inputs.
@@ -746,8 +749,10 @@ along the edge. Port registers are found from the partition pins, back
 through buffers and inverters to the driving register and forward through
 buffers, inverters and one gate (the synchronous reset or enable) to the
 registers they feed. Registers that serve all four partitions (the reset and
-strobe fan-outs) are left free. The region holds about 1,475 cells above each
-partition.
+strobe fan-outs) are left free. The query finds about 1,480 cells for each
+partition. In the last placement 75% of the pin-to-register pairs were
+within 40 um and the rest within 110 um, and every port path met its budget
+but ``rst_core_n``, which one register drives into all four partitions.
 
 Power grid
 ----------

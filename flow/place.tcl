@@ -9,6 +9,27 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
+# LONG NETS
+# Nets that the first placement left longer than the limit run from register to register across the die (the
+# crossbar transport and the request links), and the router's hook gives them the upper layers, so that
+# estimates, repairs and routing all take the lower resistance there. Nets on a partition pin are left out:
+# their registers stand beside the pin, and the partition closes those layers over itself.
+set block [ord::get_db_block]
+set long_nets {}
+if {$long_net_length > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} continue
+    set box [$net getTermBBox]
+    if {[um [$box dx]] + [um [$box dy]] > $long_net_length} {
+      lappend long_nets [$net getName]
+    }
+  }
+  puts "long nets: [llength $long_nets]"
+}
+
+run_hook place_start
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_initial_place -density [placement_density $density_margin $density_least]
 estimate_parasitics -placement
@@ -17,7 +38,6 @@ report_worst_slack -max
 # REPAIR DESIGN
 # A port that runs straight to a partition pin keeps its plain wire: the partition buffers its own pins, and a
 # port buffer could only stand in rows far from the pin.
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {$feedthrough_ports ne "" && [regexp $feedthrough_ports [$bterm getName]]} {
     [$bterm getNet] setDoNotTouch 1
@@ -40,7 +60,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > [report_file place_setup.rpt]
-report_failing_paths -format tsv -max_count 200 -file [report_file place_failing.tsv]
+run_hook place_reports
 report_design_area
 
 # THRESHOLD SHARES

@@ -10,6 +10,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 
 # Corner name to the Liberty process tag of the cell libraries.
 set corner_tag(slow) SS
+set corner_tag(typical) TT
 set corner_tag(fast) FF
 
 proc read_platform_lefs {macro_lefs} {
@@ -37,6 +38,14 @@ proc read_corner_libraries {corner macro_libs} {
     read_liberty [string map [list CORNER $corner] $lib]
   }
   source $::platform_dir/liberty_suppressions.tcl
+}
+
+# ROUTER HOOKS
+# Commands of the router's own are kept with the build, which writes them to a file for each hook point.
+proc run_hook {name} {
+  if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/$name.tcl]} {
+    uplevel #0 [list source $::env(HOOK_DIR)/$name.tcl]
+  }
 }
 
 # STAGE FILES
@@ -67,20 +76,45 @@ proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Area of the cells and of the blocks (macros and hardened partitions) in um2.
+# Scan twin of a register that the scan swap replaces, or NULL for one that it keeps.
+proc scan_twin {inst} {
+  foreach pattern $::scan_exclude {
+    if {[regexp $pattern [$inst getName]]} {
+      return NULL
+    }
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster SDFH${size}_ASAP7_75t_$vt]
+  if {$twin eq "NULL"} {
+    error "no scan twin for $master_name"
+  }
+  return $twin
+}
+
+# Area in um2 of the cells, of the cells once the scan swap is done, and of the blocks (macros and hardened
+# partitions).
 proc instance_areas {} {
   set cells 0.0
+  set scan_cells 0.0
   set blocks 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       set blocks [expr {$blocks + $area}]
-    } else {
-      set cells [expr {$cells + $area}]
+      continue
     }
+    set cells [expr {$cells + $area}]
+    set twin [scan_twin $inst]
+    if {$twin ne "NULL"} {
+      set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+    }
+    set scan_cells [expr {$scan_cells + $area}]
   }
-  return [list $cells $blocks]
+  return [list $cells $scan_cells $blocks]
 }
 
 # Target density for global placement: the share of the free row area that the movable cells fill, plus a

@@ -126,6 +126,16 @@ foreach share [lsort -real -decreasing -index 1 $shares] {
   incr chains_of([lindex $share 0])
   incr assigned
 }
+
+# A small domain's one chain can leave one too many: the domain with the least remainder and more than one
+# chain gives it back.
+foreach share [lsort -real -increasing -index 1 $shares] {
+  if {$assigned <= $scan_chains} break
+  if {$chains_of([lindex $share 0]) > 1} {
+    incr chains_of([lindex $share 0]) -1
+    incr assigned -1
+  }
+}
 if {$assigned != $scan_chains} {
   error "chains do not share out: $assigned of $scan_chains"
 }

@@ -2,7 +2,6 @@ source flow/platform.tcl
 source flow/$::env(LEVEL)/settings.tcl
 read_stage pdn slow
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_en [$block findNet scan_en]
 if {$scan_en eq "NULL"} {
@@ -11,26 +10,18 @@ if {$scan_en eq "NULL"} {
 
 # SWAP
 # The kit has no scan twin with a Q output, so DFFHQN becomes SDFH and the chains invert at every stage. The new
-# cell takes the old name and nets, and its enable goes to scan_en until the stitch stage builds its tree.
+# cell takes the old name, nets and placement group, and its enable goes to scan_en until the stitch stage builds
+# its tree.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF} $master_name]} continue
   set name [$inst getName]
-  set excluded 0
-  foreach pattern $scan_exclude {
-    if {[regexp $pattern $name]} {
-      set excluded 1
-    }
-  }
-  if {$excluded || ![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+  set scan_master [scan_twin $inst]
+  if {$scan_master eq "NULL"} {
     lappend kept "$name $master_name"
     continue
-  }
-  set scan_master [$db findMaster SDFH${size}_ASAP7_75t_$vt]
-  if {$scan_master eq "NULL"} {
-    error "no scan twin for $master_name"
   }
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -39,8 +30,12 @@ foreach inst [$block getInsts] {
       dict set nets [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   dict for {pin net} $nets {
     [$scan_inst findITerm $pin] connect $net
   }

@@ -4,6 +4,24 @@ set corner $::env(CORNER)
 set stage $::env(STAGE)
 read_stage $stage $corner
 
+# FALSE PATHS
+# Each false path is recorded as the SDC sets it, so that endpoints that only these leave untimed (the heads of
+# the scan chains behind scan_in) can be told apart from endpoints that no constraint reaches.
+set false_from {}
+set false_to {}
+rename set_false_path sdc_set_false_path
+proc set_false_path {args} {
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set option [lindex $args $i]
+    if {$option in {-from -to}} {
+      foreach object [lindex $args [incr i]] {
+        lappend ::false_[string range $option 1 end] [get_full_name $object]
+      }
+    }
+  }
+  uplevel 1 [list sdc_set_false_path {*}$args]
+}
+
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
@@ -17,3 +35,39 @@ report_worst_slack -$check > $report
 report_tns -$check >> $report
 report_checks -path_delay $check -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -violators -max_slew -max_capacitance -max_fanout >> $report
+
+# UNCONSTRAINED ENDPOINTS
+# The count is written even when it is zero, so that a missing check cannot pass for a clean one. An endpoint
+# whose every startpoint a false path names is counted apart.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set listing [sta::redirect_string_end]
+set unconstrained {}
+set excepted 0
+foreach line [lrange [split [string trim $listing] "\n"] 1 end] {
+  set name [string trim $line]
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set endpoint [expr {[string first / $name] >= 0 ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+  set starts {}
+  set timed_starts {}
+  if {$endpoint ne ""} {
+    foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
+      lappend starts [get_full_name $start]
+      if {[get_full_name $start] ni $false_from} {
+        lappend timed_starts [get_full_name $start]
+      }
+    }
+  }
+  if {$name in $false_to || ([llength $starts] && ![llength $timed_starts])} {
+    incr excepted
+  } else {
+    lappend unconstrained $name
+  }
+}
+set out [open $report a]
+puts $out "unconstrained endpoints [llength $unconstrained]"
+foreach name [lrange $unconstrained 0 19] {
+  puts $out "  $name"
+}
+puts $out "endpoints untimed by false paths $excepted"
+close $out

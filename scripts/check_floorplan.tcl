@@ -56,7 +56,9 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# As the plan counts it: the synthesized cells and every block outline over the core.
+# As the plan counts it, on the placed design: every cell (taps and repair buffers too) and every block outline
+# over the core. A core more than 10 points under the target is oversized. The synthesized figure is printed for
+# comparison only.
 check utilization {
   set netlist [open $::env(NETLIST)]
   set synthesized 0.0
@@ -70,20 +72,23 @@ check utilization {
   }
   close $netlist
   set block_area 0.0
-  foreach inst $blocks {
-    set master [$inst getMaster]
-    set block_area [expr {$block_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
   set placed 0.0
-  foreach inst $cells {
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set block_area [expr {$block_area + $area}]
+    } else {
+      set placed [expr {$placed + $area}]
+    }
   }
-  set planned [expr {100.0 * ($synthesized + $block_area) / $core_area}]
-  puts [format "  synthesized %.2f%% (target %.1f%%), placed %.2f%%, core %.3f x %.3f um" $planned $utilization \
-    [expr {100.0 * ($placed + $block_area) / $core_area}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-  if {$planned > $utilization || $planned < $utilization - 1.0} {
-    format "synthesized utilization %.2f%% is not within 1 point under %.1f%%" $planned $utilization
+  set placed_share [expr {100.0 * ($placed + $block_area) / $core_area}]
+  puts [format "  placed %.2f%% (target %.1f%%), synthesized %.2f%%, core %.3f x %.3f um" $placed_share $utilization \
+    [expr {100.0 * ($synthesized + $block_area) / $core_area}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+  if {$placed_share > $utilization} {
+    format "placed utilization %.2f%% is over %.1f%%" $placed_share $utilization
+  } elseif {$placed_share < $utilization - 10.0} {
+    format "placed utilization %.2f%% is more than 10 points under %.1f%%" $placed_share $utilization
   }
 }
 
@@ -342,6 +347,42 @@ check channels {
   join [lrange $wrong 0 4] "; "
 }
 
+# TRANSPORT BAND
+# Each placement group's cells stand inside its region, and the top holds one region above each partition.
+check transport_regions {
+  set wrong {}
+  set regions 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    incr regions
+    set boxes [lmap box [$region getBoundaries] {box_um $box}]
+    set outside 0
+    foreach inst [$group getInsts] {
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set inside 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 >= $bx0 - 0.001 && $y0 >= $by0 - 0.001 && $x1 <= $bx1 + 0.001 && $y1 <= $by1 + 0.001} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+    puts [format "  region %s: %d cells, %d outside" [$region getName] [llength [$group getInsts]] $outside]
+    if {$outside} {
+      lappend wrong "$outside cells of [$region getName] stand outside it"
+    }
+  }
+  if {$level eq "tatoosh" && $regions != 4} {
+    lappend wrong "$regions transport band regions, wants 4"
+  }
+  join [lrange $wrong 0 4] "; "
+}
+
 # ROUTING LAYERS
 # The flow's top layer is the sign-off limits' one, and no pin lies above it.
 check routing_layers {
@@ -435,7 +476,7 @@ proc scan_successor {net {depth 0}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {$depth < 100 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {$depth < 100 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
       if {$found ne ""} {
         return $found
@@ -454,7 +495,7 @@ proc reaches_net {net target {depth 0}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {$depth < 100 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {$depth < 100 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       if {[reaches_net [[$inst findITerm Y] getNet] $target [expr {$depth + 1}]]} {
         return 1
       }

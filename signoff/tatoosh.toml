@@ -1,8 +1,10 @@
 include = "signoff/tatoosh.limits.toml"
 design = "designs/tatoosh.json"
 
+# The partition's views as its layout flow writes them, from the placement until the routed views exist.
 [vars]
-port_views = "build/tatoosh_port/layout"
+port_views = "build/tatoosh_port/abstract"
+port_kind = "estimate"
 
 [files]
 synth = "build/tatoosh/synth/synth.v"
@@ -19,9 +21,9 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "tatoosh_port"
-lef = "$port_views/tatoosh_port.lef"
-gds = "$port_views/final.gds"
-lib = { slow = "$port_views/tatoosh_port_slow.lib", typical = "$port_views/tatoosh_port_typical.lib", fast = "$port_views/tatoosh_port_fast.lib" }
+lef = "$port_views/tatoosh_port.$port_kind.lef"
+gds = "build/tatoosh_port/layout/final.gds"
+lib = { slow = "$port_views/tatoosh_port_slow.$port_kind.lib", typical = "$port_views/tatoosh_port_typical.$port_kind.lib", fast = "$port_views/tatoosh_port_fast.$port_kind.lib" }
 
 # MODES
 [[mode]]

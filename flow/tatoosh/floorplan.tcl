@@ -17,15 +17,17 @@ set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 
 # OUTLINE
-# The width is set by the row of partitions. The height is what the measured areas need at the target
-# utilization, but never less than the stack of partition, transport band, two bank rows and gearbox band.
-lassign [instance_areas] cell_area block_area
+# The width is set by the row of partitions. The height is what the cells as placed, the banks and the
+# partitions need (sized as in the partition), but never less than the stack of partition, transport band, two
+# bank rows and gearbox band.
+lassign [instance_areas] cell_area scan_area block_area
+set placed_area [expr {$scan_area * (1 + $placement_growth)}]
 set partition_pitch [expr {ceil(($partition_width + $partition_channel) / $track_step) * $track_step}]
 set channel [expr {$partition_pitch - $partition_width}]
 set core_width [expr {3 * $partition_pitch + $partition_width}]
 set core_sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
-set area_height [expr {($cell_area + $block_area) / ($utilization / 100.0) / $core_width}]
+set area_height [expr {($placed_area + $block_area) / (($utilization - $utilization_reserve) / 100.0) / $core_width}]
 set stack_height [expr {$partition_height + $transport_band + 2 * $bank_height + $bank_row_gap + $gearbox_band}]
 set core_rows [expr {int(ceil(max($area_height, $stack_height) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
@@ -42,9 +44,12 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
-puts [format "outline: cells %.1f um2, blocks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%, channel %.3f um" \
-  $cell_area $block_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $block_area) / ($core_width * $core_height)}] $channel]
+puts [format "outline: cells %.1f um2, %.1f after the scan swap, %.1f as placed, blocks %.1f um2" \
+  $cell_area $scan_area $placed_area $block_area]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%% synthesized, %.2f%% as placed, channel %.3f um" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $block_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($placed_area + $block_area) / ($core_width * $core_height)}] $channel]
 
 # PARTITIONS
 # Each partition abuts the bottom edge of the core above its transaction layer pins.
@@ -94,6 +99,81 @@ puts [format "banks: logic channel %.3f um, back-to-back gap %.3f um, transport 
   $channel_width $back_gap $transport]
 
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
+
+# TRANSPORT BAND REGIONS
+# Every cell of a partition's link slice, and every register on one of its ports, is held in the lower part of
+# the transport band above that partition, so that the wire from register to pin stays within the 40 um that the
+# port budgets allow. Port registers
+# are found from each partition pin: back through buffers and inverters to the driving register, and forward
+# through buffers, inverters and one gate (the synchronous reset or enable) to registers. A register that serves
+# several partitions (the reset and strobe fan-outs) is left free. The region is inclusive, so other cells may
+# use the band too. The scan swap moves each register's group over to its scan twin.
+proc traced_registers {net forward {depth 0} {gates 0}} {
+  set found {}
+  if {$net eq "NULL" || $depth > 4 || [llength [$net getBTerms]]} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || $forward != [$iterm isInputSignal]} continue
+    if {[$master isSequential]} {
+      if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+      continue
+    }
+    set buffer [regexp {^(BUF|INV|HB)} [$master getName]]
+    if {!$buffer && (!$forward || $gates > 0)} continue
+    foreach next_iterm [$inst getITerms] {
+      if {$forward ? [$next_iterm isOutputSignal] : [$next_iterm isInputSignal]} {
+        lappend found {*}[traced_registers [$next_iterm getNet] $forward [expr {$depth + 1}] \
+          [expr {$gates + !$buffer}]]
+      }
+    }
+  }
+  return $found
+}
+
+set partitions_of {}
+for {set index 0} {$index < 4} {incr index} {
+  foreach iterm [[$block findInst u_port$index] getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [regexp $port_pins_untraced [[$iterm getMTerm] getName]]} continue
+    foreach inst [traced_registers [$iterm getNet] [$iterm isOutputSignal]] {
+      dict lappend partitions_of [$inst getName] $index
+    }
+  }
+}
+for {set index 0} {$index < 4} {incr index} {
+  set members($index) {}
+}
+dict for {name indices} $partitions_of {
+  if {[llength [lsort -unique $indices]] == 1} {
+    lappend members([lindex $indices 0]) [$block findInst $name]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp $slice_pattern [$inst getName] -> index]} {
+    lappend members($index) $inst
+  }
+}
+
+set band_bottom [expr {$core_margin + $partition_height}]
+set band_top [expr {min($row_bottom - $halo_y, $band_bottom + $port_region_height)}]
+for {set index 0} {$index < 4} {incr index} {
+  set x0 [[[$block findInst u_port$index] getBBox] xMin]
+  set region [odb::dbRegion_create $block transport$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [dbu $band_bottom] [expr {$x0 + [dbu $partition_width]}] [dbu $band_top]
+  set group [odb::dbGroup_create $region transport$index]
+  set count 0
+  foreach inst [lsort -unique $members($index)] {
+    $group addInst $inst
+    incr count
+  }
+  puts [format "transport band region %d: %d cells, %.1f um2" $index $count \
+    [expr {$partition_width * ($band_top - $band_bottom)}]]
+}
 
 # PINS
 source flow/tatoosh/pins.tcl

@@ -5,7 +5,9 @@ set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $partition_dir/tatoos
 set macro_libs [list $lib_dir/fakeram_256x128.lib $partition_dir/tatoosh_port_CORNER.estimate.lib]
 
 # FLOORPLAN
-set utilization 62.0                    ;# cells, banks and partition outlines over the core, percent
+set utilization 62.0                    ;# cells, banks and partition outlines over the core as placed, percent
+set placement_growth 0.45               ;# scan stitch and repair over the swapped cells, last placement
+set utilization_reserve 2.0             ;# points for taps (0.2), the clock tree and hold buffers
 set core_margin 2.16                    ;# die to core on every side, um
 set track_step 0.144
 set partition_channel 3.0               ;# least plain channel between partitions, um
@@ -22,6 +24,11 @@ set routing_layers M2-M7
 set clock_layers M4-M7
 # Bank name to its cluster, group and half; cluster k holds slices k and k+4 of every group.
 set bank_pattern {u_cluster([0-3])\.u_bank_g([0-3])_h([01])\.}
+
+# Link slices and the partition pins that no region follows, for the transport band regions.
+set slice_pattern {^u_port_slice([0-3])\.}
+set port_pins_untraced {^(clk_core|scan_|tl_)}
+set port_region_height 16.0             ;# above the partition edge, leaving the rest of 40 um for the run along it
 
 # PINS
 set pin_layers_top {M5 M7}
@@ -64,4 +71,6 @@ set density_margin 0.05                  ;# over the least density that the cell
 set density_least 0.55
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* *_ASAP7_75t_SL}
 set setup_margin 0
+set long_net_length 150.0                ;# um of bounding box after the first placement
+set long_net_layers M5-M7
 set feedthrough_ports {^tl[0-3]_}

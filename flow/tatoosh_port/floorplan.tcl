@@ -8,10 +8,12 @@ read_verilog $::env(NETLIST)
 link_design $design
 
 # OUTLINE
-# The core is sized from the synthesized cells and the tag SRAMs, rounded up to whole rows, and its width to
-# whole track steps, so that the top can place copies on its own tracks.
-lassign [instance_areas] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
+# The core is sized for the cells as placed: the netlist after the scan swap, grown by what stitching and repair
+# added in the last placement, at the target less the points kept for taps, the clock tree and hold buffers.
+# Its width is rounded up to whole track steps, so that the top can place copies on its own tracks.
+lassign [instance_areas] cell_area scan_area macro_area
+set placed_area [expr {$scan_area * (1 + $placement_growth)}]
+set core_area [expr {($placed_area + $macro_area) / (($utilization - $utilization_reserve) / 100.0)}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
 set core_height [expr {$core_width * $core_aspect}]
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]
@@ -25,9 +27,12 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: cells %.1f um2, %.1f after the scan swap, %.1f as placed, macros %.1f um2" \
+  $cell_area $scan_area $placed_area $macro_area]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%% synthesized, %.2f%% as placed" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
 
 # TAG SRAMS
 # Each bank's resolve pipeline reads and updates its SRAM between the header pins on the top edge and the link

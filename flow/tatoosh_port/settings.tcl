@@ -4,7 +4,9 @@ set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef]
 set macro_libs [list $lib_dir/fakeregfile_64x64.lib]
 
 # FLOORPLAN
-set utilization 64.0                    ;# cells and macros over the core, percent
+set utilization 64.0                    ;# cells and macros over the core as placed, percent
+set placement_growth 0.05               ;# scan stitch and repair over the swapped cells, last placement
+set utilization_reserve 3.5             ;# points for taps (0.3), the clock tree and hold buffers
 set core_aspect [expr {112.0 / 148.0}]  ;# height over width
 set core_margin 1.08                    ;# die to core on every side, um
 set width_step 0.432                    ;# whole sites and whole track steps
@@ -52,4 +54,5 @@ set density_margin 0.05                  ;# over the least density that the cell
 set density_least 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* *_ASAP7_75t_SL}
 set setup_margin 0
+set long_net_length 0                    ;# none: the partition has no cross-die nets
 set feedthrough_ports {}

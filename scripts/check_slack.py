@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+# Setup is judged at the slow corner and hold at the fast one.
+CORNERS = (("slow", "max", "setup"), ("fast", "min", "hold"))
+
+
+def pending_slack_levels(path):
+    """Level patterns that the pending list holds a slack row for."""
+    levels = []
+    if not path.exists():
+        return levels
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        key = fields[0].split(":")
+        if len(key) >= 2 and key[1] == "slack":
+            levels.append(key[0])
+    return levels
+
+
+def read_report(path, check):
+    """Worst slack, total negative slack and unconstrained endpoint count of one report."""
+    text = path.read_text()
+    figures = {}
+    for name, label in (("wns", f"worst slack {check}"), ("tns", f"tns {check}"),
+                        ("unconstrained", "unconstrained endpoints")):
+        found = re.search(rf"^{label}\s+(\S+)\s*$", text, re.MULTILINE)
+        if not found:
+            raise ValueError(f"no '{label}' line")
+        figures[name] = float(found.group(1))
+    paths = re.findall(r"^Endpoint:\s+(\S+).*?^\s*(-?[\d.]+)\s+slack \(", text, re.MULTILINE | re.DOTALL)
+    figures["endpoint"] = min(paths, key=lambda path: float(path[1]))[0] if paths else "-"
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("levels", nargs="+")
+    parser.add_argument("--build", default="build", type=Path)
+    parser.add_argument("--stage", default="place")
+    parser.add_argument("--pending", default="signoff/pending", type=Path)
+    args = parser.parse_args()
+
+    pending = pending_slack_levels(args.pending)
+    failed = 0
+    passed = 0
+    for level in args.levels:
+        waived = any(fnmatch.fnmatchcase(level, pattern) for pattern in pending)
+        for corner, check, kind in CORNERS:
+            report = args.build / level / "reports" / f"{args.stage}_{corner}.rpt"
+            label = f"{level} {kind} ({corner})"
+            try:
+                figures = read_report(report, check)
+            except (OSError, ValueError) as error:
+                print(f"FAIL {label}: {report} cannot be read: {error}")
+                failed += 1
+                continue
+            summary = (f"WNS {figures['wns']:.1f} ps, TNS {figures['tns']:.1f} ps, "
+                       f"worst endpoint {figures['endpoint']}")
+            if figures["unconstrained"] > 0:
+                print(f"FAIL {label}: {int(figures['unconstrained'])} unconstrained endpoints; {summary}")
+                failed += 1
+            elif figures["wns"] < 0 and not waived:
+                print(f"FAIL {label}: {summary}; {args.pending} has no {level}:slack row")
+                failed += 1
+            elif figures["wns"] < 0:
+                print(f"OPEN {label}: {summary}; pending as {level}:slack")
+                passed += 1
+            else:
+                print(f"PASS {label}: {summary}")
+                passed += 1
+    print(f"slack: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
