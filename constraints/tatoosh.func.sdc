@@ -78,3 +78,22 @@ set_false_path -to [get_ports scan_out*]
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
 # No hold relation exists for an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
+
+# RESERVED BITS FROM THE PARTITIONS
+# The partitions drive the reserved bits of each restored completion header
+# ([95:61] of every slot) and of the request header ([63:50]) as 0, so their
+# views carry no arcs on those pins. Case analysis states the constant, which
+# the partition's own timing view cannot.
+set slots [llength [get_pins u_port0/tl_cpl_hdr_valid*]]
+set reserved_pins {}
+foreach partition {0 1 2 3} {
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    for {set bit 61} {$bit < 96} {incr bit} {
+      lappend reserved_pins u_port$partition/tl_cpl_hdr\[[expr {$slot * 96 + $bit}]\]
+    }
+  }
+  for {set bit 50} {$bit < 64} {incr bit} {
+    lappend reserved_pins u_port$partition/tx_hdr\[$bit\]
+  }
+}
+set_case_analysis 0 [get_pins $reserved_pins]
