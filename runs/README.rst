@@ -58,6 +58,25 @@ both SRAMs have a typical view only.
      - not routed
      - see record
 
+   * - P2
+     - partition
+     - placement
+     - +43.3
+     - 0
+     - -5.5
+     - not routed
+     - not routed
+     - see record
+   * - P2
+     - top
+     - placement
+     - -402
+     - -7,548
+     - -8.8
+     - not routed
+     - not routed
+     - see record
+
 Records
 -------
 
@@ -65,3 +84,4 @@ Records
   and unit, and the choice of ``HDR_SLOTS``.
 - ``p1_placement.rst``: first placement of both levels and what it decided.
 - ``b1_bench.rst``: first runs of the testbench on the integrated RTL.
+- ``p2_placement.rst``: placement after the slices, resized outlines and port budgets.
