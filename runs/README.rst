@@ -77,6 +77,16 @@ both SRAMs have a typical view only.
      - not routed
      - see record
 
+   * - P3
+     - top
+     - placement
+     - -111.6
+     - -3,094
+     - -9.1
+     - not routed
+     - not routed
+     - see P2 record
+
 Records
 -------
 

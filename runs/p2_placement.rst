@@ -54,3 +54,14 @@ no arcs. The top's constraints now state them by case analysis.
 
 Next: pipeline the credit return and line release wires in the RTL, replicate
 the partitions' reset register, then the clock tree.
+
+P3: the top again, with the reserved bits stated
+-------------------------------------------------
+
+With the case analysis on the partitions' reserved bits (commit 9724041) the
+top was synthesized and placed again from the same RTL. Setup at SS improved
+to -111.6 ps (TNS -3,094 ps); the worst endpoints are the receive gearbox's
+credit sums fed from the slices, the crossbar's group-waiting logic (-80.9 ps)
+and the landing's candidate row (-74.4 ps). Hold at FF is -9.1 ps into the
+bank SRAMs. We have not separated how much of the gain comes from the
+constants and how much from the placement drawing otherwise.
