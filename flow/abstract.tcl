@@ -1,7 +1,8 @@
 source flow/platform.tcl
 source flow/$::env(LEVEL)/settings.tcl
 set corner $::env(CORNER)
-read_stage place $corner
+set stage $::env(STAGE)
+read_stage $stage $corner
 
 # CONSTRAINTS
 # The views are written without the port drivers of the SDC, because the timing model would count the clock
@@ -9,16 +10,26 @@ read_stage place $corner
 # so the fast view keeps its own clock-to-output.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
-set ::clock_tree_built 0
-read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(BUILD_DIR)/layout/final.spef
+  set suffix ""
+} else {
+  set ::clock_tree_built 0
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+  set suffix .estimate
+}
 
 # VIEWS
-# Both views rest on a placement with ideal clocks and estimated wires, so their names carry "estimate".
+# Views of a placement rest on ideal clocks and estimated wires, so their names carry "estimate".
 set abstract_dir $::env(BUILD_DIR)/abstract
 file mkdir $abstract_dir
-write_timing_model -library_name ${design}_${corner}_estimate -cell_name $design $abstract_dir/${design}_$corner.estimate.lib
+write_timing_model -library_name ${design}_${corner}[string map {. _} $suffix] -cell_name $design \
+  $abstract_dir/${design}_$corner$suffix.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.estimate.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$design$suffix.lef
 }

@@ -1,8 +1,8 @@
 # DESIGN
 set design tatoosh
 set partition_dir $::env(PARTITION_DIR)
-set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $partition_dir/tatoosh_port.estimate.lef]
-set macro_libs [list $lib_dir/fakeram_256x128.lib $partition_dir/tatoosh_port_CORNER.estimate.lib]
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $partition_dir/tatoosh_port.lef]
+set macro_libs [list $lib_dir/fakeram_256x128.lib $partition_dir/tatoosh_port_CORNER.lib]
 
 # FLOORPLAN
 set utilization 62.0                    ;# cells, banks and partition outlines over the core as placed, percent

@@ -1,0 +1,41 @@
+source flow/platform.tcl
+source flow/corners.tcl
+source flow/$::env(LEVEL)/settings.tcl
+source flow/$::env(LEVEL)/closure.tcl
+read_stage_corners route
+read_constraints_built
+set_dont_use $dont_use
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set rules $platform_dir/rcx_patterns.rules
+
+# REPAIR ON EXTRACTED WIRES
+repair_routed_timing -setup_margin $setup_margin_final -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# CHECKS
+set violations [detailed_route -check_only -output_drc [report_file final_drc.rpt]]
+set antennas [check_antennas -report_file [report_file final_antenna.rpt]]
+puts "router violations $violations"
+puts "antenna violations $antennas"
+
+# LAYOUT
+# The database and DEF are written before extraction, which drops the router's patches.
+set layout_dir $::env(BUILD_DIR)/layout
+file mkdir $layout_dir
+write_stage final
+write_db $layout_dir/final.odb
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
+write_verilog -include_pwr_gnd $layout_dir/final_pg.v
+
+extract_parasitics -ext_model_file $rules
+write_spef $layout_dir/final.spef
+
+# GDS
+set gds_cells [lmap vt $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+lappend gds_cells {*}$block_gds
+write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_cells -allow_empty {fake.*} $layout_dir/final.gds

@@ -1,0 +1,26 @@
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 40                     ;# ps, under the partition's 60 for routing and the fast corner
+set cts_max_sink_slew 55                ;# ps at the slow corner; sign-off holds 60 at typical
+set cts_cluster_size 24
+set cts_cluster_diameter 40             ;# um
+
+# REPAIR
+set setup_margin_cts 15                 ;# ps kept for wires to come
+set hold_margin 2                   ;# ps over the fast corner, for the extraction to come
+
+# ROUTING
+set layer_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+set droute_threads 8
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set setup_margin_route 10
+set setup_margin_final 5
+
+# LAYOUT
+set block_gds {}                        ;# hardened blocks' own layouts
