@@ -5,14 +5,17 @@ BUILD ?= build
 
 PORT := $(BUILD)/tatoosh_port
 TOP := $(BUILD)/tatoosh
-PORT_VIEWS := $(PORT)/abstract/tatoosh_port.estimate.lef $(PORT)/abstract/tatoosh_port_slow.estimate.lib \
+PORT_ESTIMATES := $(PORT)/abstract/tatoosh_port.estimate.lef $(PORT)/abstract/tatoosh_port_slow.estimate.lib \
   $(PORT)/abstract/tatoosh_port_fast.estimate.lib
+PORT_VIEWS := $(PORT)/abstract/tatoosh_port.lef $(PORT)/abstract/tatoosh_port_slow.lib \
+  $(PORT)/abstract/tatoosh_port_fast.lib
 
 PNR_NETLIST_tatoosh_port ?= $(PORT)/synth/synth.v
 PNR_NETLIST_tatoosh ?= $(TOP)/synth/synth.v
 PNR_SDC_tatoosh_port := $(wildcard constraints/tatoosh_port.func.sdc constraints/tatoosh_port.common.sdc)
 PNR_SDC_tatoosh := $(wildcard constraints/tatoosh.func.sdc constraints/tatoosh.common.sdc)
 PNR_INPUTS_tatoosh := $(PORT_VIEWS)
+PNR_GDS_tatoosh := $(PORT)/layout/final.gds
 PNR_ENV_tatoosh_port := NETLIST=$(PNR_NETLIST_tatoosh_port) SDC=constraints/tatoosh_port.func.sdc
 PNR_ENV_tatoosh := NETLIST=$(PNR_NETLIST_tatoosh) SDC=constraints/tatoosh.func.sdc PARTITION_DIR=$(PORT)/abstract
 
@@ -20,10 +23,11 @@ PNR_ENV_tatoosh := NETLIST=$(PNR_NETLIST_tatoosh) SDC=constraints/tatoosh.func.s
 
 pnr: pnr-port pnr-top
 
-pnr-port: $(PORT)/reports/place_slow.rpt $(PORT)/reports/place_fast.rpt $(PORT_VIEWS) \
-  $(PORT)/abstract/tatoosh_port_typical.estimate.lib
+pnr-port: $(PORT)/reports/place_slow.rpt $(PORT)/reports/place_fast.rpt $(PORT_ESTIMATES) \
+  $(PORT)/abstract/tatoosh_port_typical.estimate.lib $(PORT)/layout/final.def $(PORT_VIEWS) \
+  $(PORT)/abstract/tatoosh_port_typical.lib
 
-pnr-top: $(TOP)/reports/place_slow.rpt $(TOP)/reports/place_fast.rpt
+pnr-top: $(TOP)/reports/place_slow.rpt $(TOP)/reports/place_fast.rpt $(TOP)/layout/final.def
 
 pnr-force:
 
@@ -102,6 +106,21 @@ $(call pnr_step,$(BUILD)/$(1)/place.odb,flow/place.tcl flow/$(1)/settings.tcl fl
 $(call pnr_step,$(BUILD)/$(1)/reports/place_slow.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
   $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/place.odb,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=place CORNER=slow,place_slow)
 
+$(call pnr_hook,$(1),cts_start,CTS_START_$(1))
+$(call pnr_hook,$(1),route_start,ROUTE_START_$(1))
+
+$(call pnr_step,$(BUILD)/$(1)/cts.odb,flow/cts.tcl flow/corners.tcl flow/$(1)/settings.tcl flow/$(1)/closure.tcl \
+  flow/platform.tcl $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/hooks/cts_start.tcl,$(1),flow/cts.tcl,\
+  $(PNR_ENV_$(1)) HOOK_DIR=$(BUILD)/$(1)/hooks,cts)
+
+$(call pnr_step,$(BUILD)/$(1)/route.odb,flow/route.tcl flow/corners.tcl flow/$(1)/settings.tcl flow/$(1)/closure.tcl \
+  flow/platform.tcl $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/hooks/route_start.tcl,$(1),\
+  flow/route.tcl,$(PNR_ENV_$(1)) HOOK_DIR=$(BUILD)/$(1)/hooks,route)
+
+$(call pnr_step,$(BUILD)/$(1)/layout/final.def,flow/final.tcl flow/corners.tcl flow/$(1)/settings.tcl flow/$(1)/closure.tcl \
+  flow/platform.tcl $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(PNR_GDS_$(1)) $(BUILD)/$(1)/route.odb,$(1),flow/final.tcl,\
+  $(PNR_ENV_$(1)),final)
+
 $(call pnr_step,$(BUILD)/$(1)/reports/place_fast.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
   $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/place.odb,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=place CORNER=fast,place_fast)
 endef
@@ -110,15 +129,21 @@ $(eval $(call pnr_level,tatoosh_port))
 $(eval $(call pnr_level,tatoosh))
 
 # PARTITION VIEWS
-# Each corner's timing view is written in a session of its own; the slow session also writes the LEF. The top's
-# layout reads the slow and fast views, and sign-off the typical one too.
-$(eval $(call pnr_step,$(PORT)/abstract/tatoosh_port_slow.estimate.lib,flow/abstract.tcl flow/tatoosh_port/settings.tcl \
-  flow/platform.tcl $(PNR_SDC_tatoosh_port) $(PORT)/place.odb,tatoosh_port,flow/abstract.tcl,$(PNR_ENV_tatoosh_port) CORNER=slow,abstract_slow))
-$(eval $(call pnr_step,$(PORT)/abstract/tatoosh_port_fast.estimate.lib,flow/abstract.tcl flow/tatoosh_port/settings.tcl \
-  flow/platform.tcl $(PNR_SDC_tatoosh_port) $(PORT)/place.odb,tatoosh_port,flow/abstract.tcl,$(PNR_ENV_tatoosh_port) CORNER=fast,abstract_fast))
-$(eval $(call pnr_step,$(PORT)/abstract/tatoosh_port_typical.estimate.lib,flow/abstract.tcl flow/tatoosh_port/settings.tcl \
-  flow/platform.tcl $(PNR_SDC_tatoosh_port) $(PORT)/place.odb,tatoosh_port,flow/abstract.tcl,$(PNR_ENV_tatoosh_port) CORNER=typical,abstract_typical))
+# Each corner's timing view is written in a session of its own; the slow session also writes the LEF. Views of the
+# placement are estimates, for the top's first placements; those of the final layout serve the top's layout
+# (slow and fast) and sign-off (the typical one too).
+$(PORT)/layout/final.gds $(PORT)/layout/final.spef $(PORT)/layout/final.v: $(PORT)/layout/final.def ;
+
+# $(1) corner, $(2) stage, $(3) suffix
+define port_view
+$$(eval $$(call pnr_step,$(PORT)/abstract/tatoosh_port_$(1)$(3).lib,flow/abstract.tcl flow/tatoosh_port/settings.tcl \
+  flow/platform.tcl $(PNR_SDC_tatoosh_port) $(PORT)/$(2),tatoosh_port,flow/abstract.tcl,\
+  $(PNR_ENV_tatoosh_port) CORNER=$(1) STAGE=$(basename $(notdir $(2))),abstract_$(1)$(3)))
+endef
+$(foreach corner,slow fast typical,$(eval $(call port_view,$(corner),place.odb,.estimate)))
+$(foreach corner,slow fast typical,$(eval $(call port_view,$(corner),layout/final.def,)))
 $(PORT)/abstract/tatoosh_port.estimate.lef: $(PORT)/abstract/tatoosh_port_slow.estimate.lib ;
+$(PORT)/abstract/tatoosh_port.lef: $(PORT)/abstract/tatoosh_port_slow.lib ;
 
 # PICTURES
 # Cells are drawn as their density, blocks and placement regions as outlines.
