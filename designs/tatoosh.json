@@ -33,7 +33,6 @@
     "rtl/status_counter.sv",
     "rtl/tatoosh_port.sv",
     "rtl/port_slice.sv",
-    "rtl/tx_link_queue.sv",
     "rtl/tatoosh.sv"
   ],
   "inc": [],

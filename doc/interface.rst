@@ -818,7 +818,7 @@ than 5 edges after the later of its header and its second half line was
 captured, and the second beat one edge after that, while ``tl_cpl_ready`` is
 high.
 
-On the request side at least 5 ``clk_core`` cycles pass from the edge on
+On the request side at least 4 ``clk_core`` cycles pass from the edge on
 which a ``tx`` beat is accepted to the ``clk_fab`` edge that puts it on
 ``fab_tx``.
 

@@ -240,11 +240,11 @@ the landing at edge 2 and are on ``cpl_hdr`` from edge 3.
      -
      -
    * - 2
-     - landing: cluster write-stage registers (write, group, row and the half line), dispatch lane registers, read request push
+     - landing: cluster write registers (write, group, row), dispatch lane registers, read request push
      -
      -
    * - 3
-     - slice write registers, per-bank enable, write and address; header registers in each link slice (``cpl_hdr``)
+     - slice write registers, taken from the gearbox, which still holds the half line; per-bank enable, write and address; header registers in each link slice (``cpl_hdr``)
      - crossbar current-line register
      -
    * - 4
@@ -275,23 +275,30 @@ the landing at edge 2 and are on ``cpl_hdr`` from edge 3.
 The measured worst case is edge 9, which meets the budget. The landing's
 write request is registered in each cluster beside its banks, so the banks
 and the crossbar's grant take a line write one cycle after the landing picks
-the group. The line is first read at edge 5, after its write at edge 4, so the
+the group. The half line is not staged with it. In that cycle half 0 is still
+in the fabric capture registers and half 1 in the hold register, and the
+slice write registers take it from there. The line is first read at edge 5, after its write at edge 4, so the
 stage adds no latency. Because the write lands a cycle later, the crossbar
 shows the landing the groups of the lines current in the next cycle and of
 the line waiting behind each, and the landing also avoids the group of its
 own write of the cycle before, whose line may start on that edge. The
 crossbar's bank select is a one-hot register for each partition stream and
 cluster (``u_read_xbar.g_stream[p].g_cluster[k].select_q``), placed by the
-cluster, and the 16 copies hold the same value by design.
+cluster, and the 16 copies hold the same value by design. Each partition's
+read request reaches the banks as a one-hot register of its group and half
+(``u_read_xbar.current_bank``), loaded from the grant's next state, so the
+banks' arbitration starts without a compare.
 
 The landing's dispatch registers stay by the landing, and each link slice
 registers its partition's ``cpl_hdr_valid`` and ``cpl_hdr`` once more beside
 the pins, so the wire across the die runs from register to register. A
 header reaches the partition at edge 3, still 6 edges ahead of its second
 half line, so the worst beat keeps its latency. The slices also hold the
-top's only register on ``cpl_credit`` and ``xb_slot_release``. The gearbox's
-credit sums and the landing's slot map take the slice registers directly,
-so the header credit and egress slot loops are as long as before.
+top's register on ``cpl_credit`` and ``xb_slot_release``. The landing's slot
+map takes the slice registers directly, so the egress slot loop is as long
+as before. The credit pulses cross the die from the slices to the receive
+gearbox, which registers them once more before its sums, so the header
+credit loop is one core cycle longer (see Sizes and margins).
 
 In the landing
 each header goes on the lane of its fabric slot within the half, so a
@@ -348,19 +355,20 @@ wait for a registered ready. Every other port is registered inside. Fabric
 credits of a two-beat TLP are checked and taken at its first beat.
 
 In the top a beat crosses the transport band in a link slice beside the
-partition's pins (``u_port_slice<n>``) and waits in a queue of 6 entries
-beside the gearbox (``u_tx_link_queue<n>``), so both long wires run from
-register to register. The slice's ``tx_ready`` register is raised while it
-holds credits for two beats, which covers the beat on its edge and the one
-after. A credit is one free queue entry and comes back through a register
-at each end when the gearbox takes the entry. The credit loop is 5 cycles,
-so 6 entries keep one beat a cycle flowing for one partition.
+partition's pins (``u_port_slice<n>``), then the gearbox's input register for
+that partition, which the placement puts part way to the lanes, and then one
+of the partition's 8 entries in the gearbox. Every hop runs from register to
+register. The entries form two rows of four and are filled in ring order.
+Entry e leaves only on lane e mod 4, and a two-beat TLP that would start on
+lane 3 starts on lane 0 of the next row, passing over that lane-3 entry.
 
-In the gearbox each partition has an input register and four slots, one for
-each lane, filled in ring order. A two-beat TLP never starts in slot 3 and
-starts in slot 0 instead, and slot s leaves only on lane s. The gearbox takes
-a queued beat while its own ready register is high, which promises room for
-that beat and the next one.
+The slice's ``tx_ready`` register is raised while it holds credits for two
+entries, which covers the beat on its edge and the one after. A credit is one
+free entry. A beat takes one, and a beat that makes the gearbox pass over a
+lane-3 entry takes a second one a cycle later, because the slice follows the
+gearbox's lane from its own registered beat. The reserve of the ready covers
+that late charge. The gearbox returns the entries that the lanes take and
+the entries that its head passes over, through a register at each end.
 
 .. list-table::
    :header-rows: 1
@@ -370,17 +378,20 @@ that beat and the next one.
    * - t
      - slice register (``tx`` beat accepted)
    * - t+1
-     - queue entry beside the gearbox
+     - gearbox input register
    * - t+2
-     - gearbox input register, at the earliest
-   * - t+3
-     - partition slot; offer register if t+3 is a ``clk_fab`` edge, and a beat written on that edge joins the offer
-   * - next ``clk_fab`` edge, t+5 at the earliest
+     - partition entry; offer register if t+2 is a ``clk_fab`` edge, and a beat written on that edge joins the offer
+   * - next ``clk_fab`` edge, t+4 at the earliest
      - grant and ``fab_tx`` lane registers
+   * - core edge after the offer's ``clk_fab`` edge, t+3 at the earliest
+     - entries free again, count of freed entries in the gearbox's credit register
 
 On the core cycle that ends on a ``clk_fab`` edge each partition offers its
-oldest TLP whole, plus a second one-beat TLP if it is in the next slot and
-the pair does not wrap from lane 3 to lane 0. The offers are registered on
+oldest TLP whole, plus a second one-beat TLP if it is in the next entry and
+the pair does not wrap from lane 3 to lane 0. The offer cycle reads a copy of
+the fabric reset that the gearbox keeps on ``clk_core``, which equals the
+synchronizer output in that cycle because the reset changes only on
+``clk_fab`` edges. The offers are registered on
 ``clk_fab``, and the fabric side grants windows that do not overlap, in a
 priority order that rotates every ``clk_fab`` cycle. So a partition's TLPs
 keep their order and use at most two lanes of a beat, in lane order.
@@ -556,10 +567,12 @@ Resets
 Each functional domain has its own asynchronous reset pin at the top
 (``rst_core_n``, ``rst_fab_n``, ``rst_ring_n``). The top synchronizes each
 into its domain with two registers and distributes the core and ring resets
-to the partitions through one register. The partition registers each reset
-once more. The top's own logic matches that depth with a second register of
-its own per unit or region, fed from the distribution register and placed
-by its unit, so every copy of a domain leaves reset on the same edge and no
+through one register. That register has a copy for each partition
+(``u_reset_ctrl.core_port_q[n]`` and ``ring_port_q[n]``), which drives the
+partition's pin and its slice, and one for the top's units. The partition
+registers each reset once more. The top's own logic matches that depth with a
+second register of its own per unit or region, fed from a distribution
+register and placed by its unit, so every copy of a domain leaves reset on the same edge and no
 reset leaves a single register for the far side of the die. The copies hold
 equal values by design, and the synthesis keeps them apart. The fabric reset
 serves only the two gearboxes at the fabric edge and is taken straight from
@@ -578,9 +591,6 @@ has an asynchronous reset.
    * - ``u_reset_ctrl.core_tx_q``
      - ``clk_core``
      - core side of ``u_fab_tx_gearbox``
-   * - ``u_reset_ctrl.core_queue_q``
-     - ``clk_core``
-     - ``u_tx_link_queue0`` to ``u_tx_link_queue3``, beside the gearbox
    * - ``u_reset_ctrl.core_land_q``
      - ``clk_core``
      - ``u_cpl_land``
@@ -786,8 +796,15 @@ Sizes and margins
      - UIO requests wait for tags and lines and need no full rate alone
    * - bank queue depth, header credits per partition and bank
      - 8
-     - the header credit loop through both gearboxes and back is about 12
+     - the header credit loop through both gearboxes and back is about 13
        core cycles, at H/16 headers a cycle per pool on random tags
+   * - transmit gearbox entries per partition
+     - 8
+     - a credit taken at edge t is back in the slice's count 5 or 6 edges
+       later, with the beat offered on the first ``clk_fab`` edge after its
+       entry is written; one beat a cycle therefore holds 6 credits away,
+       and the ready needs 2 more in the count, so 8 entries keep one
+       partition at one beat a cycle
    * - egress slots per partition
      - 16
      - a slot's loop (dispatch, line read, transport, egress, two link beats,
@@ -833,7 +850,7 @@ meets both with no edge to spare: the second half line is in the ``xb``
 output registers at edge 9, in the partition input registers at edge 10, and
 its last link beat at edge 16 (stages under Pipelines). The workload run
 measures it (``cpl_latency_max_cycles``). On the request side a beat needs at
-least 3 core cycles from its ``tx`` transfer to the ``fab_tx`` register.
+least 4 core cycles from its ``tx`` transfer to the ``fab_tx`` register.
 
 Verification
 ------------

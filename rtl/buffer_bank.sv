@@ -13,10 +13,8 @@ module buffer_bank
   input  logic [1:0]            write_group,
   input  logic [7:0]            write_row,
   input  logic [127:0]          write_data,                      // slice register of the cluster
-  input  logic [3:0]            read_request,
+  input  logic [4*8-1:0]        read_bank,                       // [8p + 2g + h], one-hot per partition
   input  logic [4*4-1:0]        read_ahead,
-  input  logic [4*2-1:0]        read_group,
-  input  logic [3:0]            read_half,
   input  logic [4*8-1:0]        read_row,
 
   // READ REGISTER
@@ -38,7 +36,7 @@ module buffer_bank
   always_comb begin
     write_here = write_valid && write_group == 2'(GROUP);
     for (int p = 0; p < 4; p++) begin
-      read_here[p] = read_request[p] && read_group[2*p +: 2] == 2'(GROUP) && read_half[p] == 1'(HALF);
+      read_here[p] = read_bank[8*p + 2*GROUP + HALF];
     end
     read_row_here = '0;
     for (int p = 0; p < 4; p++) begin

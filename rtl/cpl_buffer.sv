@@ -8,17 +8,14 @@ module cpl_buffer
   input  logic                            scan_en,
 
   // LINE WRITE
-  input  logic                            line_valid,
   input  logic                            write_valid,
   input  logic [1:0]                      write_group,
   input  logic [7:0]                      write_row,
-  input  logic [LINE_W-1:0]               write_data,
+  input  logic [LINE_W-1:0]               write_data,            // one cycle after the request
 
   // HALF-LINE READS, ONE PER PARTITION
-  input  logic [3:0]                      read_request,
+  input  logic [4*8-1:0]                  read_bank,             // [8p + 2g + h], one-hot per partition
   input  logic [4*4-1:0]                  read_ahead,
-  input  logic [4*2-1:0]                  read_group,
-  input  logic [3:0]                      read_half,
   input  logic [4*8-1:0]                  read_row,
 
   // BANK READ REGISTERS
@@ -30,33 +27,33 @@ module cpl_buffer
   // CLUSTERS
   buffer_cluster u_cluster0 (
     .clk_core(clk_core), .rst_core_n(rst_core_n[0]), .scan_en(scan_en),
-    .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
+    .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[4*128 +: 128], write_data[0*128 +: 128]}),
-    .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
+    .read_bank(read_bank), .read_ahead(read_ahead), .read_row(read_row),
     .read_data(cluster_data[0])
   );
 
   buffer_cluster u_cluster1 (
     .clk_core(clk_core), .rst_core_n(rst_core_n[1]), .scan_en(scan_en),
-    .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
+    .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[5*128 +: 128], write_data[1*128 +: 128]}),
-    .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
+    .read_bank(read_bank), .read_ahead(read_ahead), .read_row(read_row),
     .read_data(cluster_data[1])
   );
 
   buffer_cluster u_cluster2 (
     .clk_core(clk_core), .rst_core_n(rst_core_n[2]), .scan_en(scan_en),
-    .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
+    .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[6*128 +: 128], write_data[2*128 +: 128]}),
-    .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
+    .read_bank(read_bank), .read_ahead(read_ahead), .read_row(read_row),
     .read_data(cluster_data[2])
   );
 
   buffer_cluster u_cluster3 (
     .clk_core(clk_core), .rst_core_n(rst_core_n[3]), .scan_en(scan_en),
-    .line_valid(line_valid), .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
+    .write_valid(write_valid), .write_group(write_group), .write_row(write_row),
     .write_data({write_data[7*128 +: 128], write_data[3*128 +: 128]}),
-    .read_request(read_request), .read_ahead(read_ahead), .read_group(read_group), .read_half(read_half), .read_row(read_row),
+    .read_bank(read_bank), .read_ahead(read_ahead), .read_row(read_row),
     .read_data(cluster_data[3])
   );
 

@@ -26,10 +26,10 @@ module fab_rx_gearbox
   input  logic [4*TAG_BANKS-1:0]          cpl_credit,            // u_port<n>.cpl_credit at [4n +: 4], registered in the slice
   input  logic [4*TAG_BANKS-1:0]          drop_credit,           // headers dropped for want of a line, pool 4n+b
 
-  // HALF LINES TO THE LANDING (clk_core)
+  // HALF LINES TO THE LANDING AND THE BUFFER (clk_core)
   output logic [HDR_SLOTS-1:0]            land_hdr_valid,
   output logic [HDR_SLOTS*LANE_HDR_W-1:0] land_hdr,
-  output logic [LINE_W-1:0]               land_data,
+  output logic [LINE_W-1:0]               line_data,             // line of the last cycle's landing
 
   // STATUS
   output logic [31:0]                     status_epoch,          // register 0x0001, clk_fab
@@ -60,9 +60,11 @@ module fab_rx_gearbox
   logic                    toggle_seen;
   logic                    toggle_last;
   logic                    second_cycle;
+  logic                    data_phase;                           // copy of second_cycle for the line select
   logic [HDR_SLOTS-1:0]    hold_valid;
   logic [LANE_HDR_W-1:0]   hold_hdr [HDR_SLOTS];
-  logic [LINE_W-1:0]       hold_data;
+  logic [LINE_W-1:0]       hold_data_n;                          // stored inverted
+  logic [POOLS-1:0]        credit_in;                            // cpl_credit, registered again here
   logic [2:0]              credit_sum [POOLS];
 
   // CAPTURE
@@ -192,6 +194,7 @@ module fab_rx_gearbox
     toggle_seen <= fab_toggle;
     toggle_last <= toggle_seen;
     second_cycle <= toggle_seen == toggle_last;
+    data_phase <= toggle_seen == toggle_last;
   end
 
   // HALF 1 HOLD
@@ -204,11 +207,13 @@ module fab_rx_gearbox
     end
   end
 
+  // The hold is stored inverted, which spares an inverter behind each capture
+  // register, because the kit's flops give an inverted output.
   always_ff @(posedge clk_core) begin
     for (int s = 0; s < HDR_SLOTS; s++) begin
       hold_hdr[s] <= lane_header(capture_hdr[HDR_SLOTS + s]);
     end
-    hold_data <= capture_data[LINE_W +: LINE_W];
+    hold_data_n <= ~capture_data[LINE_W +: LINE_W];
   end
 
   // HALF TO THE LANDING
@@ -222,22 +227,31 @@ module fab_rx_gearbox
         land_hdr[s*LANE_HDR_W +: LANE_HDR_W] = lane_header(capture_hdr[s]);
       end
     end
-    land_data = second_cycle ? hold_data : capture_data[0 +: LINE_W];
   end
 
+  // LINE TO THE BUFFER
+  // The clusters write a line from their slice registers one cycle after its
+  // landing. Half 0 is then still in the capture registers and half 1 in the hold.
+  assign line_data = data_phase ? capture_data[0 +: LINE_W] : ~hold_data_n;
+
   // CREDIT PULSES TO THE FABRIC SIDE
-  // Each sum covers the two core cycles of one clk_fab cycle and is read on the clk_fab edge.
+  // The partitions' pulses come from the slices across the die, so they are
+  // registered here before the sum, which adds a core cycle to the credit loop.
+  // Each sum covers the two core cycles of one clk_fab cycle and is read on the
+  // clk_fab edge.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
+      credit_in <= '0;
       for (int q = 0; q < POOLS; q++) begin
         credit_sum[q] <= '0;
       end
     end else begin
+      credit_in <= cpl_credit;
       for (int q = 0; q < POOLS; q++) begin
         if (second_cycle) begin
-          credit_sum[q] <= 3'(cpl_credit[q]) + 3'(drop_credit[q]);
+          credit_sum[q] <= 3'(credit_in[q]) + 3'(drop_credit[q]);
         end else begin
-          credit_sum[q] <= credit_sum[q] + 3'(cpl_credit[q]) + 3'(drop_credit[q]);
+          credit_sum[q] <= credit_sum[q] + 3'(credit_in[q]) + 3'(drop_credit[q]);
         end
       end
     end

@@ -20,10 +20,8 @@ module read_xbar
   input  logic [1:0]                      write_group,
 
   // BANK READS
-  output logic [3:0]                      read_request,          // before arbitration, the banks pick the same winner
+  output logic [4*8-1:0]                  read_bank,             // [8p + 2g + h]: partition p reads group g, half h
   output logic [4*4-1:0]                  read_ahead,            // [4p+q]: partition q goes before p
-  output logic [4*2-1:0]                  read_group,
-  output logic [3:0]                      read_half,
   output logic [4*8-1:0]                  read_row,
   input  logic [32*128-1:0]               bank_data,
 
@@ -49,9 +47,11 @@ module read_xbar
   logic [SLOT_W-1:0]       current_slot [4];
   logic [1:0]              current_done [4];                     // halves already read
   logic [3:0]              current_lost;                         // lost its bank last cycle
+  logic [7:0]              current_bank [4];                     // one-hot {group, half} of the request, 0 when idle
   logic [BUFFER_GROUPS-1:0] group_if_load [4];                   // group of the current line after a load
   logic [BUFFER_GROUPS-1:0] group_if_hold [4];
-  logic [BUFFER_GROUPS-1:0] group_if_wait [4];                   // group of the line behind the current one
+  logic [BUFFER_GROUPS-1:0] wait_if_load [4];                    // group of the line behind the current one
+  logic [BUFFER_GROUPS-1:0] wait_if_hold [4];
   logic [BUFFER_GROUPS-1:0] group_next;
 
   // LINE RELEASE
@@ -67,6 +67,7 @@ module read_xbar
   logic [3:0]              request;
   logic [3:0]              request_half;
   logic [2:0]              resource [4];
+  logic [3:0]              same_bank [4];                        // same_bank[p][q]: p and q want one bank
   logic [3:0]              grant;
   logic [3:0]              finish;
   logic [3:0]              load_current;
@@ -88,6 +89,7 @@ module read_xbar
   logic [SLOT_W-1:0]       transport_slot [4];
   logic [3:0]              transport_half;
   logic [DATA_W-1:0]       transport_data [4];
+  logic [4*DATA_W-1:0]     xb_data_n;                            // stored inverted, so the pins need no inverter
 
   // REQUESTS
   always_comb begin
@@ -99,6 +101,11 @@ module read_xbar
         request_half[p] = current_done[p][0];
       end
       resource[p] = {current_line[p][1:0], request_half[p]};
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        same_bank[p][q] = (current_bank[p] & current_bank[q]) != '0;
+      end
     end
   end
 
@@ -125,7 +132,7 @@ module read_xbar
     for (int p = 0; p < 4; p++) begin
       grant[p] = request[p];
       for (int q = 0; q < 4; q++) begin
-        if (q != p && ahead[p][q] && request[q] && resource[q] == resource[p]) begin
+        if (q != p && ahead[p][q] && same_bank[p][q]) begin
           grant[p] = 1'b0;
         end
       end
@@ -138,12 +145,12 @@ module read_xbar
   end
 
   // BANK READ REQUESTS
+  // The banks see each request as a one-hot register, so that their
+  // arbitration needs no compare behind the wire.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      read_request[p] = request[p];
+      read_bank[8*p +: 8] = current_bank[p];
       read_ahead[4*p +: 4] = ahead[p];
-      read_group[2*p +: 2] = current_line[p][1:0];
-      read_half[p] = request_half[p];
       read_row[8*p +: 8] = current_line[p][LINE_IDX_W-1:2];
     end
   end
@@ -153,10 +160,12 @@ module read_xbar
   // cycle and the line that waits behind each. A write into the group of a line that starts on
   // that edge would hold back its first half, and a streaming link would lose the beat. The
   // line the landing has just pushed is left to the landing, which keeps its last group.
+  // Both outcomes are prepared from registers, so the grant only selects at the end.
   always_comb begin
     group_next = '0;
     for (int p = 0; p < 4; p++) begin
-      group_next = group_next | (load_current[p] ? group_if_load[p] : group_if_hold[p]) | group_if_wait[p];
+      group_next = group_next | (load_current[p] ? group_if_load[p] | wait_if_load[p]
+                                                 : group_if_hold[p] | wait_if_hold[p]);
     end
   end
 
@@ -214,9 +223,13 @@ module read_xbar
     logic [PTR_W-1:0]         tail_if_load;
     logic [PTR_W-1:0]         tail_if_hold;
     logic [PTR_W-1:0]         head_if_load;
-    logic [PTR_W-1:0]         head_after;
-    logic [PTR_W:0]           count_after;
-    logic [1:0]               wait_group;
+    logic [1:0]               wait_group_load;
+    logic [1:0]               wait_group_hold;
+    logic                     valid_next;
+    logic [1:0]               done_next;
+    logic                     lost_next;
+    logic [1:0]               group_after;
+    logic                     half_next;
     logic [PENDING-1:0]       entry_clock;
     logic [ENTRY_W-1:0]       pending [PENDING];
 
@@ -234,10 +247,25 @@ module read_xbar
     end
 
     always_comb begin
-      head_after = load_current[p] ? head_if_load : pending_head[p];
-      count_after = load_current[p] ? count_if_load : count_if_hold;
-      wait_group = read_push[p] && head_after == pending_tail[p] ? push_entry[1:0] : pending[head_after][1:0];
-      group_if_wait[p] = count_after != '0 ? BUFFER_GROUPS'(1) << wait_group : '0;
+      wait_group_load = read_push[p] && head_if_load == pending_tail[p] ? push_entry[1:0] : pending[head_if_load][1:0];
+      wait_group_hold = read_push[p] && pending_head[p] == pending_tail[p] ? push_entry[1:0] : pending[pending_head[p]][1:0];
+      wait_if_load[p] = count_if_load != '0 ? BUFFER_GROUPS'(1) << wait_group_load : '0;
+      wait_if_hold[p] = count_if_hold != '0 ? BUFFER_GROUPS'(1) << wait_group_hold : '0;
+    end
+
+    // NEXT REQUEST
+    always_comb begin
+      lost_next = current_valid[p] && !grant[p] && !current_lost[p];
+      if (load_current[p]) begin
+        valid_next = !pending_empty || read_push[p];
+        done_next = '0;
+        group_after = next_entry[1:0];
+      end else begin
+        valid_next = current_valid[p];
+        done_next = grant[p] ? current_done[p] | (2'b01 << request_half[p]) : current_done[p];
+        group_after = current_line[p][1:0];
+      end
+      half_next = done_next == 2'b00 ? lost_next : done_next[0];
     end
 
     always_ff @(posedge clk_core) begin
@@ -245,21 +273,20 @@ module read_xbar
         current_valid[p] <= 1'b0;
         current_done[p] <= '0;
         current_lost[p] <= 1'b0;
+        current_bank[p] <= '0;
         pending_head[p] <= '0;
         pending_tail[p] <= '0;
         pending_count[p] <= '0;
       end else begin
-        current_lost[p] <= current_valid[p] && !grant[p] && !current_lost[p];
+        current_valid[p] <= valid_next;
+        current_done[p] <= done_next;
+        current_lost[p] <= lost_next;
+        current_bank[p] <= valid_next ? 8'b1 << {group_after, half_next} : '0;
         if (load_current[p]) begin
-          current_valid[p] <= !pending_empty || read_push[p];
-          current_done[p] <= '0;
           pending_head[p] <= head_if_load;
           pending_tail[p] <= tail_if_load;
           pending_count[p] <= count_if_load;
         end else begin
-          if (grant[p]) begin
-            current_done[p] <= current_done[p] | (2'b01 << request_half[p]);
-          end
           pending_tail[p] <= tail_if_hold;
           pending_count[p] <= count_if_hold;
         end
@@ -395,8 +422,10 @@ module read_xbar
       transport_data[p] <= {select_data[p][3], select_data[p][2], select_data[p][1], select_data[p][0]};
       xb_slot[SLOT_W*p +: SLOT_W] <= transport_slot[p];
       xb_half[p] <= transport_half[p];
-      xb_data[DATA_W*p +: DATA_W] <= transport_data[p];
+      xb_data_n[DATA_W*p +: DATA_W] <= ~transport_data[p];
     end
   end
+
+  assign xb_data = ~xb_data_n;
 
 endmodule

@@ -7,13 +7,12 @@ module reset_ctrl (
   input  logic       rst_core_n,            // asynchronous pins
   input  logic       rst_fab_n,
   input  logic       rst_ring_n,
-  output logic       port_core_rst_n,       // to every partition
-  output logic       port_ring_rst_n,
-  output logic       core_dist_n,           // to the slices, which keep their own second register
-  output logic       ring_dist_n,
+  output logic [3:0] port_core_rst_n,       // partition n
+  output logic [3:0] port_ring_rst_n,
+  output logic [3:0] core_dist_n,           // slice n, which keeps its own second register
+  output logic [3:0] ring_dist_n,
   output logic       rx_rst_n,              // the top's own units
   output logic       tx_rst_n,
-  output logic       queue_rst_n,
   output logic       land_rst_n,
   output logic       xbar_rst_n,
   output logic [3:0] cluster_rst_n,
@@ -26,9 +25,10 @@ module reset_ctrl (
   logic       ring_sync_n;
   logic       core_dist_q;
   logic       ring_dist_q;
+  logic [3:0] core_port_q;
+  logic [3:0] ring_port_q;
   logic       core_rx_q;
   logic       core_tx_q;
-  logic       core_queue_q;
   logic       core_land_q;
   logic       core_xbar_q;
   logic [3:0] core_cluster_q;
@@ -58,12 +58,16 @@ module reset_ctrl (
   );
 
   // DISTRIBUTION
+  // Each partition and its slice take their own copy, placed by the partition,
+  // and the top's units share one more. The copies hold equal values by design.
   always_ff @(posedge core_root) begin
     core_dist_q <= core_sync_n;
+    core_port_q <= {4{core_sync_n}};
   end
 
   always_ff @(posedge ring_root) begin
     ring_dist_q <= ring_sync_n;
+    ring_port_q <= {4{ring_sync_n}};
   end
 
   // UNIT COPIES
@@ -74,7 +78,6 @@ module reset_ctrl (
   always_ff @(posedge core_root) begin
     core_rx_q <= core_dist_q;
     core_tx_q <= core_dist_q;
-    core_queue_q <= core_dist_q;
     core_land_q <= core_dist_q;
     core_xbar_q <= core_dist_q;
     core_cluster_q <= {4{core_dist_q}};
@@ -87,13 +90,12 @@ module reset_ctrl (
 
   // SCAN HOLD
   // Shift data passes through these registers, so scan mode holds every reset released.
-  assign port_core_rst_n = core_dist_q | scan_mode;
-  assign port_ring_rst_n = ring_dist_q | scan_mode;
-  assign core_dist_n = core_dist_q;
-  assign ring_dist_n = ring_dist_q;
+  assign port_core_rst_n = core_port_q | {4{scan_mode}};
+  assign port_ring_rst_n = ring_port_q | {4{scan_mode}};
+  assign core_dist_n = core_port_q;
+  assign ring_dist_n = ring_port_q;
   assign rx_rst_n = core_rx_q | scan_mode;
   assign tx_rst_n = core_tx_q | scan_mode;
-  assign queue_rst_n = core_queue_q | scan_mode;
   assign land_rst_n = core_land_q | scan_mode;
   assign xbar_rst_n = core_xbar_q | scan_mode;
   assign cluster_rst_n = core_cluster_q | {4{scan_mode}};

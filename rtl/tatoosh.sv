@@ -108,19 +108,18 @@ module tatoosh
 
 
   localparam int LANE_HDR_W = 22;               // landing header, as the gearbox packs it
-  localparam int TX_LINK_DEPTH = 6;             // gearbox-side request entries per partition
+  localparam int TX_ENTRIES = 8;                // gearbox request entries per partition
 
   logic                                core_root;
   logic                                fab_root;
   logic                                ring_root;
   logic                                port_div_sync;
-  logic                                port_core_rst_n;
-  logic                                port_ring_rst_n;
-  logic                                core_dist_n;
-  logic                                ring_dist_n;
+  logic [3:0]                          port_core_rst_n;
+  logic [3:0]                          port_ring_rst_n;
+  logic [3:0]                          core_dist_n;
+  logic [3:0]                          ring_dist_n;
   logic                                rx_rst_n;
   logic                                tx_rst_n;
-  logic                                queue_rst_n;
   logic                                land_rst_n;
   logic                                xbar_rst_n;
   logic [3:0]                          cluster_rst_n;
@@ -137,8 +136,7 @@ module tatoosh
   logic [4*TAG_BANKS-1:0]              drop_credit;
   logic [HDR_SLOTS-1:0]                land_hdr_valid;
   logic [HDR_SLOTS*LANE_HDR_W-1:0]     land_hdr;
-  logic [LINE_W-1:0]                   land_data;
-  logic                                land_line_valid;
+  logic [LINE_W-1:0]                   line_data;
   logic                                write_valid;
   logic [1:0]                          write_group;
   logic [7:0]                          write_row;
@@ -154,10 +152,8 @@ module tatoosh
   logic [BUFFER_GROUPS-1:0]            group_waiting;
   logic [1:0]                          line_release;
   logic [2*LINE_IDX_W-1:0]             line_release_index;
-  logic [3:0]                          read_request;
+  logic [4*8-1:0]                      read_bank;
   logic [4*4-1:0]                      read_ahead;
-  logic [4*2-1:0]                      read_group;
-  logic [3:0]                          read_half;
   logic [4*8-1:0]                      read_row;
   logic [32*128-1:0]                   bank_data;
   logic [3:0]                          xb_valid;
@@ -165,10 +161,6 @@ module tatoosh
   logic [3:0]                          xb_half;
   logic [4*DATA_W-1:0]                 xb_data;
 
-  logic [3:0]                          tx_valid;
-  logic [3:0]                          tx_ready;
-  logic [4*REQ_HDR_W-1:0]              tx_hdr;
-  logic [4*DATA_W-1:0]                 tx_data;
   logic [3:0]                          port_tx_valid;
   logic [3:0]                          port_tx_ready;
   logic [4*REQ_HDR_W-1:0]              port_tx_hdr;
@@ -176,7 +168,7 @@ module tatoosh
   logic [3:0]                          link_tx_valid;
   logic [4*REQ_HDR_W-1:0]              link_tx_hdr;
   logic [4*DATA_W-1:0]                 link_tx_data;
-  logic [3:0]                          link_tx_credit;
+  logic [4*2-1:0]                      link_tx_credit;
 
   logic [3:0]                          ring_dn_valid;
   logic [RING_W-1:0]                   ring_dn_data;
@@ -228,7 +220,6 @@ module tatoosh
     .ring_dist_n    (ring_dist_n),
     .rx_rst_n       (rx_rst_n),
     .tx_rst_n       (tx_rst_n),
-    .queue_rst_n    (queue_rst_n),
     .land_rst_n     (land_rst_n),
     .xbar_rst_n     (xbar_rst_n),
     .cluster_rst_n  (cluster_rst_n),
@@ -261,7 +252,7 @@ module tatoosh
     .drop_credit     (drop_credit),
     .land_hdr_valid  (land_hdr_valid),
     .land_hdr        (land_hdr),
-    .land_data       (land_data),
+    .line_data       (line_data),
     .status_epoch    (status_epoch),
     .status_old_drops(status_old_drops)
   );
@@ -291,21 +282,16 @@ module tatoosh
   );
 
   // SHARED BUFFER
-  assign land_line_valid = land_hdr_valid[0] && land_hdr[DH_DATA_BIT];
-
   cpl_buffer u_cpl_buffer (
     .clk_core    (core_root),
     .rst_core_n  (cluster_rst_n),
     .scan_en     (scan_en),
-    .line_valid  (land_line_valid),
     .write_valid (write_valid),
     .write_group (write_group),
     .write_row   (write_row),
-    .write_data  (land_data),
-    .read_request(read_request),
+    .write_data  (line_data),
+    .read_bank   (read_bank),
     .read_ahead  (read_ahead),
-    .read_group  (read_group),
-    .read_half   (read_half),
     .read_row    (read_row),
     .bank_data   (bank_data)
   );
@@ -323,10 +309,8 @@ module tatoosh
     .line_release_index(line_release_index),
     .write_valid       (write_valid),
     .write_group       (write_group),
-    .read_request      (read_request),
+    .read_bank         (read_bank),
     .read_ahead        (read_ahead),
-    .read_group        (read_group),
-    .read_half         (read_half),
     .read_row          (read_row),
     .bank_data         (bank_data),
     .xb_valid          (xb_valid),
@@ -336,16 +320,18 @@ module tatoosh
   );
 
   // FABRIC TRANSMIT
-  fab_tx_gearbox u_fab_tx_gearbox (
+  fab_tx_gearbox #(
+    .ENTRIES(TX_ENTRIES)
+  ) u_fab_tx_gearbox (
     .core_clk    (core_root),
     .fab_clk     (fab_root),
     .core_rst_n  (tx_rst_n),
     .fab_rst_n   (fab_rst_n),
     .scan_en     (scan_en),
-    .tx_valid    (tx_valid),
-    .tx_ready    (tx_ready),
-    .tx_hdr      (tx_hdr),
-    .tx_data     (tx_data),
+    .link_valid  (link_tx_valid),
+    .link_hdr    (link_tx_hdr),
+    .link_data   (link_tx_data),
+    .link_credit (link_tx_credit),
     .epoch       (epoch),
     .uio_hold    (uio_hold),
     .tx_uio_sent (tx_uio_sent),
@@ -403,15 +389,15 @@ module tatoosh
   );
 
   // PARTITION LINK SLICES
-  // Each slice is placed beside its partition's pins and each queue beside the
-  // gearbox, so the long wires between them run from register to register.
+  // Each slice is placed beside its partition's pins, so the long wires to the
+  // gearbox, the landing and the hub run from register to register.
   port_slice #(
-    .TX_CREDITS(TX_LINK_DEPTH)
+    .TX_CREDITS(TX_ENTRIES)
   ) u_port_slice0 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
-    .core_dist_n       (core_dist_n),
-    .ring_dist_n       (ring_dist_n),
+    .core_dist_n       (core_dist_n[0]),
+    .ring_dist_n       (ring_dist_n[0]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .land_hdr_valid    (cpl_hdr_valid[0*HDR_SLOTS +: HDR_SLOTS]),
@@ -429,7 +415,7 @@ module tatoosh
     .link_tx_valid     (link_tx_valid[0]),
     .link_tx_hdr       (link_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[0*DATA_W +: DATA_W]),
-    .link_tx_credit    (link_tx_credit[0]),
+    .link_tx_credit    (link_tx_credit[2*0 +: 2]),
     .port_ring_dn_valid(port_ring_dn_valid[0]),
     .port_ring_dn_data (port_ring_dn_data[0*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[0]),
@@ -442,29 +428,14 @@ module tatoosh
     .hub_up_ready      (ring_up_ready[0])
   );
 
-  tx_link_queue #(
-    .DEPTH(TX_LINK_DEPTH)
-  ) u_tx_link_queue0 (
-    .clk_core   (core_root),
-    .rst_core_n (queue_rst_n),
-    .scan_en    (scan_en),
-    .link_valid (link_tx_valid[0]),
-    .link_hdr   (link_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
-    .link_data  (link_tx_data[0*DATA_W +: DATA_W]),
-    .link_credit(link_tx_credit[0]),
-    .tx_valid   (tx_valid[0]),
-    .tx_ready   (tx_ready[0]),
-    .tx_hdr     (tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
-    .tx_data    (tx_data[0*DATA_W +: DATA_W])
-  );
 
   port_slice #(
-    .TX_CREDITS(TX_LINK_DEPTH)
+    .TX_CREDITS(TX_ENTRIES)
   ) u_port_slice1 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
-    .core_dist_n       (core_dist_n),
-    .ring_dist_n       (ring_dist_n),
+    .core_dist_n       (core_dist_n[1]),
+    .ring_dist_n       (ring_dist_n[1]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .land_hdr_valid    (cpl_hdr_valid[1*HDR_SLOTS +: HDR_SLOTS]),
@@ -482,7 +453,7 @@ module tatoosh
     .link_tx_valid     (link_tx_valid[1]),
     .link_tx_hdr       (link_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[1*DATA_W +: DATA_W]),
-    .link_tx_credit    (link_tx_credit[1]),
+    .link_tx_credit    (link_tx_credit[2*1 +: 2]),
     .port_ring_dn_valid(port_ring_dn_valid[1]),
     .port_ring_dn_data (port_ring_dn_data[1*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[1]),
@@ -495,29 +466,14 @@ module tatoosh
     .hub_up_ready      (ring_up_ready[1])
   );
 
-  tx_link_queue #(
-    .DEPTH(TX_LINK_DEPTH)
-  ) u_tx_link_queue1 (
-    .clk_core   (core_root),
-    .rst_core_n (queue_rst_n),
-    .scan_en    (scan_en),
-    .link_valid (link_tx_valid[1]),
-    .link_hdr   (link_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
-    .link_data  (link_tx_data[1*DATA_W +: DATA_W]),
-    .link_credit(link_tx_credit[1]),
-    .tx_valid   (tx_valid[1]),
-    .tx_ready   (tx_ready[1]),
-    .tx_hdr     (tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
-    .tx_data    (tx_data[1*DATA_W +: DATA_W])
-  );
 
   port_slice #(
-    .TX_CREDITS(TX_LINK_DEPTH)
+    .TX_CREDITS(TX_ENTRIES)
   ) u_port_slice2 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
-    .core_dist_n       (core_dist_n),
-    .ring_dist_n       (ring_dist_n),
+    .core_dist_n       (core_dist_n[2]),
+    .ring_dist_n       (ring_dist_n[2]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .land_hdr_valid    (cpl_hdr_valid[2*HDR_SLOTS +: HDR_SLOTS]),
@@ -535,7 +491,7 @@ module tatoosh
     .link_tx_valid     (link_tx_valid[2]),
     .link_tx_hdr       (link_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[2*DATA_W +: DATA_W]),
-    .link_tx_credit    (link_tx_credit[2]),
+    .link_tx_credit    (link_tx_credit[2*2 +: 2]),
     .port_ring_dn_valid(port_ring_dn_valid[2]),
     .port_ring_dn_data (port_ring_dn_data[2*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[2]),
@@ -548,29 +504,14 @@ module tatoosh
     .hub_up_ready      (ring_up_ready[2])
   );
 
-  tx_link_queue #(
-    .DEPTH(TX_LINK_DEPTH)
-  ) u_tx_link_queue2 (
-    .clk_core   (core_root),
-    .rst_core_n (queue_rst_n),
-    .scan_en    (scan_en),
-    .link_valid (link_tx_valid[2]),
-    .link_hdr   (link_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
-    .link_data  (link_tx_data[2*DATA_W +: DATA_W]),
-    .link_credit(link_tx_credit[2]),
-    .tx_valid   (tx_valid[2]),
-    .tx_ready   (tx_ready[2]),
-    .tx_hdr     (tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
-    .tx_data    (tx_data[2*DATA_W +: DATA_W])
-  );
 
   port_slice #(
-    .TX_CREDITS(TX_LINK_DEPTH)
+    .TX_CREDITS(TX_ENTRIES)
   ) u_port_slice3 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
-    .core_dist_n       (core_dist_n),
-    .ring_dist_n       (ring_dist_n),
+    .core_dist_n       (core_dist_n[3]),
+    .ring_dist_n       (ring_dist_n[3]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .land_hdr_valid    (cpl_hdr_valid[3*HDR_SLOTS +: HDR_SLOTS]),
@@ -588,7 +529,7 @@ module tatoosh
     .link_tx_valid     (link_tx_valid[3]),
     .link_tx_hdr       (link_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[3*DATA_W +: DATA_W]),
-    .link_tx_credit    (link_tx_credit[3]),
+    .link_tx_credit    (link_tx_credit[2*3 +: 2]),
     .port_ring_dn_valid(port_ring_dn_valid[3]),
     .port_ring_dn_data (port_ring_dn_data[3*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[3]),
@@ -601,27 +542,12 @@ module tatoosh
     .hub_up_ready      (ring_up_ready[3])
   );
 
-  tx_link_queue #(
-    .DEPTH(TX_LINK_DEPTH)
-  ) u_tx_link_queue3 (
-    .clk_core   (core_root),
-    .rst_core_n (queue_rst_n),
-    .scan_en    (scan_en),
-    .link_valid (link_tx_valid[3]),
-    .link_hdr   (link_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
-    .link_data  (link_tx_data[3*DATA_W +: DATA_W]),
-    .link_credit(link_tx_credit[3]),
-    .tx_valid   (tx_valid[3]),
-    .tx_ready   (tx_ready[3]),
-    .tx_hdr     (tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
-    .tx_data    (tx_data[3*DATA_W +: DATA_W])
-  );
 
   // PARTITIONS
   tatoosh_port u_port0 (
     .clk_core            (core_root),
-    .rst_core_n          (port_core_rst_n),
-    .rst_ring_n          (port_ring_rst_n),
+    .rst_core_n          (port_core_rst_n[0]),
+    .rst_ring_n          (port_ring_rst_n[0]),
     .div_sync            (port_div_sync),
     .scan_mode           (scan_mode),
     .scan_en             (scan_en),
@@ -665,8 +591,8 @@ module tatoosh
 
   tatoosh_port u_port1 (
     .clk_core            (core_root),
-    .rst_core_n          (port_core_rst_n),
-    .rst_ring_n          (port_ring_rst_n),
+    .rst_core_n          (port_core_rst_n[1]),
+    .rst_ring_n          (port_ring_rst_n[1]),
     .div_sync            (port_div_sync),
     .scan_mode           (scan_mode),
     .scan_en             (scan_en),
@@ -710,8 +636,8 @@ module tatoosh
 
   tatoosh_port u_port2 (
     .clk_core            (core_root),
-    .rst_core_n          (port_core_rst_n),
-    .rst_ring_n          (port_ring_rst_n),
+    .rst_core_n          (port_core_rst_n[2]),
+    .rst_ring_n          (port_ring_rst_n[2]),
     .div_sync            (port_div_sync),
     .scan_mode           (scan_mode),
     .scan_en             (scan_en),
@@ -755,8 +681,8 @@ module tatoosh
 
   tatoosh_port u_port3 (
     .clk_core            (core_root),
-    .rst_core_n          (port_core_rst_n),
-    .rst_ring_n          (port_ring_rst_n),
+    .rst_core_n          (port_core_rst_n[3]),
+    .rst_ring_n          (port_ring_rst_n[3]),
     .div_sync            (port_div_sync),
     .scan_mode           (scan_mode),
     .scan_en             (scan_en),
