@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 4
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/checks.mk
+-include tools/sta.mk
 -include model/model.mk
 
 .PHONY: all bench mutants early ci signoff clean
