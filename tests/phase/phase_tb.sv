@@ -38,6 +38,18 @@ module phase_tb;
   int           scan_rises = 0;
 
   // WATCHED CLOCKS
+`ifdef PHASE_NETLIST
+  // The netlists keep the names of the divider output buffers but not of the nets behind the clock muxes, so
+  // the buffers are watched. In func the muxes pass them unchanged.
+  wire [CLOCKS-1:0] watched = {
+    dut.u_port3.\u_ring_div.u_quarter_buf.u_buf .Y,
+    dut.u_port2.\u_ring_div.u_quarter_buf.u_buf .Y,
+    dut.u_port1.\u_ring_div.u_quarter_buf.u_buf .Y,
+    dut.u_port0.\u_ring_div.u_quarter_buf.u_buf .Y,
+    dut.\u_clk_ctrl.u_div.u_quarter_buf.u_buf .Y,
+    dut.\u_clk_ctrl.u_div.g_half.u_half_buf.u_buf .Y
+  };
+`else
   wire [CLOCKS-1:0] watched = {
     dut.u_port3.clk_ring,
     dut.u_port2.clk_ring,
@@ -46,6 +58,7 @@ module phase_tb;
     dut.u_clk_ctrl.ring_root,
     dut.u_clk_ctrl.fab_root
   };
+`endif
 
   function automatic string clock_name(int i);
     case (i)
@@ -114,6 +127,9 @@ module phase_tb;
 
   // DIVIDER OUTPUTS IN SCAN
   // Ahead of the root muxes every divider output must stay low in scan mode.
+`ifdef PHASE_NETLIST
+  wire [5:0] divider_out = watched;
+`else
   wire [5:0] divider_out = {
     dut.u_port3.u_ring_div.clk_quarter,
     dut.u_port2.u_ring_div.clk_quarter,
@@ -122,6 +138,7 @@ module phase_tb;
     dut.u_clk_ctrl.u_div.clk_quarter,
     dut.u_clk_ctrl.u_div.clk_half
   };
+`endif
 
   always @(divider_out) begin
     if (scan_mode === 1'b1 && divider_out !== '0) begin
@@ -230,10 +247,21 @@ module phase_tb;
   endtask
 
   // RANDOM START STATE
+`ifdef PHASE_NETLIST
+  // A gate-level register takes no deposit, so its D pin is forced from time 0 across the first clk_core
+  // edge, which every divider and strobe register sees. Draws keep the order of the RTL run.
+  `define FORCE_D(register, value) force register .D = value;
+  `define RELEASE_D(register) release register .D;
+
+  bit [1:0] start_phase [5];            // top, then u_port0 to u_port3
+  bit       start_waiting [5];
+  bit       start_strobe [7];           // u_strobe_in, u_strobe_part, u_strobe_match, then u_port0 to u_port3
+`else
   `define DEPOSIT(path, value) \
     force path = value; \
     #1 release path; \
     $display("start %s %0d", `"path`", path);
+`endif
 
   initial begin
     $timeformat(-12, 2, " ps", 0);
@@ -245,6 +273,68 @@ module phase_tb;
       previous_rise[i] = -1;
       shortest[i] = 1000;
     end
+`ifdef PHASE_NETLIST
+    start_phase[0] = 2'($urandom);
+    start_waiting[0] = 1'($urandom);
+    for (int i = 0; i < 3; i++) start_strobe[i] = 1'($urandom);
+    for (int p = 1; p < 5; p++) begin
+      start_phase[p] = 2'($urandom);
+      start_waiting[p] = 1'($urandom);
+      start_strobe[p + 2] = 1'($urandom);
+    end
+    `FORCE_D(dut.\u_clk_ctrl.u_div.phase[0]$_SDFF_PP0_ , start_phase[0][0])
+    `FORCE_D(dut.\u_clk_ctrl.u_div.phase[1]$_SDFF_PP0_ , start_phase[0][1])
+    `FORCE_D(dut.\u_clk_ctrl.u_div.waiting$_SDFFE_PP1P_ , start_waiting[0])
+    `FORCE_D(dut.\u_clk_ctrl.u_strobe_in.strobe_out$_SDFF_PP0_ , start_strobe[0])
+    `FORCE_D(dut.\u_clk_ctrl.u_strobe_part.strobe_out$_SDFF_PP0_ , start_strobe[1])
+    `FORCE_D(dut.\u_clk_ctrl.u_strobe_match.strobe_out$_SDFF_PP0_ , start_strobe[2])
+    `FORCE_D(dut.u_port0.\u_ring_div.phase[0]$_SDFF_PP0_ , start_phase[1][0])
+    `FORCE_D(dut.u_port0.\u_ring_div.phase[1]$_SDFF_PP0_ , start_phase[1][1])
+    `FORCE_D(dut.u_port0.\u_ring_div.waiting$_SDFFE_PP1P_ , start_waiting[1])
+    `FORCE_D(dut.u_port0.\u_div_strobe.strobe_out$_SDFF_PP0_ , start_strobe[3])
+    `FORCE_D(dut.u_port1.\u_ring_div.phase[0]$_SDFF_PP0_ , start_phase[2][0])
+    `FORCE_D(dut.u_port1.\u_ring_div.phase[1]$_SDFF_PP0_ , start_phase[2][1])
+    `FORCE_D(dut.u_port1.\u_ring_div.waiting$_SDFFE_PP1P_ , start_waiting[2])
+    `FORCE_D(dut.u_port1.\u_div_strobe.strobe_out$_SDFF_PP0_ , start_strobe[4])
+    `FORCE_D(dut.u_port2.\u_ring_div.phase[0]$_SDFF_PP0_ , start_phase[3][0])
+    `FORCE_D(dut.u_port2.\u_ring_div.phase[1]$_SDFF_PP0_ , start_phase[3][1])
+    `FORCE_D(dut.u_port2.\u_ring_div.waiting$_SDFFE_PP1P_ , start_waiting[3])
+    `FORCE_D(dut.u_port2.\u_div_strobe.strobe_out$_SDFF_PP0_ , start_strobe[5])
+    `FORCE_D(dut.u_port3.\u_ring_div.phase[0]$_SDFF_PP0_ , start_phase[4][0])
+    `FORCE_D(dut.u_port3.\u_ring_div.phase[1]$_SDFF_PP0_ , start_phase[4][1])
+    `FORCE_D(dut.u_port3.\u_ring_div.waiting$_SDFFE_PP1P_ , start_waiting[4])
+    `FORCE_D(dut.u_port3.\u_div_strobe.strobe_out$_SDFF_PP0_ , start_strobe[6])
+    $display("start u_clk_ctrl.u_div phase %0d waiting %0d, strobes %0d %0d %0d", start_phase[0], start_waiting[0],
+             start_strobe[0], start_strobe[1], start_strobe[2]);
+    for (int p = 1; p < 5; p++) begin
+      $display("start u_port%0d.u_ring_div phase %0d waiting %0d, strobe %0d", p - 1, start_phase[p],
+               start_waiting[p], start_strobe[p + 2]);
+    end
+    @(posedge clk_core);
+    #1;
+    `RELEASE_D(dut.\u_clk_ctrl.u_div.phase[0]$_SDFF_PP0_ )
+    `RELEASE_D(dut.\u_clk_ctrl.u_div.phase[1]$_SDFF_PP0_ )
+    `RELEASE_D(dut.\u_clk_ctrl.u_div.waiting$_SDFFE_PP1P_ )
+    `RELEASE_D(dut.\u_clk_ctrl.u_strobe_in.strobe_out$_SDFF_PP0_ )
+    `RELEASE_D(dut.\u_clk_ctrl.u_strobe_part.strobe_out$_SDFF_PP0_ )
+    `RELEASE_D(dut.\u_clk_ctrl.u_strobe_match.strobe_out$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port0.\u_ring_div.phase[0]$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port0.\u_ring_div.phase[1]$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port0.\u_ring_div.waiting$_SDFFE_PP1P_ )
+    `RELEASE_D(dut.u_port0.\u_div_strobe.strobe_out$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port1.\u_ring_div.phase[0]$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port1.\u_ring_div.phase[1]$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port1.\u_ring_div.waiting$_SDFFE_PP1P_ )
+    `RELEASE_D(dut.u_port1.\u_div_strobe.strobe_out$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port2.\u_ring_div.phase[0]$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port2.\u_ring_div.phase[1]$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port2.\u_ring_div.waiting$_SDFFE_PP1P_ )
+    `RELEASE_D(dut.u_port2.\u_div_strobe.strobe_out$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port3.\u_ring_div.phase[0]$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port3.\u_ring_div.phase[1]$_SDFF_PP0_ )
+    `RELEASE_D(dut.u_port3.\u_ring_div.waiting$_SDFFE_PP1P_ )
+    `RELEASE_D(dut.u_port3.\u_div_strobe.strobe_out$_SDFF_PP0_ )
+`else
     `DEPOSIT(dut.u_clk_ctrl.u_div.phase, 2'($urandom))
     `DEPOSIT(dut.u_clk_ctrl.u_div.waiting, 1'($urandom))
     `DEPOSIT(dut.u_clk_ctrl.u_strobe_in.strobe_out, 1'($urandom))
@@ -262,6 +352,7 @@ module phase_tb;
     `DEPOSIT(dut.u_port3.u_ring_div.phase, 2'($urandom))
     `DEPOSIT(dut.u_port3.u_ring_div.waiting, 1'($urandom))
     `DEPOSIT(dut.u_port3.u_div_strobe.strobe_out, 1'($urandom))
+`endif
   end
 
   // INPUTS AT REST
