@@ -232,7 +232,7 @@ the landing at edge 2 and are on ``cpl_hdr`` from edge 3.
      - first-half read
      - second-half read
    * - 0
-     - fabric capture of data, header bits and accept flags, with the epoch and core-reset state judged on the way in
+     - fabric capture of data, header bits, accept flags and each half's line flag (slot 0 taken with data), with the epoch and core-reset state judged on the way in
      -
      -
    * - 1

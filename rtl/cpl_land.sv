@@ -12,6 +12,7 @@ module cpl_land
   // HALF LINES FROM THE GEARBOX
   input  logic [HDR_SLOTS-1:0]            land_hdr_valid,
   input  logic [HDR_SLOTS*LANE_HDR_W-1:0] land_hdr,
+  input  logic                            land_line,             // lane 0 holds a data completion
 
   // LINE WRITE TO THE BUFFER
   output logic                            write_valid,
@@ -69,6 +70,8 @@ module cpl_land
   logic                    drop_line;
   logic [LINE_IDX_W-1:0]   new_line;
   logic [10:0]             free_lines;
+  logic [10:0]             free_lines_kept;                      // next count without and with an allocation
+  logic [10:0]             free_lines_taken;
   logic [31:0]             no_line_drops;
   logic                    no_line_full;                         // the drop count has saturated
 
@@ -97,7 +100,7 @@ module cpl_land
         pick = 2'(group_turn + 2'(i));
       end
     end
-    need_line = lane_valid[0] && lane_fields[0][DH_DATA_BIT];
+    need_line = land_line;
     allocate = need_line && candidate_valid != '0;
     drop_line = need_line && candidate_valid == '0;
     new_line = {candidate_row[pick], pick};
@@ -108,7 +111,8 @@ module cpl_land
 
   // FREE LINES
   for (genvar g = 0; g < BUFFER_GROUPS; g++) begin : g_group
-    logic [15:0]     word_any;
+    logic [15:0]     word_any;                                   // word of the map has a free row
+    logic [ROWS-1:0] map_next;
     logic [15:0]     word_first [16];                            // lowest free row of each word, one-hot
     logic [3:0]      word_index [16];
     logic [15:0]     first_word;                                 // one-hot
@@ -119,11 +123,11 @@ module cpl_land
 
     // LOWEST FREE ROW
     // The search gives one-hot words first, so the map update does not wait for the row index.
+    // Which words have a free row is kept in a register of its own beside the map.
     always_comb begin
       logic seen;
       logic any_before;
       for (int w = 0; w < 16; w++) begin
-        word_any[w] = free_map[g][16*w +: 16] != '0;
         seen = 1'b0;
         for (int b = 0; b < 16; b++) begin
           word_first[w][b] = free_map[g][16*w + b] && !seen;
@@ -158,12 +162,18 @@ module cpl_land
       end
     end
 
+    assign map_next = (free_map[g] & ~taken) | returned;
+
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
         free_map[g] <= '1;
+        word_any <= '1;
         candidate_valid[g] <= 1'b0;
       end else begin
-        free_map[g] <= (free_map[g] & ~taken) | returned;
+        free_map[g] <= map_next;
+        for (int w = 0; w < 16; w++) begin
+          word_any[w] <= map_next[16*w +: 16] != '0;
+        end
         if (refill) begin
           candidate_valid[g] <= word_any != '0;
         end
@@ -190,7 +200,7 @@ module cpl_land
         group_turn <= pick + 2'd1;
       end
       group_written <= allocate ? 4'b1 << pick : '0;
-      free_lines <= free_lines - 11'(allocate) + 11'($countones(line_release));
+      free_lines <= allocate ? free_lines_taken : free_lines_kept;
       if (drop_line && !no_line_full) begin
         no_line_drops <= no_line_drops + 32'd1;
       end
@@ -202,6 +212,8 @@ module cpl_land
     end
   end
 
+  assign free_lines_kept = free_lines + 11'($countones(line_release));
+  assign free_lines_taken = free_lines_kept - 11'd1;
   assign status_free_lines = {21'd0, free_lines};
   assign status_no_line_drops = no_line_drops;
 
@@ -223,6 +235,9 @@ module cpl_land
     // EGRESS SLOTS
     logic [EGRESS_SLOTS-1:0]  slot_free;
     logic [SLOT_W-1:0]        free_slot;
+    logic [EGRESS_SLOTS-1:0]  slot_lowest;                       // free_slot, one-hot
+    logic [EGRESS_SLOTS-1:0]  slot_free_kept;                    // next map without and with a slot taken
+    logic [EGRESS_SLOTS-1:0]  slot_free_taken;
     logic                     slot_ready;
     logic                     slot_taken;
 
@@ -287,6 +302,9 @@ module cpl_land
         end
       end
       slot_ready = slot_free != '0;
+      slot_lowest = slot_free & (~slot_free + 1'b1);
+      slot_free_kept = slot_free | xb_slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
+      slot_free_taken = (slot_free & ~slot_lowest) | xb_slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
     end
 
     // QUEUE HEAD
@@ -472,7 +490,7 @@ module cpl_land
           tail_row_next <= next_row(tail_row_next);
         end
         count <= count_next;
-        slot_free <= (slot_free & ~(EGRESS_SLOTS'(slot_taken) << free_slot)) | xb_slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
+        slot_free <= slot_taken ? slot_free_taken : slot_free_kept;
       end
     end
 

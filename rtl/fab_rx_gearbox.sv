@@ -29,6 +29,7 @@ module fab_rx_gearbox
   // HALF LINES TO THE LANDING AND THE BUFFER (clk_core)
   output logic [HDR_SLOTS-1:0]            land_hdr_valid,
   output logic [HDR_SLOTS*LANE_HDR_W-1:0] land_hdr,
+  output logic                            land_line,             // slot 0 of the half holds a data completion
   output logic [LINE_W-1:0]               line_data,             // line of the last cycle's landing
 
   // STATUS
@@ -45,6 +46,7 @@ module fab_rx_gearbox
   logic [SLOTS-1:0]        capture_live;
   logic [SLOTS-1:0]        capture_accept;
   logic [SLOTS-1:0]        capture_old;
+  logic [1:0]              capture_line;                         // first slot of each half is taken with data
   logic [KEPT_W-1:0]       capture_hdr [SLOTS];
   logic [2*LINE_W-1:0]     capture_data;
   logic                    fab_toggle;
@@ -60,8 +62,11 @@ module fab_rx_gearbox
   logic                    toggle_seen;
   logic                    toggle_last;
   logic                    second_cycle;
-  logic                    data_phase;                           // copy of second_cycle for the line select
+  logic                    hdr_phase;                            // copies of second_cycle, one for each select
+  logic                    line_phase;
+  logic                    data_phase;
   logic [HDR_SLOTS-1:0]    hold_valid;
+  logic                    hold_line;
   logic [LANE_HDR_W-1:0]   hold_hdr [HDR_SLOTS];
   logic [LINE_W-1:0]       hold_data_n;                          // stored inverted
   logic [POOLS-1:0]        credit_in;                            // cpl_credit, registered again here
@@ -77,6 +82,7 @@ module fab_rx_gearbox
       capture_live <= '0;
       capture_accept <= '0;
       capture_old <= '0;
+      capture_line <= '0;
       fab_toggle <= 1'b0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -86,6 +92,12 @@ module fab_rx_gearbox
                              && !uio_hold && rst_core_n && !core_in_reset;
         capture_old[s] <= fab_rx_valid[s / HDR_SLOTS] && fab_rx_hdr_valid[s]
                           && (fab_rx_hdr[s*FAB_HDR_W + FC_EPOCH_LSB +: 2] != epoch || uio_hold);
+      end
+      for (int h = 0; h < 2; h++) begin
+        capture_line[h] <= fab_rx_valid[h] && fab_rx_hdr_valid[h*HDR_SLOTS]
+                           && fab_rx_hdr[h*HDR_SLOTS*FAB_HDR_W + FC_EPOCH_LSB +: 2] == epoch
+                           && !uio_hold && rst_core_n && !core_in_reset
+                           && fab_rx_hdr[h*HDR_SLOTS*FAB_HDR_W + FC_DATA_BIT];
       end
       fab_toggle <= !fab_toggle;
     end
@@ -194,6 +206,8 @@ module fab_rx_gearbox
     toggle_seen <= fab_toggle;
     toggle_last <= toggle_seen;
     second_cycle <= toggle_seen == toggle_last;
+    hdr_phase <= toggle_seen == toggle_last;
+    line_phase <= toggle_seen == toggle_last;
     data_phase <= toggle_seen == toggle_last;
   end
 
@@ -202,8 +216,10 @@ module fab_rx_gearbox
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       hold_valid <= '0;
+      hold_line <= 1'b0;
     end else begin
       hold_valid <= capture_accept[HDR_SLOTS +: HDR_SLOTS];
+      hold_line <= capture_line[1];
     end
   end
 
@@ -217,9 +233,13 @@ module fab_rx_gearbox
   end
 
   // HALF TO THE LANDING
+  // Each select has its own copy of the phase, and the line flag is prepared on
+  // capture, so the landing's allocation starts from registers.
+  assign land_line = line_phase ? hold_line : capture_line[0];
+
   always_comb begin
     for (int s = 0; s < HDR_SLOTS; s++) begin
-      if (second_cycle) begin
+      if (hdr_phase) begin
         land_hdr_valid[s] = hold_valid[s];
         land_hdr[s*LANE_HDR_W +: LANE_HDR_W] = hold_hdr[s];
       end else begin

@@ -136,6 +136,7 @@ module tatoosh
   logic [4*TAG_BANKS-1:0]              drop_credit;
   logic [HDR_SLOTS-1:0]                land_hdr_valid;
   logic [HDR_SLOTS*LANE_HDR_W-1:0]     land_hdr;
+  logic                                land_line;
   logic [LINE_W-1:0]                   line_data;
   logic                                write_valid;
   logic [1:0]                          write_group;
@@ -252,6 +253,7 @@ module tatoosh
     .drop_credit     (drop_credit),
     .land_hdr_valid  (land_hdr_valid),
     .land_hdr        (land_hdr),
+    .land_line       (land_line),
     .line_data       (line_data),
     .status_epoch    (status_epoch),
     .status_old_drops(status_old_drops)
@@ -264,6 +266,7 @@ module tatoosh
     .scan_en             (scan_en),
     .land_hdr_valid      (land_hdr_valid),
     .land_hdr            (land_hdr),
+    .land_line           (land_line),
     .write_valid         (write_valid),
     .write_group         (write_group),
     .write_row           (write_row),
