@@ -11,6 +11,7 @@ SIGNOFF_JOBS ?= 4
 -include tools/pnr.mk
 -include tools/checks.mk
 -include tools/sta.mk
+-include tools/eq.mk
 -include model/model.mk
 
 .PHONY: all bench mutants early ci signoff clean
@@ -32,7 +33,7 @@ early: place
 	signoff run signoff/tatoosh.toml --early $(BUILD)/tatoosh/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tatoosh
 
 # CONTINUOUS INTEGRATION
-ci: tools-check mutants place slack-check early floorplan-check checks
+ci: tools-check mutants place slack-check early floorplan-check checks equiv equiv-bad
 
 # FULL SIGN-OFF
 # Builds every level and runs the whole sign-off, partition first.
