@@ -818,7 +818,7 @@ than 5 edges after the later of its header and its second half line was
 captured, and the second beat one edge after that, while ``tl_cpl_ready`` is
 high.
 
-On the request side at least 4 ``clk_core`` cycles pass from the edge on
+On the request side at least 5 ``clk_core`` cycles pass from the edge on
 which a ``tx`` beat is accepted to the ``clk_fab`` edge that puts it on
 ``fab_tx``.
 
@@ -910,8 +910,8 @@ completion that arrives then can only be left over from the earlier use of
 the epoch value.
 
 The hold is applied in the partitions. The top passes it to each partition
-on ``tx_uio_hold`` through one ``clk_core`` register, and the partition
-registers it again. While its copy is high the partition grants no UIO
+on ``tx_uio_hold`` through one ``clk_fab`` register and one ``clk_core``
+register, and the partition registers it again. While its copy is high the partition grants no UIO
 request, as if a fabric UIO credit were missing, and its posted writes keep
 going. The hold rises only when a core reset ends, when the partition's
 queues are empty and the credit quiet time (64 ``clk_core`` cycles) keeps it

@@ -297,8 +297,8 @@ half line, so the worst beat keeps its latency. The slices also hold the
 top's register on ``cpl_credit`` and ``xb_slot_release``. The landing's slot
 map takes the slice registers directly, so the egress slot loop is as long
 as before. The credit pulses cross the die from the slices to the receive
-gearbox, which registers them once more before its sums, so the header
-credit loop is one core cycle longer (see Sizes and margins).
+gearbox, which registers them twice more before its sums, so the header
+credit loop is two core cycles longer (see Sizes and margins).
 
 In the landing
 each header goes on the lane of its fabric slot within the half, so a
@@ -355,10 +355,10 @@ wait for a registered ready. Every other port is registered inside. Fabric
 credits of a two-beat TLP are checked and taken at its first beat.
 
 In the top a beat crosses the transport band in a link slice beside the
-partition's pins (``u_port_slice<n>``), then the gearbox's input register for
-that partition, which the placement puts part way to the lanes, and then one
-of the partition's 8 entries in the gearbox. Every hop runs from register to
-register. The entries form two rows of four and are filled in ring order.
+partition's pins (``u_port_slice<n>``), then the gearbox's link and input
+registers for that partition, which the placement spreads along the way to
+the lanes, and then one of the partition's 8 entries in the gearbox. Every hop
+runs from register to register. The entries form two rows of four and are filled in ring order.
 Entry e leaves only on lane e mod 4, and a two-beat TLP that would start on
 lane 3 starts on lane 0 of the next row, passing over that lane-3 entry.
 
@@ -368,7 +368,11 @@ free entry. A beat takes one, and a beat that makes the gearbox pass over a
 lane-3 entry takes a second one a cycle later, because the slice follows the
 gearbox's lane from its own registered beat. The reserve of the ready covers
 that late charge. The gearbox returns the entries that the lanes take and
-the entries that its head passes over, through a register at each end.
+the entries that its head passes over, through a register at each end. The
+entries of a granted offer are returned on the core edge that takes the
+grant, or already on the offer's own edge when no other partition holds or
+receives a beat, because such an offer is always granted whole. That earlier
+return is what keeps a partition that streams alone at one beat a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -378,13 +382,15 @@ the entries that its head passes over, through a register at each end.
    * - t
      - slice register (``tx`` beat accepted)
    * - t+1
-     - gearbox input register
+     - gearbox link register
    * - t+2
-     - partition entry; offer register if t+2 is a ``clk_fab`` edge, and a beat written on that edge joins the offer
-   * - next ``clk_fab`` edge, t+4 at the earliest
+     - gearbox input register
+   * - t+3
+     - partition entry; offer register if t+3 is a ``clk_fab`` edge, and a beat written on that edge joins the offer; freed entries counted in the gearbox's credit register if the partition is alone
+   * - core edge after the offer, t+4 at the earliest
+     - entries free again, counted in the credit register unless counted on the offer's edge
+   * - next ``clk_fab`` edge, t+5 at the earliest
      - grant and ``fab_tx`` lane registers
-   * - core edge after the offer's ``clk_fab`` edge, t+3 at the earliest
-     - entries free again, count of freed entries in the gearbox's credit register
 
 On the core cycle that ends on a ``clk_fab`` edge each partition offers its
 oldest TLP whole, plus a second one-beat TLP if it is in the next entry and
@@ -396,7 +402,8 @@ synchronizer output in that cycle because the reset changes only on
 priority order that rotates every ``clk_fab`` cycle. So a partition's TLPs
 keep their order and use at most two lanes of a beat, in lane order.
 The epoch hold acts in the partition: ``uio_hold`` reaches each partition's
-``tx_uio_hold`` through the top's port register and stops UIO grants in
+``tx_uio_hold`` through a ``clk_fab`` register on the way and the top's port
+register, and stops UIO grants in
 ``req_ingress`` as a missing credit would, so posted writes keep flowing. The
 hold rises only when a core reset ends, and the partition sends nothing for
 its 64-cycle credit quiet time after that reset, so it sees the hold before
@@ -796,15 +803,15 @@ Sizes and margins
      - UIO requests wait for tags and lines and need no full rate alone
    * - bank queue depth, header credits per partition and bank
      - 8
-     - the header credit loop through both gearboxes and back is about 13
+     - the header credit loop through both gearboxes and back is about 14
        core cycles, at H/16 headers a cycle per pool on random tags
    * - transmit gearbox entries per partition
      - 8
      - a credit taken at edge t is back in the slice's count 5 or 6 edges
-       later, with the beat offered on the first ``clk_fab`` edge after its
-       entry is written; one beat a cycle therefore holds 6 credits away,
-       and the ready needs 2 more in the count, so 8 entries keep one
-       partition at one beat a cycle
+       later for a partition alone, because its offer on the first
+       ``clk_fab`` edge from t+3 returns the entries on that edge; one beat
+       a cycle therefore holds 6 credits away, and the ready needs 2 more
+       in the count, so 8 entries keep one partition at one beat a cycle
    * - egress slots per partition
      - 16
      - a slot's loop (dispatch, line read, transport, egress, two link beats,
@@ -850,7 +857,7 @@ meets both with no edge to spare: the second half line is in the ``xb``
 output registers at edge 9, in the partition input registers at edge 10, and
 its last link beat at edge 16 (stages under Pipelines). The workload run
 measures it (``cpl_latency_max_cycles``). On the request side a beat needs at
-least 4 core cycles from its ``tx`` transfer to the ``fab_tx`` register.
+least 5 core cycles from its ``tx`` transfer to the ``fab_tx`` register.
 
 Verification
 ------------

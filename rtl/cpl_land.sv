@@ -70,8 +70,7 @@ module cpl_land
   logic                    drop_line;
   logic [LINE_IDX_W-1:0]   new_line;
   logic [10:0]             free_lines;
-  logic [10:0]             free_lines_kept;                      // next count without and with an allocation
-  logic [10:0]             free_lines_taken;
+  logic [1:0]              free_step;                            // last cycle's change of the count, -1 to 2
   logic [31:0]             no_line_drops;
   logic                    no_line_full;                         // the drop count has saturated
 
@@ -192,6 +191,7 @@ module cpl_land
       group_turn <= '0;
       group_written <= '0;
       free_lines <= 11'(LINES);
+      free_step <= '0;
       no_line_drops <= '0;
       no_line_full <= 1'b0;
       drop_credit <= '0;
@@ -200,7 +200,8 @@ module cpl_land
         group_turn <= pick + 2'd1;
       end
       group_written <= allocate ? 4'b1 << pick : '0;
-      free_lines <= allocate ? free_lines_taken : free_lines_kept;
+      free_step <= 2'($countones(line_release)) - 2'(allocate);
+      free_lines <= free_lines + {{9{free_step == 2'b11}}, free_step};
       if (drop_line && !no_line_full) begin
         no_line_drops <= no_line_drops + 32'd1;
       end
@@ -212,8 +213,7 @@ module cpl_land
     end
   end
 
-  assign free_lines_kept = free_lines + 11'($countones(line_release));
-  assign free_lines_taken = free_lines_kept - 11'd1;
+  // The count is a status value only, so it takes each cycle's change one cycle late.
   assign status_free_lines = {21'd0, free_lines};
   assign status_no_line_drops = no_line_drops;
 

@@ -69,7 +69,8 @@ module fab_rx_gearbox
   logic                    hold_line;
   logic [LANE_HDR_W-1:0]   hold_hdr [HDR_SLOTS];
   logic [LINE_W-1:0]       hold_data_n;                          // stored inverted
-  logic [POOLS-1:0]        credit_in;                            // cpl_credit, registered again here
+  logic [POOLS-1:0]        credit_far;                           // cpl_credit, registered twice more on its way
+  logic [POOLS-1:0]        credit_in;
   logic [2:0]              credit_sum [POOLS];
 
   // CAPTURE
@@ -255,18 +256,20 @@ module fab_rx_gearbox
   assign line_data = data_phase ? capture_data[0 +: LINE_W] : ~hold_data_n;
 
   // CREDIT PULSES TO THE FABRIC SIDE
-  // The partitions' pulses come from the slices across the die, so they are
-  // registered here before the sum, which adds a core cycle to the credit loop.
+  // The partitions' pulses come from the slices across the die, so they pass two
+  // more registers before the sum, which adds two core cycles to the credit loop.
   // Each sum covers the two core cycles of one clk_fab cycle and is read on the
   // clk_fab edge.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
+      credit_far <= '0;
       credit_in <= '0;
       for (int q = 0; q < POOLS; q++) begin
         credit_sum[q] <= '0;
       end
     end else begin
-      credit_in <= cpl_credit;
+      credit_far <= cpl_credit;
+      credit_in <= credit_far;
       for (int q = 0; q < POOLS; q++) begin
         if (second_cycle) begin
           credit_sum[q] <= 3'(credit_in[q]) + 3'(drop_credit[q]);

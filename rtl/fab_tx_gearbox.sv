@@ -42,10 +42,13 @@ module fab_tx_gearbox
 
   logic [LANES-1:0]       offer [PARTS];
   logic [LANES-1:0]       offer_row [PARTS];
+  logic [1:0]             offer_count [PARTS];
   logic [LANES-1:0]       busy;
   logic [PARTS-1:0]       offer_q_any;
   logic [LANES-1:0]       offer_q [PARTS];
   logic [LANES-1:0]       offer_row_q [PARTS];
+  logic [1:0]             offer_count_q [PARTS];
+  logic [PARTS-1:0]       active;                   // partition holds or receives a beat
   logic [PARTS-1:0]       grant;
   logic [LANES-1:0]       granted [PARTS];
   logic [1:0]             turn_q;
@@ -125,10 +128,13 @@ module fab_tx_gearbox
   // ring order. A two-beat TLP that would start on lane 3 starts on lane 0 of
   // the next row, and the lane-3 entry it passes is marked as skipped.
   for (genvar p = 0; p < PARTS; p++) begin : g_part
+    logic                   link_valid_q;
+    logic [KEPT_W-1:0]      link_hdr_n_q;             // stored inverted
+    logic [DATA_W-1:0]      link_data_n_q;
     logic                   in_valid_q;
-    logic [KEPT_W-1:0]      in_hdr_n_q;               // stored inverted
-    logic [DATA_W-1:0]      in_data_n_q;
-    logic [KEPT_W-1:0]      in_hdr;
+    logic [KEPT_W-1:0]      in_hdr_q;
+    logic [DATA_W-1:0]      in_data_q;
+    logic                   early_q;                  // the last offer's entries were counted on its edge
     logic [ENTRIES-1:0]     used_q;
     logic [ROWS-1:0]        skipped_q;                // lane-3 entry of the row was passed over
     logic [PTR_W-1:0]       wr_q;
@@ -151,28 +157,34 @@ module fab_tx_gearbox
     logic [ENTRIES-1:0]     beat_held;
     logic [ENTRIES-1:0]     window;
     logic [ENTRIES-1:0]     leaving;
+    logic                   others_idle;
+    logic                   early;
 
-    // INPUT REGISTERS
-    // The beat is stored inverted here and true in the entries, so no inverter
-    // stands between the three registers of its way, because the kit's flops
-    // give an inverted output.
+    // LINK AND INPUT REGISTERS
+    // Two registers carry the beat across the die from the slice, and the
+    // placement spreads them along the way. Every other register of the beat's
+    // way is stored inverted, so no inverter stands between them, because the
+    // kit's flops give an inverted output.
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
+        link_valid_q <= 1'b0;
         in_valid_q <= 1'b0;
       end else begin
-        in_valid_q <= link_valid[p];
+        link_valid_q <= link_valid[p];
+        in_valid_q <= link_valid_q;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      in_hdr_n_q <= ~keep_of(link_hdr[p*REQ_HDR_W +: REQ_HDR_W]);
-      in_data_n_q <= ~link_data[p*DATA_W +: DATA_W];
+      link_hdr_n_q <= ~keep_of(link_hdr[p*REQ_HDR_W +: REQ_HDR_W]);
+      link_data_n_q <= ~link_data[p*DATA_W +: DATA_W];
+      in_hdr_q <= ~link_hdr_n_q;
+      in_data_q <= ~link_data_n_q;
     end
 
-    assign in_hdr = ~in_hdr_n_q;
-    assign in_first = in_hdr[44];
-    assign in_last = in_hdr[45];
-    assign in_uio = is_uio(in_hdr[RQ_TYPE_LSB +: 2]);
+    assign in_first = in_hdr_q[44];
+    assign in_last = in_hdr_q[45];
+    assign in_uio = is_uio(in_hdr_q[RQ_TYPE_LSB +: 2]);
 
     // PLACEMENT
     assign in_skip = in_valid_q && in_first && !in_last && wr_q[1:0] == 2'd3;
@@ -186,8 +198,9 @@ module fab_tx_gearbox
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic                 entry_clk;
-      logic [KEPT_W-1:0]    hdr_q;
-      logic [DATA_W-1:0]    data_q;
+      logic [KEPT_W-1:0]    hdr_n_q;                  // stored inverted
+      logic [DATA_W-1:0]    data_n_q;
+      logic [KEPT_W-1:0]    hdr;
 
       assign place[e] = in_valid_q && land == PTR_W'(e);
 
@@ -199,20 +212,21 @@ module fab_tx_gearbox
       );
 
       always_ff @(posedge entry_clk) begin
-        hdr_q <= in_hdr;
-        data_q <= ~in_data_n_q;
+        hdr_n_q <= ~in_hdr_q;
+        data_n_q <= ~in_data_q;
       end
 
-      assign entry_hdr[p][e] = hdr_q;
-      assign entry_data[p][e] = data_q;
+      assign hdr = ~hdr_n_q;
+      assign entry_hdr[p][e] = hdr;
+      assign entry_data[p][e] = ~data_n_q;
 
       // A beat written on the edge of the offer can join it, because the
       // fabric side reads the entry only on the clk_fab edge after. The
       // partitions send no UIO TLP while the hold is high, so the held check
       // never stops a beat and only guards the offer rule of the epoch.
-      assign beat_first[e] = place[e] ? in_first : hdr_q[44];
-      assign beat_last[e] = place[e] ? in_last : hdr_q[45];
-      assign beat_held[e] = uio_hold && (place[e] ? in_uio : is_uio(hdr_q[RQ_TYPE_LSB +: 2]));
+      assign beat_first[e] = place[e] ? in_first : hdr[44];
+      assign beat_last[e] = place[e] ? in_last : hdr[45];
+      assign beat_held[e] = uio_hold && (place[e] ? in_uio : is_uio(hdr[RQ_TYPE_LSB +: 2]));
     end
 
     // OFFER
@@ -221,6 +235,8 @@ module fab_tx_gearbox
     assign head = pass ? rd_q + 1'b1 : rd_q;
     assign have = used_q | place;
     assign window = window_of(head, have, beat_first, beat_last, beat_held);
+
+    assign offer_count[p] = {window[head + 1'b1], window[head] && !window[head + 1'b1]};
 
     always_comb begin
       for (int l = 0; l < LANES; l++) begin
@@ -238,7 +254,20 @@ module fab_tx_gearbox
     // STATE
     // Grants of the last offer are taken on the core edge that is not a clk_fab
     // edge. The granted entries stay marked until then, so none is written
-    // before the fabric side has read it.
+    // before the fabric side has read it. Their credits go back on that edge,
+    // or already on the edge of the offer when no other partition holds or
+    // receives a beat, because the offer is then granted whole. A partition
+    // streaming alone needs that earlier return to keep one beat a cycle.
+    always_comb begin
+      others_idle = 1'b1;
+      for (int q = 0; q < PARTS; q++) begin
+        if (q != p && active[q]) begin
+          others_idle = 1'b0;
+        end
+      end
+      early = planning && others_idle;
+    end
+
     always_comb begin
       leaving = '0;
       if (applying) begin
@@ -258,6 +287,7 @@ module fab_tx_gearbox
         rd_q <= '0;
         rd_granted_q <= '0;
         credit_q <= '0;
+        early_q <= 1'b0;
       end else begin
         used_q <= have & ~leaving;
         for (int r = 0; r < ROWS; r++) begin
@@ -274,10 +304,18 @@ module fab_tx_gearbox
         if (planning) begin
           rd_granted_q <= window[head + 1'b1] ? head + 2'd2 : head + 1'b1;
         end
-        credit_q <= 2'($countones(leaving)) + 2'(pass);
+        early_q <= early;
+        if (early) begin
+          credit_q <= offer_count[p] + 2'(pass);
+        end else if (applying && grant[p] && !early_q) begin
+          credit_q <= offer_count_q[p] + 2'(pass);
+        end else begin
+          credit_q <= 2'(pass);
+        end
       end
     end
 
+    assign active[p] = used_q != '0 || in_valid_q;
     assign link_credit[2*p +: 2] = credit_q;
   end
 
@@ -299,6 +337,7 @@ module fab_tx_gearbox
   always_ff @(posedge fab_clk) begin
     for (int p = 0; p < PARTS; p++) begin
       offer_row_q[p] <= offer_row[p];
+      offer_count_q[p] <= offer_count[p];
     end
   end
 

@@ -38,6 +38,7 @@ module read_xbar
 
   // PENDING LINES
   logic [PTR_W-1:0]        pending_head [4];
+  logic [PTR_W-1:0]        pending_second [4];                   // pending_head + 1
   logic [PTR_W-1:0]        pending_tail [4];
   logic [PTR_W:0]          pending_count [4];
 
@@ -241,16 +242,19 @@ module read_xbar
       count_if_load = pending_empty ? '0 : count_if_hold - 1'b1;
       tail_if_hold = pending_tail[p] + PTR_W'(read_push[p]);
       tail_if_load = pending_empty ? pending_tail[p] : tail_if_hold;
-      head_if_load = pending_empty ? pending_head[p] : pending_head[p] + 1'b1;
+      head_if_load = pending_empty ? pending_head[p] : pending_second[p];
       group_if_load[p] = (!pending_empty || read_push[p]) ? BUFFER_GROUPS'(1) << next_entry[1:0] : '0;
       group_if_hold[p] = current_valid[p] ? BUFFER_GROUPS'(1) << current_line[p][1:0] : '0;
     end
 
+    // The line behind the current one: after a load the second pending entry, or the push when
+    // only one waits; otherwise the first pending entry, or the push when none waits.
     always_comb begin
-      wait_group_load = read_push[p] && head_if_load == pending_tail[p] ? push_entry[1:0] : pending[head_if_load][1:0];
-      wait_group_hold = read_push[p] && pending_head[p] == pending_tail[p] ? push_entry[1:0] : pending[pending_head[p]][1:0];
-      wait_if_load[p] = count_if_load != '0 ? BUFFER_GROUPS'(1) << wait_group_load : '0;
-      wait_if_hold[p] = count_if_hold != '0 ? BUFFER_GROUPS'(1) << wait_group_hold : '0;
+      wait_group_load = pending_count[p] == (PTR_W+1)'(1) ? push_entry[1:0] : pending[pending_second[p]][1:0];
+      wait_group_hold = pending_empty ? push_entry[1:0] : pending[pending_head[p]][1:0];
+      wait_if_load[p] = pending_count[p] > (PTR_W+1)'(1) || (pending_count[p] == (PTR_W+1)'(1) && read_push[p])
+                        ? BUFFER_GROUPS'(1) << wait_group_load : '0;
+      wait_if_hold[p] = !pending_empty || read_push[p] ? BUFFER_GROUPS'(1) << wait_group_hold : '0;
     end
 
     // NEXT REQUEST
@@ -275,6 +279,7 @@ module read_xbar
         current_lost[p] <= 1'b0;
         current_bank[p] <= '0;
         pending_head[p] <= '0;
+        pending_second[p] <= PTR_W'(1);
         pending_tail[p] <= '0;
         pending_count[p] <= '0;
       end else begin
@@ -284,6 +289,7 @@ module read_xbar
         current_bank[p] <= valid_next ? 8'b1 << {group_after, half_next} : '0;
         if (load_current[p]) begin
           pending_head[p] <= head_if_load;
+          pending_second[p] <= head_if_load + 1'b1;
           pending_tail[p] <= tail_if_load;
           pending_count[p] <= count_if_load;
         end else begin
@@ -405,14 +411,19 @@ module read_xbar
     end
   end
 
+  // The port register takes no reset of its own. It follows transport_valid, which is
+  // reset, so it is low from the second edge of the reset, and the far reset net stays
+  // off the pins.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       transport_valid <= '0;
-      xb_valid <= '0;
     end else begin
       transport_valid <= output_valid;
-      xb_valid <= transport_valid;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    xb_valid <= transport_valid;
   end
 
   always_ff @(posedge clk_core) begin

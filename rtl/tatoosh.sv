@@ -129,6 +129,7 @@ module tatoosh
 
   logic [1:0]                          epoch;
   logic                                uio_hold;
+  logic                                uio_hold_far;
   logic [3:0]                          port_uio_hold;
   logic [2:0]                          tx_uio_sent;
   logic [4*TAG_BANKS-1:0]              cpl_credit;
@@ -344,10 +345,15 @@ module tatoosh
   );
 
   // EPOCH HOLD TO THE PARTITIONS
-  // The hold crosses from clk_fab as a single-cycle path of the clock family. Each partition
-  // gets its own copy, placed by its port.
+  // The hold crosses the die through a clk_fab register on the way and then into a clk_core copy
+  // for each partition, placed by its port. The hold rises only while the partitions keep their
+  // credit quiet time, so the extra clk_fab cycle delays no decision.
+  always_ff @(posedge fab_root) begin
+    uio_hold_far <= uio_hold;
+  end
+
   always_ff @(posedge core_root) begin
-    port_uio_hold <= {4{uio_hold}};
+    port_uio_hold <= {4{uio_hold_far}};
   end
 
   // DIE RING
