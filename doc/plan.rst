@@ -369,10 +369,11 @@ lane-3 entry takes a second one a cycle later, because the slice follows the
 gearbox's lane from its own registered beat. The reserve of the ready covers
 that late charge. The gearbox returns the entries that the lanes take and
 the entries that its head passes over, through a register at each end. The
-entries of a granted offer are returned on the core edge that takes the
-grant, or already on the offer's own edge when no other partition holds or
-receives a beat, because such an offer is always granted whole. That earlier
-return is what keeps a partition that streams alone at one beat a cycle.
+entries of a granted offer are counted on the core edge that takes the
+grant. When no other partition held or received a beat in the offer's
+cycle, the offer is always granted whole, and its count goes to the slice
+straight from the offer register, one cycle earlier. That earlier return is
+what keeps a partition that streams alone at one beat a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +387,9 @@ return is what keeps a partition that streams alone at one beat a cycle.
    * - t+2
      - gearbox input register
    * - t+3
-     - partition entry; offer register if t+3 is a ``clk_fab`` edge, and a beat written on that edge joins the offer; freed entries counted in the gearbox's credit register if the partition is alone
+     - partition entry; offer register if t+3 is a ``clk_fab`` edge, and a beat written on that edge joins the offer
    * - core edge after the offer, t+4 at the earliest
-     - entries free again, counted in the credit register unless counted on the offer's edge
+     - entries free again; the slice's credit registers take the count, from the offer register if the partition was alone, else a cycle later from the gearbox's credit register
    * - next ``clk_fab`` edge, t+5 at the earliest
      - grant and ``fab_tx`` lane registers
 
@@ -808,8 +809,8 @@ Sizes and margins
    * - transmit gearbox entries per partition
      - 8
      - a credit taken at edge t is back in the slice's count 5 or 6 edges
-       later for a partition alone, because its offer on the first
-       ``clk_fab`` edge from t+3 returns the entries on that edge; one beat
+       later for a partition alone, because the count of its offer on the
+       first ``clk_fab`` edge from t+3 reaches the slice on the next; one beat
        a cycle therefore holds 6 credits away, and the ready needs 2 more
        in the count, so 8 entries keep one partition at one beat a cycle
    * - egress slots per partition

@@ -12,7 +12,7 @@ module cpl_land
   // HALF LINES FROM THE GEARBOX
   input  logic [HDR_SLOTS-1:0]            land_hdr_valid,
   input  logic [HDR_SLOTS*LANE_HDR_W-1:0] land_hdr,
-  input  logic                            land_line,             // lane 0 holds a data completion
+  input  logic [3:0]                      land_line,             // lane 0 holds a data completion for partition n
 
   // LINE WRITE TO THE BUFFER
   output logic                            write_valid,
@@ -99,7 +99,7 @@ module cpl_land
         pick = 2'(group_turn + 2'(i));
       end
     end
-    need_line = land_line;
+    need_line = land_line != '0;
     allocate = need_line && candidate_valid != '0;
     drop_line = need_line && candidate_valid == '0;
     new_line = {candidate_row[pick], pick};
@@ -122,20 +122,27 @@ module cpl_land
 
     // LOWEST FREE ROW
     // The search gives one-hot words first, so the map update does not wait for the row index.
-    // Which words have a free row is kept in a register of its own beside the map.
+    // Which words have a free row is kept in a register of its own beside the map, and each
+    // word is searched by nibbles, which keeps the search short.
     always_comb begin
-      logic seen;
-      logic any_before;
+      logic       any_before;
+      logic [3:0] nibble_any;
+      logic [1:0] nibble_low [4];
+      logic [3:0] nibble_first;
+      logic       nibble_before;
       for (int w = 0; w < 16; w++) begin
-        seen = 1'b0;
-        for (int b = 0; b < 16; b++) begin
-          word_first[w][b] = free_map[g][16*w + b] && !seen;
-          seen = seen || free_map[g][16*w + b];
+        for (int n = 0; n < 4; n++) begin
+          nibble_any[n] = free_map[g][16*w + 4*n +: 4] != '0;
+          nibble_low[n] = lowest_of_four(free_map[g][16*w + 4*n +: 4]);
         end
+        nibble_before = 1'b0;
         word_index[w] = '0;
-        for (int b = 0; b < 16; b++) begin
-          word_index[w] = word_index[w] | (4'(b) & {4{word_first[w][b]}});
+        for (int n = 0; n < 4; n++) begin
+          nibble_first[n] = nibble_any[n] && !nibble_before;
+          nibble_before = nibble_before || nibble_any[n];
+          word_index[w] = word_index[w] | ({2'(n), nibble_low[n]} & {4{nibble_first[n]}});
         end
+        word_first[w] = 16'b1 << word_index[w];
       end
       any_before = 1'b0;
       for (int w = 0; w < 16; w++) begin
@@ -290,7 +297,7 @@ module cpl_land
       for (int s = 0; s < H; s++) begin
         mine[s] = lane_valid[s] && lane_partition[s] == 2'(p) && !(s == 0 && drop_line);
       end
-      data_new = allocate && lane_partition[0] == 2'(p);
+      data_new = land_line[p] && candidate_valid != '0;
     end
 
     // FREE SLOT
@@ -517,6 +524,11 @@ module cpl_land
       read_slot[SLOT_W*p +: SLOT_W] <= free_slot;
     end
   end
+
+  // ROW SEARCH
+  function automatic logic [1:0] lowest_of_four(input logic [3:0] bits);
+    lowest_of_four = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+  endfunction
 
   // QUEUE ARITHMETIC
   function automatic logic [BANK_W-1:0] add_bank(input logic [BANK_W-1:0] bank, input int step);

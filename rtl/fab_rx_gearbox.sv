@@ -29,7 +29,7 @@ module fab_rx_gearbox
   // HALF LINES TO THE LANDING AND THE BUFFER (clk_core)
   output logic [HDR_SLOTS-1:0]            land_hdr_valid,
   output logic [HDR_SLOTS*LANE_HDR_W-1:0] land_hdr,
-  output logic                            land_line,             // slot 0 of the half holds a data completion
+  output logic [3:0]                      land_line,             // slot 0 of the half holds a data completion for partition n
   output logic [LINE_W-1:0]               line_data,             // line of the last cycle's landing
 
   // STATUS
@@ -46,7 +46,7 @@ module fab_rx_gearbox
   logic [SLOTS-1:0]        capture_live;
   logic [SLOTS-1:0]        capture_accept;
   logic [SLOTS-1:0]        capture_old;
-  logic [1:0]              capture_line;                         // first slot of each half is taken with data
+  logic [3:0]              capture_line [2];                     // first slot of each half is taken with data, by partition
   logic [KEPT_W-1:0]       capture_hdr [SLOTS];
   logic [2*LINE_W-1:0]     capture_data;
   logic                    fab_toggle;
@@ -66,7 +66,7 @@ module fab_rx_gearbox
   logic                    line_phase;
   logic                    data_phase;
   logic [HDR_SLOTS-1:0]    hold_valid;
-  logic                    hold_line;
+  logic [3:0]              hold_line;
   logic [LANE_HDR_W-1:0]   hold_hdr [HDR_SLOTS];
   logic [LINE_W-1:0]       hold_data_n;                          // stored inverted
   logic [POOLS-1:0]        credit_far;                           // cpl_credit, registered twice more on its way
@@ -83,7 +83,8 @@ module fab_rx_gearbox
       capture_live <= '0;
       capture_accept <= '0;
       capture_old <= '0;
-      capture_line <= '0;
+      capture_line[0] <= '0;
+      capture_line[1] <= '0;
       fab_toggle <= 1'b0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -95,10 +96,13 @@ module fab_rx_gearbox
                           && (fab_rx_hdr[s*FAB_HDR_W + FC_EPOCH_LSB +: 2] != epoch || uio_hold);
       end
       for (int h = 0; h < 2; h++) begin
-        capture_line[h] <= fab_rx_valid[h] && fab_rx_hdr_valid[h*HDR_SLOTS]
-                           && fab_rx_hdr[h*HDR_SLOTS*FAB_HDR_W + FC_EPOCH_LSB +: 2] == epoch
-                           && !uio_hold && rst_core_n && !core_in_reset
-                           && fab_rx_hdr[h*HDR_SLOTS*FAB_HDR_W + FC_DATA_BIT];
+        for (int p = 0; p < 4; p++) begin
+          capture_line[h][p] <= fab_rx_valid[h] && fab_rx_hdr_valid[h*HDR_SLOTS]
+                                && fab_rx_hdr[h*HDR_SLOTS*FAB_HDR_W + FC_EPOCH_LSB +: 2] == epoch
+                                && !uio_hold && rst_core_n && !core_in_reset
+                                && fab_rx_hdr[h*HDR_SLOTS*FAB_HDR_W + FC_DATA_BIT]
+                                && fab_rx_hdr[h*HDR_SLOTS*FAB_HDR_W + FC_PART_LSB +: 2] == 2'(p);
+        end
       end
       fab_toggle <= !fab_toggle;
     end
@@ -217,7 +221,7 @@ module fab_rx_gearbox
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       hold_valid <= '0;
-      hold_line <= 1'b0;
+      hold_line <= '0;
     end else begin
       hold_valid <= capture_accept[HDR_SLOTS +: HDR_SLOTS];
       hold_line <= capture_line[1];

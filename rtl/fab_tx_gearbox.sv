@@ -15,6 +15,7 @@ module fab_tx_gearbox
   input  logic [4*REQ_HDR_W-1:0]    link_hdr,
   input  logic [4*DATA_W-1:0]       link_data,
   output logic [4*2-1:0]            link_credit,      // entries freed this cycle, 0 to 3
+  output logic [4*2-1:0]            link_early,       // entries of the offer on this edge, counted early
 
   // EPOCH (fab)
   input  logic [1:0]                epoch,
@@ -55,10 +56,11 @@ module fab_tx_gearbox
   logic [KEPT_W-1:0]      entry_hdr [PARTS][ENTRIES];
   logic [DATA_W-1:0]      entry_data [PARTS][ENTRIES];
 
-  // Entries a partition would send from the given head, as a mask. The oldest
-  // TLP leaves whole, and a second single-beat TLP joins it when the next entry
-  // holds one and the pair does not wrap from lane 3 to lane 0.
-  function automatic logic [ENTRIES-1:0] window_of(
+  // Beats a partition would send from the given head: the oldest TLP leaves
+  // whole, and a second single-beat TLP joins it when the next entry holds one
+  // and the pair does not wrap from lane 3 to lane 0. The result is the count,
+  // 0 to 2, with the window at head and head + 1.
+  function automatic logic [1:0] take_of(
     input logic [PTR_W-1:0]   head,
     input logic [ENTRIES-1:0] have,
     input logic [ENTRIES-1:0] first,
@@ -68,15 +70,11 @@ module fab_tx_gearbox
     logic [PTR_W-1:0]   next;
     logic               take_one;
     logic               take_two;
-    logic [ENTRIES-1:0] mask;
     next = head + 1'b1;
     take_one = have[head] && last[head] && !held[head];
     take_two = have[head] && !held[head] && head[1:0] != 2'd3 && have[next] && !held[next]
                && (!last[head] || (first[next] && last[next]));
-    mask = '0;
-    mask[head] = take_one || take_two;
-    mask[next] = take_two;
-    return mask;
+    return {take_two, take_one && !take_two};
   endfunction
 
   function automatic logic is_uio(input logic [1:0] kind);
@@ -134,7 +132,7 @@ module fab_tx_gearbox
     logic                   in_valid_q;
     logic [KEPT_W-1:0]      in_hdr_q;
     logic [DATA_W-1:0]      in_data_q;
-    logic                   early_q;                  // the last offer's entries were counted on its edge
+    logic                   early_q;                  // the last offer's entries go back early
     logic [ENTRIES-1:0]     used_q;
     logic [ROWS-1:0]        skipped_q;                // lane-3 entry of the row was passed over
     logic [PTR_W-1:0]       wr_q;
@@ -156,6 +154,7 @@ module fab_tx_gearbox
     logic [ENTRIES-1:0]     beat_last;
     logic [ENTRIES-1:0]     beat_held;
     logic [ENTRIES-1:0]     window;
+    logic [1:0]             take;
     logic [ENTRIES-1:0]     leaving;
     logic                   others_idle;
     logic                   early;
@@ -234,9 +233,15 @@ module fab_tx_gearbox
     assign pass = rd_q[1:0] == 2'd3 && skipped[rd_q[PTR_W-1:2]];
     assign head = pass ? rd_q + 1'b1 : rd_q;
     assign have = used_q | place;
-    assign window = window_of(head, have, beat_first, beat_last, beat_held);
+    assign take = take_of(head, have, beat_first, beat_last, beat_held);
 
-    assign offer_count[p] = {window[head + 1'b1], window[head] && !window[head + 1'b1]};
+    always_comb begin
+      window = '0;
+      window[head] = take != '0;
+      window[head + 1'b1] = take[1];
+    end
+
+    assign offer_count[p] = take;
 
     always_comb begin
       for (int l = 0; l < LANES; l++) begin
@@ -255,8 +260,8 @@ module fab_tx_gearbox
     // Grants of the last offer are taken on the core edge that is not a clk_fab
     // edge. The granted entries stay marked until then, so none is written
     // before the fabric side has read it. Their credits go back on that edge,
-    // or already on the edge of the offer when no other partition holds or
-    // receives a beat, because the offer is then granted whole. A partition
+    // or one cycle earlier when no other partition held or received a beat in
+    // the offer's cycle, because the offer is then granted whole. A partition
     // streaming alone needs that earlier return to keep one beat a cycle.
     always_comb begin
       others_idle = 1'b1;
@@ -302,21 +307,18 @@ module fab_tx_gearbox
           rd_q <= head;
         end
         if (planning) begin
-          rd_granted_q <= window[head + 1'b1] ? head + 2'd2 : head + 1'b1;
+          rd_granted_q <= take[1] ? head + 2'd2 : head + 1'b1;
         end
         early_q <= early;
-        if (early) begin
-          credit_q <= offer_count[p] + 2'(pass);
-        end else if (applying && grant[p] && !early_q) begin
-          credit_q <= offer_count_q[p] + 2'(pass);
-        end else begin
-          credit_q <= 2'(pass);
-        end
+        credit_q <= (applying && grant[p] && !early_q ? offer_count_q[p] : 2'd0) + 2'(pass);
       end
     end
 
+    // The early count comes straight from the offer register, so it reaches the
+    // slice on the same edge as a count registered on the offer's edge would.
     assign active[p] = used_q != '0 || in_valid_q;
     assign link_credit[2*p +: 2] = credit_q;
+    assign link_early[2*p +: 2] = early_q ? offer_count_q[p] : 2'd0;
   end
 
   // OFFER REGISTER

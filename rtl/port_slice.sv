@@ -33,6 +33,7 @@ module port_slice
   output logic [REQ_HDR_W-1:0]  link_tx_hdr,
   output logic [DATA_W-1:0]     link_tx_data,
   input  logic [1:0]            link_tx_credit,               // gearbox entries freed, 0 to 3
+  input  logic [1:0]            link_tx_early,                // gearbox entries of an offer granted whole, 0 to 2
 
   // PARTITION RING PINS
   output logic                  port_ring_dn_valid,
@@ -70,6 +71,7 @@ module port_slice
   logic [CREDIT_W-1:0]  tx_credit_q;
   logic [CREDIT_W-1:0]  tx_credit_next;
   logic [1:0]           tx_credit_seen_q;
+  logic [1:0]           tx_early_seen_q;
   logic [1:0]           tx_lane_q;                    // gearbox lane of the next beat
   logic                 tx_skip;
   logic                 tx_take;
@@ -142,7 +144,8 @@ module port_slice
   // entry one cycle after the beat. The second credit of the ready covers it.
   assign tx_take = port_tx_valid && tx_ready_q;
   assign tx_skip = tx_valid_q && tx_keep_q[44] && !tx_keep_q[45] && tx_lane_q == 2'd3;
-  assign tx_credit_next = tx_credit_q - CREDIT_W'(tx_take) - CREDIT_W'(tx_skip) + CREDIT_W'(tx_credit_seen_q);
+  assign tx_credit_next = tx_credit_q - CREDIT_W'(tx_take) - CREDIT_W'(tx_skip)
+                          + CREDIT_W'(tx_credit_seen_q) + CREDIT_W'(tx_early_seen_q);
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -150,12 +153,14 @@ module port_slice
       tx_valid_q <= 1'b0;
       tx_credit_q <= CREDIT_W'(TX_CREDITS);
       tx_credit_seen_q <= '0;
+      tx_early_seen_q <= '0;
       tx_lane_q <= '0;
     end else begin
       tx_ready_q <= tx_credit_next >= CREDIT_W'(2);
       tx_valid_q <= tx_take;
       tx_credit_q <= tx_credit_next;
       tx_credit_seen_q <= link_tx_credit;
+      tx_early_seen_q <= link_tx_early;
       if (tx_valid_q) begin
         tx_lane_q <= (tx_skip ? 2'd0 : tx_lane_q) + 2'd1;
       end

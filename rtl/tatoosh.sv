@@ -137,7 +137,7 @@ module tatoosh
   logic [4*TAG_BANKS-1:0]              drop_credit;
   logic [HDR_SLOTS-1:0]                land_hdr_valid;
   logic [HDR_SLOTS*LANE_HDR_W-1:0]     land_hdr;
-  logic                                land_line;
+  logic [3:0]                          land_line;
   logic [LINE_W-1:0]                   line_data;
   logic                                write_valid;
   logic [1:0]                          write_group;
@@ -171,6 +171,7 @@ module tatoosh
   logic [4*REQ_HDR_W-1:0]              link_tx_hdr;
   logic [4*DATA_W-1:0]                 link_tx_data;
   logic [4*2-1:0]                      link_tx_credit;
+  logic [4*2-1:0]                      link_tx_early;
 
   logic [3:0]                          ring_dn_valid;
   logic [RING_W-1:0]                   ring_dn_data;
@@ -336,6 +337,7 @@ module tatoosh
     .link_hdr    (link_tx_hdr),
     .link_data   (link_tx_data),
     .link_credit (link_tx_credit),
+    .link_early  (link_tx_early),
     .epoch       (epoch),
     .uio_hold    (uio_hold),
     .tx_uio_sent (tx_uio_sent),
@@ -425,6 +427,7 @@ module tatoosh
     .link_tx_hdr       (link_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[0*DATA_W +: DATA_W]),
     .link_tx_credit    (link_tx_credit[2*0 +: 2]),
+    .link_tx_early     (link_tx_early[2*0 +: 2]),
     .port_ring_dn_valid(port_ring_dn_valid[0]),
     .port_ring_dn_data (port_ring_dn_data[0*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[0]),
@@ -463,6 +466,7 @@ module tatoosh
     .link_tx_hdr       (link_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[1*DATA_W +: DATA_W]),
     .link_tx_credit    (link_tx_credit[2*1 +: 2]),
+    .link_tx_early     (link_tx_early[2*1 +: 2]),
     .port_ring_dn_valid(port_ring_dn_valid[1]),
     .port_ring_dn_data (port_ring_dn_data[1*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[1]),
@@ -501,6 +505,7 @@ module tatoosh
     .link_tx_hdr       (link_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[2*DATA_W +: DATA_W]),
     .link_tx_credit    (link_tx_credit[2*2 +: 2]),
+    .link_tx_early     (link_tx_early[2*2 +: 2]),
     .port_ring_dn_valid(port_ring_dn_valid[2]),
     .port_ring_dn_data (port_ring_dn_data[2*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[2]),
@@ -539,6 +544,7 @@ module tatoosh
     .link_tx_hdr       (link_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[3*DATA_W +: DATA_W]),
     .link_tx_credit    (link_tx_credit[2*3 +: 2]),
+    .link_tx_early     (link_tx_early[2*3 +: 2]),
     .port_ring_dn_valid(port_ring_dn_valid[3]),
     .port_ring_dn_data (port_ring_dn_data[3*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[3]),
