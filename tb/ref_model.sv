@@ -29,6 +29,7 @@ package tb_ref_model_pkg;
     int lost_tags[PARTS] = '{default: 0};       // tags the partition holds until the next core reset
     int lost_lines[PARTS] = '{default: 0};
     int last_bank[PARTS] = '{default: 0};
+    longint last_tag_cycle[PARTS] = '{default: 0}; // last UIO request of the partition on the fabric
     bit bank_known[PARTS] = '{default: 0};
     longint busy_until[PARTS] = '{default: 0};  // last cycle a completion may have been in a bank pipeline
     tb_completion bank_order[PARTS][TAG_BANKS][$];

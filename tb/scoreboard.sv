@@ -12,6 +12,7 @@ package tb_scoreboard_pkg;
     bit trace_tags = 0;
     int bank_skips = 0;                         // turns that left a bank out, allowed
     int strict_turns = 0;                       // turns judged against exact rotation
+    int full_turns = 0;                         // of those, turns with a bank full
 
     // REQUESTS AT THE FABRIC
     function void check_tx(logic [LANES-1:0] valid, logic [LANES*REQ_HDR_W-1:0] hdrs,
@@ -185,6 +186,8 @@ package tb_scoreboard_pkg;
 
       if (r.generation == model.generation && !model.core_reset) begin
         int open_in_bank[TAG_BANKS];
+        int next_bank;
+        bit bank_full;
         bit strict;
         // EPOCH
         if (!model.epoch_known && epoch <= 1) begin
@@ -209,24 +212,39 @@ package tb_scoreboard_pkg;
             fail($sformatf("fab_tx: %s got port tag %h still held by request %0d", r.name(), tag, model.fabric_open[i].id));
 
         // BANK ORDER
-        // Rotation is exact only while every bank has a free tag and no
-        // completion can be writing back a count, from the request's arrival
-        // to its appearance here. Other turns are counted, not judged.
+        // Rotation is exact only while no completion can be writing back a
+        // count, from the request's arrival to its appearance here. The next
+        // bank with a free tag is expected. With a bank full, the turn is
+        // judged only when the partition's previous tag was on the fabric
+        // before this request arrived, so that no bank still rests after
+        // giving a tag. Other turns are counted, not judged.
         strict = model.bank_known[p] && model.lost_tags[p] == 0 &&
                  r.accepted > model.busy_until[p] && !model.completions_inside(p);
-        for (int b = 0; b < TAG_BANKS; b++)
+        bank_full = 0;
+        next_bank = -1;
+        for (int i = 1; i <= TAG_BANKS; i++) begin
+          int b;
+          b = (model.last_bank[p] + i) % TAG_BANKS;
           if (open_in_bank[b] >= PORT_TAGS / TAG_BANKS)
-            strict = 0;
-        if (model.bank_known[p] && tag % TAG_BANKS != (model.last_bank[p] + 1) % TAG_BANKS) begin
+            bank_full = 1;
+          else if (next_bank < 0)
+            next_bank = b;
+        end
+        if (bank_full && r.accepted <= model.last_tag_cycle[p])
+          strict = 0;
+        if (model.bank_known[p] && tag % TAG_BANKS != next_bank) begin
           if (strict)
-            fail($sformatf("fab_tx: %s got port tag %h, bank %0d after bank %0d, with %0d %0d %0d %0d tags in use in banks 0 to 3 and no completion inside since cycle %0d",
-                           r.name(), tag, tag % TAG_BANKS, model.last_bank[p], open_in_bank[0], open_in_bank[1], open_in_bank[2], open_in_bank[3], r.accepted));
+            fail($sformatf("fab_tx: %s got port tag %h, bank %0d after bank %0d where bank %0d was expected, with %0d %0d %0d %0d tags in use in banks 0 to 3 and no completion inside since cycle %0d",
+                           r.name(), tag, tag % TAG_BANKS, model.last_bank[p], next_bank, open_in_bank[0], open_in_bank[1], open_in_bank[2], open_in_bank[3], r.accepted));
           else
             bank_skips++;
         end
         if (strict)
           strict_turns++;
+        if (strict && bank_full)
+          full_turns++;
         model.last_bank[p] = tag % TAG_BANKS;
+        model.last_tag_cycle[p] = cycle;
         model.bank_known[p] = 1;
         model.outstanding[p].push_back(r);
       end else begin

@@ -266,7 +266,7 @@ module tatoosh_tb;
   endfunction
 
   function automatic void finish_bench();
-    $display("port-tag turns judged %0d, banks passed over %0d", board.strict_turns, board.bank_skips);
+    $display("port-tag turns judged %0d (%0d with a bank full), banks passed over %0d", board.strict_turns, board.full_turns, board.bank_skips);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1521,6 +1521,40 @@ module tatoosh_tb;
     for (int p = 0; p < PARTS; p++)
       ring.credit_enable[p][0] = 1;
     wait_quiet();
+    check_gauges();
+
+    // TAG BANKS 1 AND 3 FULL
+    // Every partition takes all its port tags, then only the tags of banks 0
+    // and 2 come back, so single requests must alternate between those two.
+    list.delete();
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < PORT_TAGS; i++)
+        list.push_back(send(p, REQ_UIO_WRITE, 64, random_addr(), 1));
+    wait_all_on_fabric(list);
+    foreach (list[i])
+      if (list[i].port_tag % 2 == 0)
+        list[i].hold = 0;
+    for (int i = 0; i < 4000; i++) begin
+      bit done;
+      done = 1;
+      foreach (list[k])
+        if (list[k].port_tag % 2 == 0 && !list[k].link_done)
+          done = 0;
+      if (done)
+        break;
+      cycles(1);
+    end
+    cycles(40);
+    mark = board.full_turns;
+    for (int i = 0; i < 8; i++) begin
+      for (int p = 0; p < PARTS; p++)
+        void'(send(p, i % 2 ? REQ_UIO_READ : REQ_UIO_WRITE, 32, random_addr()));
+      cycles(100);
+    end
+    if (board.full_turns - mark < 6 * PARTS)
+      fail($sformatf("bench: %0d of %0d turns with banks 1 and 3 full were judged", board.full_turns - mark, 8 * PARTS));
+    release_all(list);
+    wait_quiet(8000);
     check_gauges();
   endtask
 
