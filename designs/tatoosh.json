@@ -33,6 +33,7 @@
     "rtl/status_counter.sv",
     "rtl/tatoosh_port.sv",
     "rtl/port_slice.sv",
+    "rtl/tx_link_queue.sv",
     "rtl/tatoosh.sv"
   ],
   "inc": [],

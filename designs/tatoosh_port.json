@@ -57,6 +57,7 @@
       "rtl/reset_ctrl.sv",
       "rtl/ring_hub.sv",
       "rtl/port_slice.sv",
+      "rtl/tx_link_queue.sv",
       "rtl/tatoosh.sv",
       "tb/macros/fakeram_256x128.sv",
       "tb/macros/fakeregfile_64x64.sv",

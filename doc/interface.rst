@@ -911,9 +911,9 @@ the epoch value.
 
 The hold is applied in the partitions. The top passes it to each partition
 on ``tx_uio_hold`` through one ``clk_fab`` register and one ``clk_core``
-register, and the partition registers it again. While its copy is high the partition grants no UIO
-request, as if a fabric UIO credit were missing, and its posted writes keep
-going. The hold rises only when a core reset ends, when the partition's
+register, and the partition registers it again. While its copy is high the
+partition grants no UIO request, as if a fabric UIO credit were missing, and
+its posted writes keep going. The hold rises only when a core reset ends, when the partition's
 queues are empty and the credit quiet time (64 ``clk_core`` cycles) keeps it
 from sending, so the partition sees the hold before it can send a UIO
 request. The hold therefore never stops a TLP in the top's transmit

@@ -277,8 +277,8 @@ write request is registered in each cluster beside its banks, so the banks
 and the crossbar's grant take a line write one cycle after the landing picks
 the group. The half line is not staged with it. In that cycle half 0 is still
 in the fabric capture registers and half 1 in the hold register, and the
-slice write registers take it from there. The line is first read at edge 5, after its write at edge 4, so the
-stage adds no latency. Because the write lands a cycle later, the crossbar
+slice write registers take it from there. The line is first read at edge 5,
+after its write at edge 4, so the stage adds no latency. Because the write lands a cycle later, the crossbar
 shows the landing the groups of the lines current in the next cycle and of
 the line waiting behind each, and the landing also avoids the group of its
 own write of the cycle before, whose line may start on that edge. The
@@ -355,25 +355,22 @@ wait for a registered ready. Every other port is registered inside. Fabric
 credits of a two-beat TLP are checked and taken at its first beat.
 
 In the top a beat crosses the transport band in a link slice beside the
-partition's pins (``u_port_slice<n>``), then the gearbox's link and input
-registers for that partition, which the placement spreads along the way to
-the lanes, and then one of the partition's 8 entries in the gearbox. Every hop
-runs from register to register. The entries form two rows of four and are filled in ring order.
-Entry e leaves only on lane e mod 4, and a two-beat TLP that would start on
-lane 3 starts on lane 0 of the next row, passing over that lane-3 entry.
+partition's pins (``u_port_slice<n>``) and waits in a queue of 6 entries
+beside the gearbox (``u_tx_link_queue<n>``), so both long wires run from
+register to register. The slice's ``tx_ready`` register is raised while it
+holds credits for two beats, which covers the beat on its edge and the one
+after. A credit is one free queue entry and comes back through a register
+at each end when the gearbox takes the entry. The credit loop is 5 cycles,
+so 6 entries keep one beat a cycle flowing for one partition.
 
-The slice's ``tx_ready`` register is raised while it holds credits for two
-entries, which covers the beat on its edge and the one after. A credit is one
-free entry. A beat takes one, and a beat that makes the gearbox pass over a
-lane-3 entry takes a second one a cycle later, because the slice follows the
-gearbox's lane from its own registered beat. The reserve of the ready covers
-that late charge. The gearbox returns the entries that the lanes take and
-the entries that its head passes over, through a register at each end. The
-entries of a granted offer are counted on the core edge that takes the
-grant. When no other partition held or received a beat in the offer's
-cycle, the offer is always granted whole, and its count goes to the slice
-straight from the offer register, one cycle earlier. That earlier return is
-what keeps a partition that streams alone at one beat a cycle.
+In the gearbox each partition has an input register and four slots, one for
+each lane, filled in ring order. A two-beat TLP never starts in slot 3 and
+starts in slot 0 instead, and slot s leaves only on lane s. The gearbox takes
+a queued beat while its own ready register is high, which promises room for
+that beat and the next one. The queue's read select is a one-hot register,
+so the head reaches the gearbox through one level of selection. The slice,
+the queue and the gearbox store the request header without its reserved
+bits and the bits that the gearbox sets.
 
 .. list-table::
    :header-rows: 1
@@ -383,33 +380,30 @@ what keeps a partition that streams alone at one beat a cycle.
    * - t
      - slice register (``tx`` beat accepted)
    * - t+1
-     - gearbox link register
+     - queue entry beside the gearbox
    * - t+2
-     - gearbox input register
+     - gearbox input register, at the earliest
    * - t+3
-     - partition entry; offer register if t+3 is a ``clk_fab`` edge, and a beat written on that edge joins the offer
-   * - core edge after the offer, t+4 at the earliest
-     - entries free again; the slice's credit registers take the count, from the offer register if the partition was alone, else a cycle later from the gearbox's credit register
+     - partition slot; offer register if t+3 is a ``clk_fab`` edge, and a beat written on that edge joins the offer
    * - next ``clk_fab`` edge, t+5 at the earliest
      - grant and ``fab_tx`` lane registers
 
 On the core cycle that ends on a ``clk_fab`` edge each partition offers its
-oldest TLP whole, plus a second one-beat TLP if it is in the next entry and
+oldest TLP whole, plus a second one-beat TLP if it is in the next slot and
 the pair does not wrap from lane 3 to lane 0. The offer cycle reads a copy of
 the fabric reset that the gearbox keeps on ``clk_core``, which equals the
 synchronizer output in that cycle because the reset changes only on
-``clk_fab`` edges. The offers are registered on
-``clk_fab``, and the fabric side grants windows that do not overlap, in a
-priority order that rotates every ``clk_fab`` cycle. So a partition's TLPs
-keep their order and use at most two lanes of a beat, in lane order.
-The epoch hold acts in the partition: ``uio_hold`` reaches each partition's
-``tx_uio_hold`` through a ``clk_fab`` register on the way and the top's port
-register, and stops UIO grants in
-``req_ingress`` as a missing credit would, so posted writes keep flowing. The
-hold rises only when a core reset ends, and the partition sends nothing for
-its 64-cycle credit quiet time after that reset, so it sees the hold before
-it can send a UIO TLP. The gearbox keeps a copy of the hold as a second
-guard, which then never fires. The epoch is stamped from the
+``clk_fab`` edges. The offers are registered on ``clk_fab``, and the fabric
+side grants windows that do not overlap, in a priority order that rotates
+every ``clk_fab`` cycle. So a partition's TLPs keep their order and use at
+most two lanes of a beat, in lane order. The epoch hold acts in the
+partition: ``uio_hold`` reaches each partition's ``tx_uio_hold`` through a
+``clk_fab`` register on the way and the top's port register, and stops UIO
+grants in ``req_ingress`` as a missing credit would, so posted writes keep
+flowing. The hold rises only when a core reset ends, and the partition sends
+nothing for its 64-cycle credit quiet time after that reset, so it sees the
+hold before it can send a UIO TLP. The gearbox keeps a copy of the hold as a
+second guard, which then never fires. The epoch is stamped from the
 ``clk_fab`` cycle in which the lane registers load, and posted TLPs carry
 [47:46] = 0. On a core reset the TLPs not yet offered are dropped, and a TLP
 already in the offer register goes out whole. An offer made on the last
@@ -580,8 +574,9 @@ through one register. That register has a copy for each partition
 partition's pin and its slice, and one for the top's units. The partition
 registers each reset once more. The top's own logic matches that depth with a
 second register of its own per unit or region, fed from a distribution
-register and placed by its unit, so every copy of a domain leaves reset on the same edge and no
-reset leaves a single register for the far side of the die. The copies hold
+register and placed by its unit, so every copy of a domain leaves reset on
+the same edge and no reset leaves a single register for the far side of the
+die. The copies hold
 equal values by design, and the synthesis keeps them apart. The fabric reset
 serves only the two gearboxes at the fabric edge and is taken straight from
 its synchronizer. Logic uses synchronous resets, because no ASAP7 scan flop
@@ -599,6 +594,9 @@ has an asynchronous reset.
    * - ``u_reset_ctrl.core_tx_q``
      - ``clk_core``
      - core side of ``u_fab_tx_gearbox``
+   * - ``u_reset_ctrl.core_queue_q``
+     - ``clk_core``
+     - ``u_tx_link_queue0`` to ``u_tx_link_queue3``, beside the gearbox
    * - ``u_reset_ctrl.core_land_q``
      - ``clk_core``
      - ``u_cpl_land``
@@ -806,13 +804,6 @@ Sizes and margins
      - 8
      - the header credit loop through both gearboxes and back is about 14
        core cycles, at H/16 headers a cycle per pool on random tags
-   * - transmit gearbox entries per partition
-     - 8
-     - a credit taken at edge t is back in the slice's count 5 or 6 edges
-       later for a partition alone, because the count of its offer on the
-       first ``clk_fab`` edge from t+3 reaches the slice on the next; one beat
-       a cycle therefore holds 6 credits away, and the ready needs 2 more
-       in the count, so 8 entries keep one partition at one beat a cycle
    * - egress slots per partition
      - 16
      - a slot's loop (dispatch, line read, transport, egress, two link beats,

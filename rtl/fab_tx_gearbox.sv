@@ -1,21 +1,18 @@
 // Request beats of the four partitions onto the four shared fabric transmit lanes.
 module fab_tx_gearbox
   import tatoosh_pkg::*;
-#(
-  parameter int ENTRIES = 8                           // per partition, a whole number of lane rows
-) (
+(
   input  logic                      core_clk,
   input  logic                      fab_clk,
   input  logic                      core_rst_n,
   input  logic                      fab_rst_n,
   input  logic                      scan_en,
 
-  // LINKS FROM THE SLICES (core)
-  input  logic [3:0]                link_valid,
-  input  logic [4*REQ_HDR_W-1:0]    link_hdr,
-  input  logic [4*DATA_W-1:0]       link_data,
-  output logic [4*2-1:0]            link_credit,      // entries freed this cycle, 0 to 3
-  output logic [4*2-1:0]            link_early,       // entries of the offer on this edge, counted early
+  // PARTITION REQUESTS (core)
+  input  logic [3:0]                tx_valid,
+  output logic [3:0]                tx_ready,
+  input  logic [4*REQ_HDR_W-1:0]    tx_hdr,
+  input  logic [4*DATA_W-1:0]       tx_data,
 
   // EPOCH (fab)
   input  logic [1:0]                epoch,
@@ -30,8 +27,6 @@ module fab_tx_gearbox
 
   localparam int PARTS = 4;
   localparam int LANES = 4;
-  localparam int ROWS = ENTRIES / LANES;
-  localparam int PTR_W = $clog2(ENTRIES);
   localparam int KEPT_W = 64 + 2 + 44;                // address, first and last, bits [43:0]
 
   logic                   fab_live_q;
@@ -42,39 +37,38 @@ module fab_tx_gearbox
   logic                   applying;
 
   logic [LANES-1:0]       offer [PARTS];
-  logic [LANES-1:0]       offer_row [PARTS];
-  logic [1:0]             offer_count [PARTS];
   logic [LANES-1:0]       busy;
+  logic [LANES-1:0]       used_q_all [PARTS];
+  logic [PARTS-1:0]       in_valid_all;
   logic [PARTS-1:0]       offer_q_any;
   logic [LANES-1:0]       offer_q [PARTS];
-  logic [LANES-1:0]       offer_row_q [PARTS];
-  logic [1:0]             offer_count_q [PARTS];
-  logic [PARTS-1:0]       active;                   // partition holds or receives a beat
   logic [PARTS-1:0]       grant;
   logic [LANES-1:0]       granted [PARTS];
   logic [1:0]             turn_q;
-  logic [KEPT_W-1:0]      entry_hdr [PARTS][ENTRIES];
-  logic [DATA_W-1:0]      entry_data [PARTS][ENTRIES];
+  logic [KEPT_W-1:0]      slot_hdr [PARTS][LANES];
+  logic [DATA_W-1:0]      slot_data [PARTS][LANES];
 
-  // Beats a partition would send from the given head: the oldest TLP leaves
-  // whole, and a second single-beat TLP joins it when the next entry holds one
-  // and the pair does not wrap from lane 3 to lane 0. The result is the count,
-  // 0 to 2, with the window at head and head + 1.
-  function automatic logic [1:0] take_of(
-    input logic [PTR_W-1:0]   head,
-    input logic [ENTRIES-1:0] have,
-    input logic [ENTRIES-1:0] first,
-    input logic [ENTRIES-1:0] last,
-    input logic [ENTRIES-1:0] held
+  // Slots a partition would send from the given head, as a lane mask. The
+  // oldest TLP leaves whole, and a second single-beat TLP joins it when the
+  // next slot holds one and the pair does not wrap from lane 3 to lane 0.
+  function automatic logic [LANES-1:0] window_of(
+    input logic [1:0]       head,
+    input logic [LANES-1:0] have,
+    input logic [LANES-1:0] first,
+    input logic [LANES-1:0] last,
+    input logic [LANES-1:0] held
   );
-    logic [PTR_W-1:0]   next;
-    logic               take_one;
-    logic               take_two;
-    next = head + 1'b1;
+    logic [1:0]       next;
+    logic             take_one;
+    logic             take_two;
+    logic [LANES-1:0] mask;
+    next = head + 2'd1;
     take_one = have[head] && last[head] && !held[head];
-    take_two = have[head] && !held[head] && head[1:0] != 2'd3 && have[next] && !held[next]
-               && (!last[head] || (first[next] && last[next]));
-    return {take_two, take_one && !take_two};
+    take_two = have[head] && !held[head] && head != 2'd3 && have[next] && !held[next] && (!last[head] || (first[next] && last[next]));
+    mask = '0;
+    mask[head] = take_one || take_two;
+    mask[next] = take_two;
+    return mask;
   endfunction
 
   function automatic logic is_uio(input logic [1:0] kind);
@@ -120,205 +114,189 @@ module fab_tx_gearbox
   assign planning = phase_next_q && fab_live_q && core_rst_n;
   assign applying = !phase_next_q;
 
-  // PARTITION ENTRIES
-  // The slice sends a beat only with a credit for each entry it fills, so a beat
-  // always finds its entry free. Entry e leaves only on lane e mod 4, filled in
-  // ring order. A two-beat TLP that would start on lane 3 starts on lane 0 of
-  // the next row, and the lane-3 entry it passes is marked as skipped.
+  // PARTITION QUEUES
+  // Each partition has one slot per lane and fills them in ring order, so a
+  // beat in slot s can only leave on lane s. A two-beat TLP that would start
+  // in slot 3 starts in slot 0 instead and leaves slot 3 empty.
   for (genvar p = 0; p < PARTS; p++) begin : g_part
-    logic                   link_valid_q;
-    logic [KEPT_W-1:0]      link_hdr_n_q;             // stored inverted
-    logic [DATA_W-1:0]      link_data_n_q;
+    logic                   ready_q;
     logic                   in_valid_q;
-    logic [KEPT_W-1:0]      in_hdr_q;
-    logic [DATA_W-1:0]      in_data_q;
-    logic                   early_q;                  // the last offer's entries go back early
-    logic [ENTRIES-1:0]     used_q;
-    logic [ROWS-1:0]        skipped_q;                // lane-3 entry of the row was passed over
-    logic [PTR_W-1:0]       wr_q;
-    logic [PTR_W-1:0]       rd_q;
-    logic [PTR_W-1:0]       rd_granted_q;             // head after the offer leaves
-    logic [1:0]             credit_q;
+    logic [KEPT_W-1:0]      in_hdr_n_q;               // stored inverted
+    logic [DATA_W-1:0]      in_data_n_q;
+    logic [KEPT_W-1:0]      in_hdr;
+    logic [LANES-1:0]       used_q;
+    logic [1:0]             wr_q;
+    logic [1:0]             rd_q;
+    logic [1:0]             rd_granted_q;               // head after the offer leaves
+    logic                   skip_q;
 
     logic                   in_first;
     logic                   in_last;
     logic                   in_uio;
     logic                   in_skip;
-    logic [PTR_W-1:0]       land;
-    logic [ROWS-1:0]        skipped;
-    logic                   pass;
-    logic [PTR_W-1:0]       head;
-    logic [ENTRIES-1:0]     place;
-    logic [ENTRIES-1:0]     have;
-    logic [ENTRIES-1:0]     beat_first;
-    logic [ENTRIES-1:0]     beat_last;
-    logic [ENTRIES-1:0]     beat_held;
-    logic [ENTRIES-1:0]     window;
-    logic [1:0]             take;
-    logic [ENTRIES-1:0]     leaving;
+    logic [1:0]             land;
+    logic [1:0]             wr_next;
+    logic [1:0]             head;
+    logic [LANES-1:0]       place;
+    logic [LANES-1:0]       have;
+    logic [LANES-1:0]       slot_first;
+    logic [LANES-1:0]       slot_last;
+    logic [LANES-1:0]       slot_held;
+    logic [LANES-1:0]       beat_first;
+    logic [LANES-1:0]       beat_last;
+    logic [LANES-1:0]       beat_held;
+    logic [LANES-1:0]       window;
     logic                   others_idle;
-    logic                   early;
+    logic                   others_silent;
+    logic [LANES-1:0]       leaving;
+    logic [LANES-1:0]       free_next;
+    logic [LANES-1:0]       free_after;
+    logic                   room_streaming;
+    logic                   room_starting;
 
-    // LINK AND INPUT REGISTERS
-    // Two registers carry the beat across the die from the slice, and the
-    // placement spreads them along the way. Every other register of the beat's
-    // way is stored inverted, so no inverter stands between them, because the
-    // kit's flops give an inverted output.
+    // INPUT REGISTERS
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
-        link_valid_q <= 1'b0;
         in_valid_q <= 1'b0;
       end else begin
-        link_valid_q <= link_valid[p];
-        in_valid_q <= link_valid_q;
+        in_valid_q <= tx_valid[p] && ready_q;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      link_hdr_n_q <= ~keep_of(link_hdr[p*REQ_HDR_W +: REQ_HDR_W]);
-      link_data_n_q <= ~link_data[p*DATA_W +: DATA_W];
-      in_hdr_q <= ~link_hdr_n_q;
-      in_data_q <= ~link_data_n_q;
+      in_hdr_n_q <= ~keep_of(tx_hdr[p*REQ_HDR_W +: REQ_HDR_W]);
+      in_data_n_q <= ~tx_data[p*DATA_W +: DATA_W];
     end
 
-    assign in_first = in_hdr_q[44];
-    assign in_last = in_hdr_q[45];
-    assign in_uio = is_uio(in_hdr_q[RQ_TYPE_LSB +: 2]);
+    assign tx_ready[p] = ready_q;
+    // The input register is stored inverted and the slots true, so no inverter
+    // stands between them, because the kit's flops give an inverted output.
+    assign in_hdr = ~in_hdr_n_q;
+    assign in_first = in_hdr[44];
+    assign in_last = in_hdr[45];
+    assign in_uio = is_uio(in_hdr[RQ_TYPE_LSB +: 2]);
 
     // PLACEMENT
-    assign in_skip = in_valid_q && in_first && !in_last && wr_q[1:0] == 2'd3;
-    assign land = in_skip ? wr_q + 1'b1 : wr_q;
+    assign in_skip = in_valid_q && in_first && !in_last && wr_q == 2'd3;
+    assign land = in_skip ? 2'd0 : wr_q;
+    assign wr_next = in_valid_q ? land + 2'd1 : wr_q;
 
-    always_comb begin
-      for (int r = 0; r < ROWS; r++) begin
-        skipped[r] = skipped_q[r] || (in_skip && wr_q[PTR_W-1:2] == (PTR_W-2)'(r));
-      end
-    end
+    for (genvar s = 0; s < LANES; s++) begin : g_slot
+      logic                 slot_clk;
+      logic [KEPT_W-1:0]    hdr_q;
+      logic [DATA_W-1:0]    data_q;
 
-    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      logic                 entry_clk;
-      logic [KEPT_W-1:0]    hdr_n_q;                  // stored inverted
-      logic [DATA_W-1:0]    data_n_q;
-      logic [KEPT_W-1:0]    hdr;
-
-      assign place[e] = in_valid_q && land == PTR_W'(e);
+      assign place[s] = in_valid_q && land == 2'(s);
 
       clk_gate u_gate (
         .clk      (core_clk),
-        .enable   (place[e]),
+        .enable   (place[s]),
         .scan_en  (scan_en),
-        .gated_clk(entry_clk)
+        .gated_clk(slot_clk)
       );
 
-      always_ff @(posedge entry_clk) begin
-        hdr_n_q <= ~in_hdr_q;
-        data_n_q <= ~in_data_q;
+      always_ff @(posedge slot_clk) begin
+        hdr_q <= in_hdr;
+        data_q <= ~in_data_n_q;
       end
 
-      assign hdr = ~hdr_n_q;
-      assign entry_hdr[p][e] = hdr;
-      assign entry_data[p][e] = ~data_n_q;
+      assign slot_hdr[p][s] = hdr_q;
+      assign slot_data[p][s] = data_q;
+      assign slot_first[s] = hdr_q[44];
+      assign slot_last[s] = hdr_q[45];
+      // The partitions hold UIO TLPs themselves and send none while the hold is high, so this
+      // check never stops a beat. It stays to guard the offer rule of the epoch.
+      assign slot_held[s] = is_uio(hdr_q[RQ_TYPE_LSB +: 2]) && uio_hold;
 
       // A beat written on the edge of the offer can join it, because the
-      // fabric side reads the entry only on the clk_fab edge after. The
-      // partitions send no UIO TLP while the hold is high, so the held check
-      // never stops a beat and only guards the offer rule of the epoch.
-      assign beat_first[e] = place[e] ? in_first : hdr[44];
-      assign beat_last[e] = place[e] ? in_last : hdr[45];
-      assign beat_held[e] = uio_hold && (place[e] ? in_uio : is_uio(hdr[RQ_TYPE_LSB +: 2]));
+      // fabric side reads the slot only on the clk_fab edge after.
+      assign beat_first[s] = place[s] ? in_first : slot_first[s];
+      assign beat_last[s] = place[s] ? in_last : slot_last[s];
+      assign beat_held[s] = place[s] ? in_uio && uio_hold : slot_held[s];
     end
 
     // OFFER
-    // The head steps over a skipped lane-3 entry, which frees it.
-    assign pass = rd_q[1:0] == 2'd3 && skipped[rd_q[PTR_W-1:2]];
-    assign head = pass ? rd_q + 1'b1 : rd_q;
+    assign head = (rd_q == 2'd3 && skip_q) ? 2'd0 : rd_q;
     assign have = used_q | place;
-    assign take = take_of(head, have, beat_first, beat_last, beat_held);
-
-    always_comb begin
-      window = '0;
-      window[head] = take != '0;
-      window[head + 1'b1] = take[1];
-    end
-
-    assign offer_count[p] = take;
-
-    always_comb begin
-      for (int l = 0; l < LANES; l++) begin
-        offer[p][l] = 1'b0;
-        offer_row[p][l] = 1'b0;
-        for (int r = 0; r < ROWS; r++) begin
-          if (planning && window[LANES*r + l]) begin
-            offer[p][l] = 1'b1;
-            offer_row[p][l] = offer_row[p][l] | 1'(r);
-          end
-        end
-      end
-    end
+    assign window = window_of(head, have, beat_first, beat_last, beat_held);
+    assign offer[p] = planning ? window : '0;
 
     // STATE
     // Grants of the last offer are taken on the core edge that is not a clk_fab
-    // edge. The granted entries stay marked until then, so none is written
-    // before the fabric side has read it. Their credits go back on that edge,
-    // or one cycle earlier when no other partition held or received a beat in
-    // the offer's cycle, because the offer is then granted whole. A partition
-    // streaming alone needs that earlier return to keep one beat a cycle.
-    always_comb begin
-      others_idle = 1'b1;
-      for (int q = 0; q < PARTS; q++) begin
-        if (q != p && active[q]) begin
-          others_idle = 1'b0;
-        end
-      end
-      early = planning && others_idle;
-    end
-
-    always_comb begin
-      leaving = '0;
-      if (applying) begin
-        for (int r = 0; r < ROWS; r++) begin
-          for (int l = 0; l < LANES; l++) begin
-            leaving[LANES*r + l] = granted[p][l] && offer_row_q[p][l] == 1'(r);
-          end
-        end
-      end
-    end
+    // edge. The granted slots stay marked until then, so none is written before
+    // the fabric side has read it.
+    assign leaving = applying ? granted[p] : '0;
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         used_q <= '0;
-        skipped_q <= '0;
         wr_q <= '0;
         rd_q <= '0;
         rd_granted_q <= '0;
-        credit_q <= '0;
-        early_q <= 1'b0;
+        skip_q <= 1'b0;
       end else begin
         used_q <= have & ~leaving;
-        for (int r = 0; r < ROWS; r++) begin
-          skipped_q[r] <= skipped[r] && !(pass && rd_q[PTR_W-1:2] == (PTR_W-2)'(r));
-        end
-        if (in_valid_q) begin
-          wr_q <= land + 1'b1;
-        end
+        wr_q <= wr_next;
         if (applying && grant[p]) begin
           rd_q <= rd_granted_q;
         end else begin
           rd_q <= head;
         end
         if (planning) begin
-          rd_granted_q <= take[1] ? head + 2'd2 : head + 1'b1;
+          rd_granted_q <= window[head + 2'd1] ? head + 2'd2 : head + 2'd1;
         end
-        early_q <= early;
-        credit_q <= (applying && grant[p] && !early_q ? offer_count_q[p] : 2'd0) + 2'(pass);
+        skip_q <= in_skip || (skip_q && rd_q != 2'd3);
       end
     end
 
-    // The early count comes straight from the offer register, so it reaches the
-    // slice on the same edge as a count registered on the offer's edge would.
-    assign active[p] = used_q != '0 || in_valid_q;
-    assign link_credit[2*p +: 2] = credit_q;
-    assign link_early[2*p +: 2] = early_q ? offer_count_q[p] : 2'd0;
+    // READY
+    // The ready register cannot see the beat that arrives on its own edge, so
+    // it is raised only when slots are free for that beat and the one after it,
+    // whatever their lengths. Slots count as leaving only where no other
+    // partition competes for the lanes, which keeps the logic short.
+    always_comb begin
+      others_idle = 1'b1;
+      others_silent = 1'b1;
+      for (int q = 0; q < PARTS; q++) begin
+        if (q != p) begin
+          others_idle = others_idle && used_q_all[q] == '0 && !in_valid_all[q];
+          others_silent = others_silent && !offer_q_any[q];
+        end
+      end
+    end
+
+    always_comb begin
+      if (applying) begin
+        free_next = ~(have & ~(others_silent ? offer_q[p] : '0));
+        free_after = free_next;
+      end else begin
+        free_next = ~have;
+        free_after = ~(have & ~(planning && others_idle ? window : '0));
+      end
+    end
+
+    always_comb begin
+      case (wr_next)
+        2'd0: room_streaming = free_next[0] && free_after[1];
+        2'd1: room_streaming = free_next[1] && free_after[2];
+        2'd2: room_streaming = free_next[2] && free_after[3] && free_after[0];
+        default: room_streaming = free_next[3] && free_next[0] && free_after[0] && free_after[1];
+      endcase
+    end
+
+    assign room_starting = wr_next == 2'd3 ? free_after[3] && free_after[0] : free_after[wr_next];
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        ready_q <= 1'b0;
+      end else begin
+        ready_q <= ready_q ? room_streaming : room_starting;
+      end
+    end
+
+    assign used_q_all[p] = used_q;
+    assign in_valid_all[p] = in_valid_q;
+
   end
 
   // OFFER REGISTER
@@ -333,13 +311,6 @@ module fab_tx_gearbox
         offer_q[p] <= offer[p];
       end
       turn_q <= turn_q + 2'd1;
-    end
-  end
-
-  always_ff @(posedge fab_clk) begin
-    for (int p = 0; p < PARTS; p++) begin
-      offer_row_q[p] <= offer_row[p];
-      offer_count_q[p] <= offer_count[p];
     end
   end
 
@@ -401,13 +372,9 @@ module fab_tx_gearbox
       lane_data[l] = '0;
       source = '0;
       for (int p = 0; p < PARTS; p++) begin
-        for (int r = 0; r < ROWS; r++) begin
-          if (granted[p][l] && offer_row_q[p][l] == 1'(r)) begin
-            keep = keep | entry_hdr[p][LANES*r + l];
-            lane_data[l] = lane_data[l] | entry_data[p][LANES*r + l];
-          end
-        end
         if (granted[p][l]) begin
+          keep = keep | slot_hdr[p][l];
+          lane_data[l] = lane_data[l] | slot_data[p][l];
           source = source | 2'(p);
         end
       end

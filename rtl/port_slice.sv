@@ -2,7 +2,7 @@
 module port_slice
   import tatoosh_pkg::*;
 #(
-  parameter int TX_CREDITS = 8
+  parameter int TX_CREDITS = 6
 )
 (
   input  logic                  clk_core,
@@ -32,8 +32,7 @@ module port_slice
   output logic                  link_tx_valid,
   output logic [REQ_HDR_W-1:0]  link_tx_hdr,
   output logic [DATA_W-1:0]     link_tx_data,
-  input  logic [1:0]            link_tx_credit,               // gearbox entries freed, 0 to 3
-  input  logic [1:0]            link_tx_early,                // gearbox entries of an offer granted whole, 0 to 2
+  input  logic                  link_tx_credit,
 
   // PARTITION RING PINS
   output logic                  port_ring_dn_valid,
@@ -70,10 +69,7 @@ module port_slice
   logic [DATA_W-1:0]    tx_data_q;
   logic [CREDIT_W-1:0]  tx_credit_q;
   logic [CREDIT_W-1:0]  tx_credit_next;
-  logic [1:0]           tx_credit_seen_q;
-  logic [1:0]           tx_early_seen_q;
-  logic [1:0]           tx_lane_q;                    // gearbox lane of the next beat
-  logic                 tx_skip;
+  logic                 tx_credit_seen_q;
   logic                 tx_take;
   logic                 tx_clk;
 
@@ -137,33 +133,23 @@ module port_slice
   assign link_slot_release = slot_release_q;
 
   // REQUEST INPUT
-  // Credits count the free entries of the gearbox. Ready is raised only with
-  // two credits left, because it covers the beat on its own edge and the one
-  // after. A two-beat TLP that starts on lane 3 makes the gearbox pass over
-  // that entry, so the slice follows the gearbox's lane and pays for the
-  // entry one cycle after the beat. The second credit of the ready covers it.
+  // Credits count the free entries of the gearbox-side queue. Ready is raised
+  // only with two credits left, because it covers the beat on its own edge and
+  // the one after.
   assign tx_take = port_tx_valid && tx_ready_q;
-  assign tx_skip = tx_valid_q && tx_keep_q[44] && !tx_keep_q[45] && tx_lane_q == 2'd3;
-  assign tx_credit_next = tx_credit_q - CREDIT_W'(tx_take) - CREDIT_W'(tx_skip)
-                          + CREDIT_W'(tx_credit_seen_q) + CREDIT_W'(tx_early_seen_q);
+  assign tx_credit_next = tx_credit_q - CREDIT_W'(tx_take) + CREDIT_W'(tx_credit_seen_q);
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       tx_ready_q <= 1'b0;
       tx_valid_q <= 1'b0;
       tx_credit_q <= CREDIT_W'(TX_CREDITS);
-      tx_credit_seen_q <= '0;
-      tx_early_seen_q <= '0;
-      tx_lane_q <= '0;
+      tx_credit_seen_q <= 1'b0;
     end else begin
       tx_ready_q <= tx_credit_next >= CREDIT_W'(2);
       tx_valid_q <= tx_take;
       tx_credit_q <= tx_credit_next;
       tx_credit_seen_q <= link_tx_credit;
-      tx_early_seen_q <= link_tx_early;
-      if (tx_valid_q) begin
-        tx_lane_q <= (tx_skip ? 2'd0 : tx_lane_q) + 2'd1;
-      end
     end
   end
 

@@ -13,6 +13,7 @@ module reset_ctrl (
   output logic [3:0] ring_dist_n,
   output logic       rx_rst_n,              // the top's own units
   output logic       tx_rst_n,
+  output logic       queue_rst_n,
   output logic       land_rst_n,
   output logic       xbar_rst_n,
   output logic [3:0] cluster_rst_n,
@@ -29,6 +30,7 @@ module reset_ctrl (
   logic [3:0] ring_port_q;
   logic       core_rx_q;
   logic       core_tx_q;
+  logic       core_queue_q;
   logic       core_land_q;
   logic       core_xbar_q;
   logic [3:0] core_cluster_q;
@@ -78,6 +80,7 @@ module reset_ctrl (
   always_ff @(posedge core_root) begin
     core_rx_q <= core_dist_q;
     core_tx_q <= core_dist_q;
+    core_queue_q <= core_dist_q;
     core_land_q <= core_dist_q;
     core_xbar_q <= core_dist_q;
     core_cluster_q <= {4{core_dist_q}};
@@ -96,6 +99,7 @@ module reset_ctrl (
   assign ring_dist_n = ring_port_q;
   assign rx_rst_n = core_rx_q | scan_mode;
   assign tx_rst_n = core_tx_q | scan_mode;
+  assign queue_rst_n = core_queue_q | scan_mode;
   assign land_rst_n = core_land_q | scan_mode;
   assign xbar_rst_n = core_xbar_q | scan_mode;
   assign cluster_rst_n = core_cluster_q | {4{scan_mode}};

@@ -108,7 +108,7 @@ module tatoosh
 
 
   localparam int LANE_HDR_W = 22;               // landing header, as the gearbox packs it
-  localparam int TX_ENTRIES = 8;                // gearbox request entries per partition
+  localparam int TX_LINK_DEPTH = 6;             // gearbox-side request entries per partition
 
   logic                                core_root;
   logic                                fab_root;
@@ -120,6 +120,7 @@ module tatoosh
   logic [3:0]                          ring_dist_n;
   logic                                rx_rst_n;
   logic                                tx_rst_n;
+  logic                                queue_rst_n;
   logic                                land_rst_n;
   logic                                xbar_rst_n;
   logic [3:0]                          cluster_rst_n;
@@ -163,6 +164,10 @@ module tatoosh
   logic [3:0]                          xb_half;
   logic [4*DATA_W-1:0]                 xb_data;
 
+  logic [3:0]                          tx_valid;
+  logic [3:0]                          tx_ready;
+  logic [4*REQ_HDR_W-1:0]              tx_hdr;
+  logic [4*DATA_W-1:0]                 tx_data;
   logic [3:0]                          port_tx_valid;
   logic [3:0]                          port_tx_ready;
   logic [4*REQ_HDR_W-1:0]              port_tx_hdr;
@@ -170,8 +175,7 @@ module tatoosh
   logic [3:0]                          link_tx_valid;
   logic [4*REQ_HDR_W-1:0]              link_tx_hdr;
   logic [4*DATA_W-1:0]                 link_tx_data;
-  logic [4*2-1:0]                      link_tx_credit;
-  logic [4*2-1:0]                      link_tx_early;
+  logic [3:0]                          link_tx_credit;
 
   logic [3:0]                          ring_dn_valid;
   logic [RING_W-1:0]                   ring_dn_data;
@@ -223,6 +227,7 @@ module tatoosh
     .ring_dist_n    (ring_dist_n),
     .rx_rst_n       (rx_rst_n),
     .tx_rst_n       (tx_rst_n),
+    .queue_rst_n    (queue_rst_n),
     .land_rst_n     (land_rst_n),
     .xbar_rst_n     (xbar_rst_n),
     .cluster_rst_n  (cluster_rst_n),
@@ -325,19 +330,16 @@ module tatoosh
   );
 
   // FABRIC TRANSMIT
-  fab_tx_gearbox #(
-    .ENTRIES(TX_ENTRIES)
-  ) u_fab_tx_gearbox (
+  fab_tx_gearbox u_fab_tx_gearbox (
     .core_clk    (core_root),
     .fab_clk     (fab_root),
     .core_rst_n  (tx_rst_n),
     .fab_rst_n   (fab_rst_n),
     .scan_en     (scan_en),
-    .link_valid  (link_tx_valid),
-    .link_hdr    (link_tx_hdr),
-    .link_data   (link_tx_data),
-    .link_credit (link_tx_credit),
-    .link_early  (link_tx_early),
+    .tx_valid    (tx_valid),
+    .tx_ready    (tx_ready),
+    .tx_hdr      (tx_hdr),
+    .tx_data     (tx_data),
     .epoch       (epoch),
     .uio_hold    (uio_hold),
     .tx_uio_sent (tx_uio_sent),
@@ -400,10 +402,10 @@ module tatoosh
   );
 
   // PARTITION LINK SLICES
-  // Each slice is placed beside its partition's pins, so the long wires to the
-  // gearbox, the landing and the hub run from register to register.
+  // Each slice is placed beside its partition's pins and each queue beside the
+  // gearbox, so the long wires between them run from register to register.
   port_slice #(
-    .TX_CREDITS(TX_ENTRIES)
+    .TX_CREDITS(TX_LINK_DEPTH)
   ) u_port_slice0 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
@@ -426,8 +428,7 @@ module tatoosh
     .link_tx_valid     (link_tx_valid[0]),
     .link_tx_hdr       (link_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[0*DATA_W +: DATA_W]),
-    .link_tx_credit    (link_tx_credit[2*0 +: 2]),
-    .link_tx_early     (link_tx_early[2*0 +: 2]),
+    .link_tx_credit    (link_tx_credit[0]),
     .port_ring_dn_valid(port_ring_dn_valid[0]),
     .port_ring_dn_data (port_ring_dn_data[0*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[0]),
@@ -440,9 +441,25 @@ module tatoosh
     .hub_up_ready      (ring_up_ready[0])
   );
 
+  tx_link_queue #(
+    .DEPTH(TX_LINK_DEPTH)
+  ) u_tx_link_queue0 (
+    .clk_core   (core_root),
+    .rst_core_n (queue_rst_n),
+    .scan_en    (scan_en),
+    .link_valid (link_tx_valid[0]),
+    .link_hdr   (link_tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
+    .link_data  (link_tx_data[0*DATA_W +: DATA_W]),
+    .link_credit(link_tx_credit[0]),
+    .tx_valid   (tx_valid[0]),
+    .tx_ready   (tx_ready[0]),
+    .tx_hdr     (tx_hdr[0*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data    (tx_data[0*DATA_W +: DATA_W])
+  );
+
 
   port_slice #(
-    .TX_CREDITS(TX_ENTRIES)
+    .TX_CREDITS(TX_LINK_DEPTH)
   ) u_port_slice1 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
@@ -465,8 +482,7 @@ module tatoosh
     .link_tx_valid     (link_tx_valid[1]),
     .link_tx_hdr       (link_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[1*DATA_W +: DATA_W]),
-    .link_tx_credit    (link_tx_credit[2*1 +: 2]),
-    .link_tx_early     (link_tx_early[2*1 +: 2]),
+    .link_tx_credit    (link_tx_credit[1]),
     .port_ring_dn_valid(port_ring_dn_valid[1]),
     .port_ring_dn_data (port_ring_dn_data[1*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[1]),
@@ -479,9 +495,25 @@ module tatoosh
     .hub_up_ready      (ring_up_ready[1])
   );
 
+  tx_link_queue #(
+    .DEPTH(TX_LINK_DEPTH)
+  ) u_tx_link_queue1 (
+    .clk_core   (core_root),
+    .rst_core_n (queue_rst_n),
+    .scan_en    (scan_en),
+    .link_valid (link_tx_valid[1]),
+    .link_hdr   (link_tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
+    .link_data  (link_tx_data[1*DATA_W +: DATA_W]),
+    .link_credit(link_tx_credit[1]),
+    .tx_valid   (tx_valid[1]),
+    .tx_ready   (tx_ready[1]),
+    .tx_hdr     (tx_hdr[1*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data    (tx_data[1*DATA_W +: DATA_W])
+  );
+
 
   port_slice #(
-    .TX_CREDITS(TX_ENTRIES)
+    .TX_CREDITS(TX_LINK_DEPTH)
   ) u_port_slice2 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
@@ -504,8 +536,7 @@ module tatoosh
     .link_tx_valid     (link_tx_valid[2]),
     .link_tx_hdr       (link_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[2*DATA_W +: DATA_W]),
-    .link_tx_credit    (link_tx_credit[2*2 +: 2]),
-    .link_tx_early     (link_tx_early[2*2 +: 2]),
+    .link_tx_credit    (link_tx_credit[2]),
     .port_ring_dn_valid(port_ring_dn_valid[2]),
     .port_ring_dn_data (port_ring_dn_data[2*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[2]),
@@ -518,9 +549,25 @@ module tatoosh
     .hub_up_ready      (ring_up_ready[2])
   );
 
+  tx_link_queue #(
+    .DEPTH(TX_LINK_DEPTH)
+  ) u_tx_link_queue2 (
+    .clk_core   (core_root),
+    .rst_core_n (queue_rst_n),
+    .scan_en    (scan_en),
+    .link_valid (link_tx_valid[2]),
+    .link_hdr   (link_tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
+    .link_data  (link_tx_data[2*DATA_W +: DATA_W]),
+    .link_credit(link_tx_credit[2]),
+    .tx_valid   (tx_valid[2]),
+    .tx_ready   (tx_ready[2]),
+    .tx_hdr     (tx_hdr[2*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data    (tx_data[2*DATA_W +: DATA_W])
+  );
+
 
   port_slice #(
-    .TX_CREDITS(TX_ENTRIES)
+    .TX_CREDITS(TX_LINK_DEPTH)
   ) u_port_slice3 (
     .clk_core          (core_root),
     .clk_ring          (ring_root),
@@ -543,8 +590,7 @@ module tatoosh
     .link_tx_valid     (link_tx_valid[3]),
     .link_tx_hdr       (link_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
     .link_tx_data      (link_tx_data[3*DATA_W +: DATA_W]),
-    .link_tx_credit    (link_tx_credit[2*3 +: 2]),
-    .link_tx_early     (link_tx_early[2*3 +: 2]),
+    .link_tx_credit    (link_tx_credit[3]),
     .port_ring_dn_valid(port_ring_dn_valid[3]),
     .port_ring_dn_data (port_ring_dn_data[3*RING_W +: RING_W]),
     .port_ring_up_valid(port_ring_up_valid[3]),
@@ -555,6 +601,22 @@ module tatoosh
     .hub_up_valid      (ring_up_valid[3]),
     .hub_up_data       (ring_up_data[3*RING_W +: RING_W]),
     .hub_up_ready      (ring_up_ready[3])
+  );
+
+  tx_link_queue #(
+    .DEPTH(TX_LINK_DEPTH)
+  ) u_tx_link_queue3 (
+    .clk_core   (core_root),
+    .rst_core_n (queue_rst_n),
+    .scan_en    (scan_en),
+    .link_valid (link_tx_valid[3]),
+    .link_hdr   (link_tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
+    .link_data  (link_tx_data[3*DATA_W +: DATA_W]),
+    .link_credit(link_tx_credit[3]),
+    .tx_valid   (tx_valid[3]),
+    .tx_ready   (tx_ready[3]),
+    .tx_hdr     (tx_hdr[3*REQ_HDR_W +: REQ_HDR_W]),
+    .tx_data    (tx_data[3*DATA_W +: DATA_W])
   );
 
 
