@@ -12,10 +12,10 @@ rename set_driving_cell {}
 proc set_driving_cell {args} {}
 source $platform_dir/setRC.tcl
 if {$stage eq "final"} {
+  read_spef $::env(BUILD_DIR)/layout/final.spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  read_spef $::env(BUILD_DIR)/layout/final.spef
   set suffix ""
 } else {
   set ::clock_tree_built 0

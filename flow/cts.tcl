@@ -9,6 +9,7 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 
 # SCAN ENABLE TREE
 # The stitch step keeps the tree out of placement repair; its upper levels span the die and break the slew limit
@@ -32,19 +33,31 @@ run_hook cts_start
 set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
   -max_sink_slew $cts_max_sink_slew -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr root_only]
-if {[file exists flow/$::env(LEVEL)/clock_trunk.tcl]} {
+source flow/clock_gates.tcl
+copy_clock_gates $gate_span_limit
+set trunk [file exists flow/$::env(LEVEL)/clock_trunk.tcl]
+if {$trunk} {
   source flow/$::env(LEVEL)/clock_trunk.tcl
+  trunk_before_tree
   detailed_placement
+}
+clock_tree_synthesis {*}$tree_options
+if {$trunk} {
+  trunk_after_tree
+}
+detailed_placement
+if {$trunk} {
   foreach cell [concat $trunk_cells $root_cells] {
     $cell setPlacementStatus FIRM
   }
-  lappend tree_options -clk_nets $tree_nets
 }
-clock_tree_synthesis {*}$tree_options
-detailed_placement
 
 # The port budgets count from the mean arrival of the built tree.
 read_constraints_built
+if {$trunk} {
+  balance_clocks
+  set_dont_touch [get_cells clk_trunk_*]
+}
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
@@ -54,6 +67,19 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin
+
+# SCAN CHAIN HEADS
+# In scan mode the scan inputs count from the mean arrival of the tree with no least delay, so a chain's head
+# register, clocked after the mean, misses hold; the functional constraints leave these paths untimed, so
+# repair does not see them. Each scan input gets a few buffers, kept from later repair.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  for {set step 0} {$step < $scan_head_buffers} {incr step} {
+    set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $scan_head_buffer \
+      -buffer_name scan_head_buf -net_name scan_head_net]
+    set_dont_touch $buffer
+  }
+}
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,7 @@ source flow/$::env(LEVEL)/closure.tcl
 read_stage_corners route
 read_constraints_built
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set rules $platform_dir/rcx_patterns.rules
 
@@ -17,10 +18,23 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-set violations [detailed_route -check_only -output_drc [report_file final_drc.rpt]]
+# The router's checker writes one entry a violation; its count and the antenna count go to a report that the
+# slack check reads, so that a missing count fails there.
+set drc_report [report_file final_drc.rpt]
+detailed_route -check_only -output_drc $drc_report
+set violations 0
+set handle [open $drc_report]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*violation type} $line]} {
+    incr violations
+  }
+}
+close $handle
 set antennas [check_antennas -report_file [report_file final_antenna.rpt]]
-puts "router violations $violations"
-puts "antenna violations $antennas"
+set checks [open [report_file final_checks.rpt] w]
+puts $checks "router violations $violations"
+puts $checks "antenna violations $antennas"
+close $checks
 
 # LAYOUT
 # The database and DEF are written before extraction, which drops the router's patches.

@@ -5,6 +5,7 @@ source flow/$::env(LEVEL)/closure.tcl
 read_stage_corners cts
 read_constraints_built
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 # GLOBAL ROUTE

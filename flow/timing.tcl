@@ -22,10 +22,19 @@ proc set_false_path {args} {
   uplevel 1 [list sdc_set_false_path {*}$args]
 }
 
-set ::clock_tree_built 0
-read_sdc $::env(SDC)
+# Before the tree, clocks are ideal and wires estimated from the placement; the final layout is timed with
+# propagated clocks on its extracted wires.
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_spef $::env(BUILD_DIR)/layout/final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  set ::clock_tree_built 0
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
 
 # REPORTS
 # Setup is read at the slow corner and hold at the fast one, each in a session of its own.

@@ -9,8 +9,8 @@ from pathlib import Path
 CORNERS = (("slow", "max", "setup"), ("fast", "min", "hold"))
 
 
-def pending_slack_levels(path):
-    """Level patterns that the pending list holds a slack row for."""
+def pending_levels(path, item):
+    """Level patterns that the pending list holds a row of this item for."""
     levels = []
     if not path.exists():
         return levels
@@ -19,7 +19,7 @@ def pending_slack_levels(path):
         if not fields or fields[0].startswith("#"):
             continue
         key = fields[0].split(":")
-        if len(key) >= 2 and key[1] == "slack":
+        if len(key) >= 2 and key[1] == item:
             levels.append(key[0])
     return levels
 
@@ -39,6 +39,18 @@ def read_report(path, check):
     return figures
 
 
+def read_layout_checks(path):
+    """Router and antenna violation counts that the final layout stage wrote."""
+    text = path.read_text()
+    counts = {}
+    for name in ("router", "antenna"):
+        found = re.search(rf"^{name} violations\s+(\d+)\s*$", text, re.MULTILINE)
+        if not found:
+            raise ValueError(f"no '{name} violations' line")
+        counts[name] = int(found.group(1))
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("levels", nargs="+")
@@ -47,11 +59,32 @@ def main():
     parser.add_argument("--pending", default="signoff/pending", type=Path)
     args = parser.parse_args()
 
-    pending = pending_slack_levels(args.pending)
+    pending = pending_levels(args.pending, "slack")
+    pending_routing = pending_levels(args.pending, "routing")
     failed = 0
     passed = 0
     for level in args.levels:
         waived = any(fnmatch.fnmatchcase(level, pattern) for pattern in pending)
+        if args.stage == "final":
+            report = args.build / level / "reports" / "final_checks.rpt"
+            try:
+                counts = read_layout_checks(report)
+            except (OSError, ValueError) as error:
+                print(f"FAIL {level} layout checks: {report} cannot be read: {error}")
+                failed += 1
+                counts = None
+            if counts is not None:
+                summary = f"{counts['router']} router violations, {counts['antenna']} antenna violations"
+                routing_waived = any(fnmatch.fnmatchcase(level, pattern) for pattern in pending_routing)
+                if (counts["router"] or counts["antenna"]) and not routing_waived:
+                    print(f"FAIL {level} layout checks: {summary}; {args.pending} has no {level}:routing row")
+                    failed += 1
+                elif counts["router"] or counts["antenna"]:
+                    print(f"OPEN {level} layout checks: {summary}; pending as {level}:routing")
+                    passed += 1
+                else:
+                    print(f"PASS {level} layout checks: {summary}")
+                    passed += 1
         for corner, check, kind in CORNERS:
             report = args.build / level / "reports" / f"{args.stage}_{corner}.rpt"
             label = f"{level} {kind} ({corner})"

@@ -1,37 +1,16 @@
 # CLOCK TRUNK
-# clk_core enters between u_port1 and u_port2 and rises in that channel to the root muxes and divider, which stand
-# in the transport band just above it. From the root buffer a short horizontal trunk feeds the partitions' clock
-# pins (the middle of their top edges), and a spine rises to the middle of the logic above the partitions, where
-# an H-tree of equal arms reaches 32 taps in eight columns and four rows. The tree builder then works below each
-# tap, so that every top register sees the same trunk delay.
+# clk_core enters between u_port1 and u_port2 and runs up that channel, which has no rows, to a buffer at its
+# head. That buffer drives the root muxes and the divider, which stand in the transport band just above it. The partitions' clock pins (the middle
+# of their top edges) hang on a trunk of their own from the root, so that they see the clock as early as the
+# wires allow: their own trees take about 290 ps at SS, and the top's registers are balanced to that. The tree
+# builder works from the root for every other sink, gated branches, SRAMs and the divided clocks included.
+#
+# A spine with an H-tree of 32 fixed taps was tried first (run C1): the tree builder does not balance the
+# branches behind clock gates below fixed taps, and the top's clk_core registers spread from 600 to 1,100 ps at
+# SS; with the gates copied by location they still spread from 600 to 900 ps.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set trunk_master [$db findMaster $trunk_buffer]
-if {$trunk_master eq "NULL"} {
-  error "no trunk buffer $trunk_buffer"
-}
-
-# OUTLINE
-set core [$block getCoreArea]
-set core_left [um [$core xMin]]
-set core_right [um [$core xMax]]
-set core_top [um [$core yMax]]
-set partitions {}
-set partition_top 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "tatoosh_port"} {
-    lappend partitions $inst
-    set partition_top [expr {max($partition_top, [um [[$inst getBBox] yMax]])}]
-  }
-}
-set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
-if {[llength $partitions] != 4} {
-  error "expected four partitions, found [llength $partitions]"
-}
-set channel_x [expr {([um [[[lindex $partitions 1] getBBox] xMax]] + [um [[[lindex $partitions 2] getBBox] xMin]]) / 2}]
-set root_x $channel_x
-set root_y [expr {$partition_top + $root_height}]
 
 proc iterm_center {iterm} {
   set box [$iterm getBBox]
@@ -44,8 +23,12 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-proc new_buffer {name x y input} {
-  set buffer [odb::dbInst_create $::block $::trunk_master $name]
+proc trunk_buffer {name x y input} {
+  set master [[ord::get_db] findMaster $::trunk_buffer]
+  if {$master eq "NULL"} {
+    error "no trunk buffer $::trunk_buffer"
+  }
+  set buffer [odb::dbInst_create $::block $master $name]
   set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -55,134 +38,148 @@ proc new_buffer {name x y input} {
   return $output
 }
 
-# ROOT
-# The root muxes, the divider and the strobe registers move to the root, so that the divided clocks start where
-# the core trunk does.
-set mux [$block findInst u_clk_ctrl.u_core_mux.u_mux]
-if {$mux eq "NULL"} {
-  error "no root mux u_clk_ctrl.u_core_mux.u_mux"
-}
-set root_net [[$mux findITerm Y] getNet]
-set root_cells {}
-foreach inst [$block getInsts] {
-  if {[string match u_clk_ctrl.* [$inst getName]]} {
-    lappend root_cells $inst
-    place_at $inst $root_x [expr {$root_y + $root_cell_offset}]
+# Before the tree: root cells in place, the pin buffer, and the partition pins off the root net.
+proc trunk_before_tree {} {
+  set ::trunk_cells {}
+  set ::partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [$::block getInsts] {if {[[$inst getMaster] getName] ne "tatoosh_port"} continue; set inst}]]
+  if {[llength $::partitions] != 4} {
+    error "expected four partitions, found [llength $::partitions]"
   }
-}
+  set partition_top [tcl::mathfunc::max {*}[lmap inst $::partitions {um [[$inst getBBox] yMax]}]]
+  set channel_x [expr {([um [[[lindex $::partitions 1] getBBox] xMax]] + [um [[[lindex $::partitions 2] getBBox] xMin]]) / 2}]
+  set ::root_x $channel_x
+  set ::root_y [expr {$partition_top + $::root_height}]
 
-# The sinks of the root net other than the root cells are taken off it, and the trunk's root buffer joins it.
-set sinks {}
-foreach iterm [$root_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  if {[lsearch -exact $root_cells [$iterm getInst]] >= 0} continue
-  lappend sinks $iterm
-}
-foreach iterm $sinks {
-  $iterm disconnect
-}
-set trunk_cells {}
-set trunk_net [new_buffer clk_trunk_root $root_x $root_y $root_net]
-
-# PARTITION TRUNK
-# One buffer between each pair of partition pins feeds the two.
-set port_nets {}
-foreach {first second} $partitions side {left right} {
-  lassign [iterm_center [$first findITerm clk_core]] x0 y0
-  lassign [iterm_center [$second findITerm clk_core]] x1 y1
-  set net [new_buffer clk_trunk_port_$side [expr {($x0 + $x1) / 2}] [expr {$root_y + $root_cell_offset / 2}] $trunk_net]
-  lappend port_nets $net
-  foreach partition [list $first $second] {
-    set iterm [$partition findITerm clk_core]
-    set index [lsearch -exact $sinks $iterm]
-    if {$index < 0} {
-      error "[$partition getName]/clk_core is not on the root net"
-    }
-    set sinks [lreplace $sinks $index $index]
-    $iterm connect $net
+  # ROOT
+  set mux [$::block findInst u_clk_ctrl.u_core_mux.u_mux]
+  if {$mux eq "NULL"} {
+    error "no root mux u_clk_ctrl.u_core_mux.u_mux"
   }
-}
-
-# SPINE
-# Buffers at even steps from the root to the middle of the logic above the partitions.
-set h_left $core_left
-set h_right $core_right
-set h_bottom [expr {$partition_top + $root_height}]
-set h_top $core_top
-set center_x [expr {($h_left + $h_right) / 2}]
-set center_y [expr {($h_bottom + $h_top) / 2}]
-set net $trunk_net
-for {set step 1} {$step <= $spine_buffers} {incr step} {
-  set y [expr {$root_y + ($center_y - $root_y) * $step / $spine_buffers}]
-  set x [expr {$root_x + ($center_x - $root_x) * $step / $spine_buffers}]
-  set net [new_buffer clk_trunk_spine_$step $x $y $net]
-}
-
-# H-TREE
-# Five levels split the area in turn across and up, each arm half as long as the one before along its axis.
-set nodes [list [list $net $center_x $center_y [expr {$h_right - $h_left}] [expr {$h_top - $h_bottom}]]]
-set level 0
-foreach axis {x y x y x} {
-  set next {}
-  set index 0
-  foreach node $nodes {
-    lassign $node parent x y width height
-    foreach sign {-1 1} {
-      if {$axis eq "x"} {
-        set child_x [expr {$x + $sign * $width / 4}]
-        set child_y $y
-        set child [list $child_x $child_y [expr {$width / 2}] $height]
-      } else {
-        set child_x $x
-        set child_y [expr {$y + $sign * $height / 4}]
-        set child [list $child_x $child_y $width [expr {$height / 2}]]
-      }
-      set child_net [new_buffer clk_trunk_h${level}_$index $child_x $child_y $parent]
-      lappend next [list $child_net {*}$child]
-      incr index
+  set ::root_net [[$mux findITerm Y] getNet]
+  set ::root_cells {}
+  foreach inst [$::block getInsts] {
+    if {[string match u_clk_ctrl.* [$inst getName]]} {
+      lappend ::root_cells $inst
+      place_at $inst $::root_x [expr {$::root_y + $::root_cell_offset}]
     }
   }
-  set nodes $next
-  incr level
-}
 
-# TAPS
-# Each remaining sink joins the nearest tap; the tree builder buffers each tap net.
-set tap_nets {}
-foreach node $nodes {
-  lappend tap_nets [lindex $node 0]
-}
-foreach iterm $sinks {
-  lassign [iterm_center $iterm] x y
-  set best ""
-  set best_distance 1e30
-  foreach node $nodes {
-    lassign $node net tap_x tap_y
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+  # CHANNEL HEAD BUFFER
+  set port [$::block findBTerm clk_core]
+  set port_net [$port getNet]
+  set loads [lmap iterm [$port_net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+  set pin_net [trunk_buffer clk_trunk_pin $::root_x [expr {$partition_top + $::pin_buffer_height}] $port_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $pin_net
   }
-  $iterm connect $best
-}
+  # The tree builder would buffer the channel wire again in front of the head buffer.
+  $port_net setDoNotTouch 1
 
-# NETS BELOW THE TAPS
-# With a list of nets, the tree builder buffers only those, so the nets behind clock gates and the divided roots
-# are listed too.
-set tree_nets [lmap net $tap_nets {$net getName}]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^u_clk_ctrl\.u_(fab|ring)_mux\.u_mux$} $name]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
-        lappend tree_nets [$net getName]
-      }
-    }
+  # The partition pins leave the root net until the tree is built.
+  foreach partition $::partitions {
+    [$partition findITerm clk_core] disconnect
+  }
+
+  # The divider's registers and gates, and the strobe register that loads it, stay off the tree as well and are
+  # clocked from the root, so that the divider's enable reaches its gate within the cycle. The strobe registers
+  # ahead of it stay on the tree, where the strobe input and the partitions' strobe are timed.
+  set ::root_sinks {}
+  foreach iterm [$::root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^u_clk_ctrl\.(u_div\.|u_strobe_match\.)} [[$iterm getInst] getName]]} continue
+    lappend ::root_sinks $iterm
+    $iterm disconnect
+  }
+
+  # Placement repair may have sized the root muxes down; they get the strong low-threshold cell and keep it.
+  set mux_master [[ord::get_db] findMaster $::root_mux_cell]
+  foreach mux {core fab ring} {
+    set inst [$::block findInst u_clk_ctrl.u_${mux}_mux.u_mux]
+    $inst swapMaster $mux_master
+    $inst setDoNotTouch 1
   }
 }
-set tree_nets [lsort -unique $tree_nets]
 
-puts [format "clock trunk: root %.1f %.1f, H-tree centre %.1f %.1f, %d trunk buffers, %d taps, %d sinks, %d nets below the taps" \
-  $root_x $root_y $center_x $center_y [llength $trunk_cells] [llength $tap_nets] [llength $sinks] [llength $tree_nets]]
+# After the tree: the root cells' local net, and the partition trunk, one buffer at the root and one between each
+# pair of partition pins.
+proc trunk_after_tree {} {
+  set local_net [trunk_buffer clk_trunk_local $::root_x [expr {$::root_y + $::root_cell_offset}] $::root_net]
+  foreach iterm $::root_sinks {
+    $iterm connect $local_net
+  }
+  set trunk_net [trunk_buffer clk_trunk_root $::root_x $::root_y $::root_net]
+  foreach {first second} $::partitions side {left right} {
+    lassign [iterm_center [$first findITerm clk_core]] x0 y0
+    lassign [iterm_center [$second findITerm clk_core]] x1 y1
+    set net [trunk_buffer clk_trunk_port_$side [expr {($x0 + $x1) / 2}] [expr {($y0 + $::root_y) / 2}] $trunk_net]
+    foreach partition [list $first $second] {
+      [$partition findITerm clk_core] connect $net
+    }
+  }
+  puts [format "clock trunk: root %.1f %.1f, %d trunk buffers, %d root cell clock pins" $::root_x $::root_y \
+    [llength $::trunk_cells] [llength $::root_sinks]]
+}
+
+# CLOCK BALANCE
+# The divided clocks start at the divider beside the root, behind its gate, buffer and mux, and their trees are
+# smaller than clk_core's, so the three trees end apart. Buffers in front of the later-ending trees' roots take up
+# the difference of the mean late arrivals at the registers, one buffer delay at a time: clk_core's are in front
+# of its tree and of the partition trunk together, each divided clock's behind its root mux.
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    error "no register of $clock has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc insert_delay {pins count name} {
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [insert_buffer -load_pins $pins -buffer_cell $::balance_buffer -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $buffer
+  }
+}
+
+proc balance_clocks {} {
+  estimate_parasitics -placement
+  set means {}
+  foreach clock {clk_core clk_fab clk_ring} {
+    dict set means $clock [mean_register_arrival $clock]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+
+  # clk_core: every load of the root net but the divider's local buffer.
+  set core_pins {}
+  foreach iterm [$::root_net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_trunk_local"} continue
+    lappend core_pins [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  }
+  set count [expr {int(round(($target - [dict get $means clk_core]) / $::balance_buffer_delay))}]
+  insert_delay $core_pins $count clk_balance_core
+  puts [format "clock balance: clk_core mean %.1f ps, target %.1f ps, %d buffers" [dict get $means clk_core] $target $count]
+
+  foreach {clock mux} {clk_fab u_clk_ctrl.u_fab_mux.u_mux clk_ring u_clk_ctrl.u_ring_mux.u_mux} {
+    set net [[[$::block findInst $mux] findITerm Y] getNet]
+    set pins [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }]
+    set count [expr {int(round(($target - [dict get $means $clock]) / $::balance_buffer_delay))}]
+    insert_delay $pins $count clk_balance_[string range $clock 4 end]
+    puts [format "clock balance: %s mean %.1f ps, target %.1f ps, %d buffers" $clock [dict get $means $clock] $target $count]
+  }
+
+  estimate_parasitics -placement
+  foreach clock {clk_core clk_fab clk_ring} {
+    puts [format "mean register clock arrival after balance: %s %.1f ps" $clock [mean_register_arrival $clock]]
+  }
+}

@@ -1,17 +1,23 @@
 # CLOCK TREE
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_max_skew 40                     ;# ps, under the partition's 60 for routing and the fast corner
 set cts_max_sink_slew 55                ;# ps at the slow corner; sign-off holds 60 at typical
-set cts_cluster_size 24
-set cts_cluster_diameter 40             ;# um
+set cts_cluster_size 40
+set cts_cluster_diameter 60             ;# um: larger leaf clusters save levels of a tree this wide
+set gate_span_limit 80                  ;# um of register spread behind one clock gate before it gets copies
 
 # REPAIR
 set setup_margin_cts 15                 ;# ps kept for wires to come
 set hold_margin 2                   ;# ps over the fast corner, for the extraction to come
+set scan_head_buffers 4                 ;# delay behind each scan input, for the chain head's hold in scan mode
+set scan_head_buffer BUFx2_ASAP7_75t_R
+# The kit's hold buffers fall under the platform's bar on small cells; repair may use them, since one gives
+# the delay of three plain buffers at FF.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
-set layer_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+set layer_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 set droute_threads 8
 set fill_cells {}
 foreach vt {R L SL} {
@@ -29,4 +35,7 @@ set block_gds [list $partition_dir/../layout/final.gds]
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set root_height 4.0                     ;# um above the partitions' top edge
 set root_cell_offset 3.0                ;# root muxes and divider above the root buffer, um
-set spine_buffers 2
+set pin_buffer_height 1.0               ;# um above the partitions, at the head of the channel
+set root_mux_cell AO22x2_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_buffer_delay 22.0           ;# ps at SS with its own load, for the count of balance buffers

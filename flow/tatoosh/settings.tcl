@@ -11,7 +11,7 @@ set utilization_reserve 2.0             ;# points for taps (0.2), the clock tree
 set core_margin 2.16                    ;# die to core on every side, um
 set track_step 0.144
 set partition_channel 3.0               ;# least plain channel between partitions, um
-set transport_band 10.0                 ;# crossbar registers above the partitions, um
+set transport_band 24.0                 ;# crossbar registers and the wires between the halves above the partitions, um
 set gearbox_band 14.0                   ;# under the fabric pins, um
 set bank_row_gap 2.16                   ;# between the two bank rows, um
 set logic_channel 35.0                  ;# between the pin edges of a facing pair, um

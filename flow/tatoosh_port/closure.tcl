@@ -5,10 +5,16 @@ set cts_max_skew 40                     ;# ps, under the partition's 60 for rout
 set cts_max_sink_slew 55                ;# ps at the slow corner; sign-off holds 60 at typical
 set cts_cluster_size 24
 set cts_cluster_diameter 40             ;# um
+set gate_span_limit 0                   ;# none: the partition's tree meets its skew limit without copies
 
 # REPAIR
 set setup_margin_cts 15                 ;# ps kept for wires to come
 set hold_margin 2                   ;# ps over the fast corner, for the extraction to come
+set scan_head_buffers 4                 ;# delay behind each scan input, for the chain head's hold in scan mode
+set scan_head_buffer BUFx2_ASAP7_75t_R
+# The kit's hold buffers fall under the platform's bar on small cells; repair may use them, since one gives
+# the delay of three plain buffers at FF.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
 set layer_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
