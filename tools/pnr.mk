@@ -25,9 +25,10 @@ pnr: pnr-port pnr-top
 
 pnr-port: $(PORT)/reports/place_slow.rpt $(PORT)/reports/place_fast.rpt $(PORT_ESTIMATES) \
   $(PORT)/abstract/tatoosh_port_typical.estimate.lib $(PORT)/layout/final.def $(PORT_VIEWS) \
-  $(PORT)/abstract/tatoosh_port_typical.lib
+  $(PORT)/abstract/tatoosh_port_typical.lib $(PORT)/reports/final_slow.rpt $(PORT)/reports/final_fast.rpt
 
-pnr-top: $(TOP)/reports/place_slow.rpt $(TOP)/reports/place_fast.rpt $(TOP)/layout/final.def
+pnr-top: $(TOP)/reports/place_slow.rpt $(TOP)/reports/place_fast.rpt $(TOP)/layout/final.def \
+  $(TOP)/reports/final_slow.rpt $(TOP)/reports/final_fast.rpt
 
 pnr-force:
 
@@ -109,7 +110,8 @@ $(call pnr_step,$(BUILD)/$(1)/reports/place_slow.rpt,flow/timing.tcl flow/$(1)/s
 $(call pnr_hook,$(1),cts_start,CTS_START_$(1))
 $(call pnr_hook,$(1),route_start,ROUTE_START_$(1))
 
-$(call pnr_step,$(BUILD)/$(1)/cts.odb,flow/cts.tcl flow/corners.tcl flow/$(1)/settings.tcl flow/$(1)/closure.tcl \
+$(call pnr_step,$(BUILD)/$(1)/cts.odb,flow/cts.tcl flow/corners.tcl flow/clock_gates.tcl $(wildcard flow/$(1)/clock_trunk.tcl) \
+  flow/$(1)/settings.tcl flow/$(1)/closure.tcl \
   flow/platform.tcl $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/hooks/cts_start.tcl,$(1),flow/cts.tcl,\
   $(PNR_ENV_$(1)) HOOK_DIR=$(BUILD)/$(1)/hooks,cts)
 
@@ -120,6 +122,12 @@ $(call pnr_step,$(BUILD)/$(1)/route.odb,flow/route.tcl flow/corners.tcl flow/$(1
 $(call pnr_step,$(BUILD)/$(1)/layout/final.def,flow/final.tcl flow/corners.tcl flow/$(1)/settings.tcl flow/$(1)/closure.tcl \
   flow/platform.tcl $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(PNR_GDS_$(1)) $(BUILD)/$(1)/route.odb,$(1),flow/final.tcl,\
   $(PNR_ENV_$(1)),final)
+
+$(call pnr_step,$(BUILD)/$(1)/reports/final_slow.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
+  $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/layout/final.def,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=final CORNER=slow,final_slow)
+
+$(call pnr_step,$(BUILD)/$(1)/reports/final_fast.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
+  $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/layout/final.def,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=final CORNER=fast,final_fast)
 
 $(call pnr_step,$(BUILD)/$(1)/reports/place_fast.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
   $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/place.odb,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=place CORNER=fast,place_fast)
@@ -179,12 +187,15 @@ pnr-check-bad:
 # Setup at the slow corner and hold at the fast one must not be negative unless signoff/pending holds the level's
 # slack row, and no endpoint may be unconstrained.
 SLACK_CHECK := python3 scripts/check_slack.py
-SLACK_REPORTS := $(foreach level,$(PORT) $(TOP),$(level)/reports/place_slow.rpt $(level)/reports/place_fast.rpt)
+SLACK_REPORTS := $(foreach level,$(PORT) $(TOP),$(foreach stage,place final,$(level)/reports/$(stage)_slow.rpt \
+  $(level)/reports/$(stage)_fast.rpt))
 
 .PHONY: pnr-slack pnr-slack-bad
 
+# The final stage adds the router's and the antenna checker's violation counts.
 pnr-slack: $(SLACK_REPORTS)
 	$(SLACK_CHECK) --build $(BUILD) --pending signoff/pending tatoosh_port tatoosh
+	$(SLACK_CHECK) --build $(BUILD) --pending signoff/pending --stage final tatoosh_port tatoosh
 
 # The case holds a setup miss that no pending row covers, unconstrained endpoints and a cut-off report, so the
 # check must fail on it.
@@ -195,6 +206,12 @@ pnr-slack-bad:
 	  cat $(BUILD)/check_slack_bad.log; echo "check_slack passed bad reports"; exit 1; \
 	else \
 	  cat $(BUILD)/check_slack_bad.log; echo "check_slack failed on the bad reports, as it must"; \
+	fi
+	@if $(SLACK_CHECK) --build tests/cases/slack_bad --pending tests/cases/slack_bad/pending --stage final \
+	  tatoosh_port tatoosh > $(BUILD)/check_slack_final_bad.log 2>&1; then \
+	  cat $(BUILD)/check_slack_final_bad.log; echo "check_slack passed a layout with router violations"; exit 1; \
+	else \
+	  cat $(BUILD)/check_slack_final_bad.log; echo "check_slack failed on the router violations, as it must"; \
 	fi
 
 # TARGETS THE BUILD NAMES
