@@ -257,16 +257,16 @@ the landing at edge 2 and are on ``cpl_hdr`` from edge 3.
      - bank input registers
    * - 6
      -
-     - bank read registers
+     - cluster 8:1 select of the SRAM outputs, by the stream's one-hot select register, into transport register 1 beside the cluster
      - SRAM read
    * - 7
      -
-     - cluster 8:1 select, by the stream's one-hot select register, into transport register 1
-     - bank read registers
+     - transport register 2
+     - cluster 8:1 select of the SRAM outputs into transport register 1
    * - 8
      -
      - ``xb`` output registers
-     - cluster 8:1 select into transport register 1
+     - transport register 2
    * - 9
      -
      -
@@ -295,8 +295,8 @@ the pins, so the wire across the die runs from register to register. A
 header reaches the partition at edge 3, still 6 edges ahead of its second
 half line, so the worst beat keeps its latency. The slices also hold the
 top's register on ``cpl_credit`` and ``xb_slot_release``. The landing's slot
-map takes the slice registers directly, so the egress slot loop is as long
-as before. The credit pulses cross the die from the slices to the receive
+map registers the slice's pulses once more beside the landing, which
+adds a cycle to the egress slot loop (see Sizes and margins). The credit pulses cross the die from the slices to the receive
 gearbox, which registers them twice more before its sums, so the header
 credit loop is two core cycles longer (see Sizes and margins).
 
@@ -807,7 +807,7 @@ Sizes and margins
    * - egress slots per partition
      - 16
      - a slot's loop (dispatch, line read, transport, egress, two link beats,
-       release) is about 14 cycles and the link drains a line every 2, so 7
+       release) is about 15 cycles and the link drains a line every 2, so 8
        are needed; 16 cover bank conflicts and the header path
    * - UIO completion pool
      - 240 lines a partition

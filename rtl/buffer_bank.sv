@@ -1,4 +1,4 @@
-// One bank of the shared buffer with its input arbitration and output register.
+// One bank of the shared buffer with its input arbitration.
 module buffer_bank
   import tatoosh_pkg::*;
 #(
@@ -17,8 +17,8 @@ module buffer_bank
   input  logic [4*4-1:0]        read_ahead,
   input  logic [4*8-1:0]        read_row,
 
-  // READ REGISTER
-  output logic [127:0]          read_data
+  // READ DATA
+  output logic [127:0]          read_data                        // SRAM output
 );
 
   logic         write_here;
@@ -70,9 +70,6 @@ module buffer_bank
     .read_data (macro_data)
   );
 
-  // BANK READ REGISTER
-  always_ff @(posedge clk_core) begin
-    read_data <= macro_data;
-  end
+  assign read_data = macro_data;
 
 endmodule

@@ -15,7 +15,7 @@ module buffer_cluster
   input  logic [4*4-1:0]        read_ahead,
   input  logic [4*8-1:0]        read_row,
 
-  // READ REGISTERS
+  // SRAM OUTPUTS
   output logic [8*128-1:0]      read_data                        // group g, half h at [(2g+h)*128 +: 128]
 );
 

@@ -18,7 +18,7 @@ module cpl_buffer
   input  logic [4*4-1:0]                  read_ahead,
   input  logic [4*8-1:0]                  read_row,
 
-  // BANK READ REGISTERS
+  // SRAM OUTPUTS
   output logic [32*128-1:0]               bank_data              // bank of group g, slice s at [(8g+s)*128 +: 128]
 );
 

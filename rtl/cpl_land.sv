@@ -73,6 +73,7 @@ module cpl_land
   logic [1:0]              free_step;                            // last cycle's change of the count, -1 to 2
   logic [31:0]             no_line_drops;
   logic                    no_line_full;                         // the drop count has saturated
+  logic [4*EGRESS_SLOTS-1:0] slot_release;                       // xb_slot_release, registered again here
 
   // LANES
   always_comb begin
@@ -224,6 +225,17 @@ module cpl_land
   assign status_free_lines = {21'd0, free_lines};
   assign status_no_line_drops = no_line_drops;
 
+  // SLOT RELEASES
+  // The pulses come from the slices across the die, so they are registered here before the
+  // slot maps, which keeps the maps by the landing. A slot comes back one cycle later.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      slot_release <= '0;
+    end else begin
+      slot_release <= xb_slot_release;
+    end
+  end
+
   // QUEUE STAGE
   logic [ENTRY_W-1:0]      stage_entry [H];
 
@@ -310,8 +322,8 @@ module cpl_land
       end
       slot_ready = slot_free != '0;
       slot_lowest = slot_free & (~slot_free + 1'b1);
-      slot_free_kept = slot_free | xb_slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
-      slot_free_taken = (slot_free & ~slot_lowest) | xb_slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
+      slot_free_kept = slot_free | slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
+      slot_free_taken = (slot_free & ~slot_lowest) | slot_release[EGRESS_SLOTS*p +: EGRESS_SLOTS];
     end
 
     // QUEUE HEAD

@@ -86,6 +86,7 @@ module read_xbar
 
   // DATA STAGES
   logic [127:0]            select_data [4][4];                   // [partition][cluster]
+  logic [DATA_W-1:0]       near_data_n [4];                      // by the clusters, stored inverted
   logic [3:0]              transport_valid;
   logic [SLOT_W-1:0]       transport_slot [4];
   logic [3:0]              transport_half;
@@ -363,8 +364,8 @@ module read_xbar
   end
 
   // READ PIPELINE CONTROL
-  // The bank registers are loaded with the grant, the banks read on the next edge and their
-  // output registers on the one after, so the select runs from the third control stage.
+  // The bank registers are loaded with the grant and the banks read on the next edge, so the
+  // select of the SRAM outputs runs from the second control stage.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       issue_valid <= '0;
@@ -392,14 +393,15 @@ module read_xbar
   // Cluster k holds slices k and k+4 of every group, so each partition picks one of the eight
   // banks of each cluster. Each stream of each cluster has its own one-hot select register
   // beside the cluster, so no select drives more than its own 128 bits. These copies hold the
-  // same value and must be kept apart by synthesis. The select feeds the first transport
-  // register directly and the second one drives the partition port.
+  // same value and must be kept apart by synthesis. The select takes the SRAM outputs into the
+  // first transport register beside the cluster, and two more registers carry the line across
+  // the die to the partition port.
   for (genvar p = 0; p < 4; p++) begin : g_stream
     for (genvar k = 0; k < 4; k++) begin : g_cluster
       logic [7:0] select_q;                                      // one-hot bank of the cluster
 
       always_ff @(posedge clk_core) begin
-        select_q <= 8'b1 << access_bank[p];
+        select_q <= 8'b1 << issue_bank[p];
       end
 
       always_comb begin
@@ -428,9 +430,10 @@ module read_xbar
 
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 4; p++) begin
+      near_data_n[p] <= ~{select_data[p][3], select_data[p][2], select_data[p][1], select_data[p][0]};
       transport_slot[p] <= output_slot[p];
       transport_half[p] <= output_half[p];
-      transport_data[p] <= {select_data[p][3], select_data[p][2], select_data[p][1], select_data[p][0]};
+      transport_data[p] <= ~near_data_n[p];
       xb_slot[SLOT_W*p +: SLOT_W] <= transport_slot[p];
       xb_half[p] <= transport_half[p];
       xb_data_n[DATA_W*p +: DATA_W] <= ~transport_data[p];
