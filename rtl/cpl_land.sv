@@ -60,11 +60,13 @@ module cpl_land
   logic [ROWS-1:0]         free_map [BUFFER_GROUPS];
   logic [3:0]              candidate_valid;
   logic [7:0]              candidate_row [BUFFER_GROUPS];
-  logic [1:0]              group_turn;
+  logic [3:0]              turn_from;                            // groups from the turn on, after the last group written
   logic [3:0]              group_written;                        // one-hot group of the last cycle's write
   logic [3:0]              preferred;
   logic [3:0]              eligible;
   logic [1:0]              pick;
+  logic [3:0]              pick_onehot;
+  logic [3:0]              later;
   logic                    need_line;
   logic                    allocate;
   logic                    drop_line;
@@ -90,23 +92,25 @@ module cpl_land
   // GROUP PICK
   // Reads wait only on the groups of the lines being read, so the write goes elsewhere when it can.
   // The search starts after the last group written, so that writes that cannot avoid reads
-  // spread their collisions over the groups.
+  // spread their collisions over the groups. That turn is kept as a mask of the groups from it
+  // on, so the pick is one-hot after a few gates and selects the row without decoding.
   always_comb begin
     preferred = candidate_valid & ~group_waiting & ~group_written;
     eligible = preferred != '0 ? preferred : candidate_valid;
-    pick = group_turn;
-    for (int i = 3; i >= 0; i--) begin
-      if (eligible[2'(group_turn + 2'(i))]) begin
-        pick = 2'(group_turn + 2'(i));
-      end
+    later = eligible & turn_from;
+    pick_onehot = later != '0 ? later & ~(later << 1) & ~(later << 2) & ~(later << 3)
+                              : eligible & ~(eligible << 1) & ~(eligible << 2) & ~(eligible << 3);
+    pick = {pick_onehot[3] | pick_onehot[2], pick_onehot[3] | pick_onehot[1]};
+    write_row = '0;
+    for (int g = 0; g < BUFFER_GROUPS; g++) begin
+      write_row = write_row | (candidate_row[g] & {8{pick_onehot[g]}});
     end
     need_line = land_line != '0;
     allocate = need_line && candidate_valid != '0;
     drop_line = need_line && candidate_valid == '0;
-    new_line = {candidate_row[pick], pick};
+    new_line = {write_row, pick};
     write_valid = allocate;
     write_group = pick;
-    write_row = candidate_row[pick];
   end
 
   // FREE LINES
@@ -196,7 +200,7 @@ module cpl_land
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      group_turn <= '0;
+      turn_from <= '1;
       group_written <= '0;
       free_lines <= 11'(LINES);
       free_step <= '0;
@@ -205,7 +209,7 @@ module cpl_land
       drop_credit <= '0;
     end else begin
       if (allocate) begin
-        group_turn <= pick + 2'd1;
+        turn_from <= pick_onehot[3] ? 4'b1111 : {pick_onehot[2:0] != '0, pick_onehot[1:0] != '0, pick_onehot[0], 1'b0};
       end
       group_written <= allocate ? 4'b1 << pick : '0;
       free_step <= 2'($countones(line_release)) - 2'(allocate);
