@@ -1523,6 +1523,50 @@ module tatoosh_tb;
     wait_quiet();
     check_gauges();
 
+    // REPEATED UIO PACKET DURING TWO-BEAT SENDS
+    // Each UIO pool hears a packet and the same packet again four ring cycles
+    // later, while one partition at a time still sends writes on it, then
+    // nothing until the next round. No new limit comes out between them, so a
+    // repeat that gives credit twice shows as beats past the limit. The
+    // partition sends alone and mixes one-beat writes among the two-beat ones
+    // so that its sends do not lock to the ring phase.
+    for (int p = 0; p < PARTS; p++)
+      ring.credit_enable[p][1] = 0;
+    ring.window[1] = 40;
+    for (int i = 0; i < 2000; i++) begin
+      bit spent;
+      spent = 1;
+      for (int p = 0; p < PARTS; p++) begin
+        if (model.tx_received[p][1] < model.tx_limit[p][1])
+          spent = 0;
+        if (tl[p].queue.size() < 3)
+          void'(send(p, REQ_UIO_WRITE, rng.range(65, 128), random_addr()));
+      end
+      if (spent)
+        break;
+      cycles(1);
+    end
+    for (int round = 0; round < 3 * PARTS; round++) begin
+      logic [RING_W-1:0] first[PARTS];
+      for (int p = 0; p < PARTS; p++) begin
+        first[p] = ring.credit_packet(p, 1);
+        ring.directed.push_back(first[p]);
+      end
+      for (int i = 0; i < 112; i++) begin
+        if (i == 16)
+          for (int p = 0; p < PARTS; p++)
+            ring.directed.push_back(first[p]);
+        if (tl[round % PARTS].queue.size() < 3)
+          void'(send(round % PARTS, REQ_UIO_WRITE, rng.chance(30) ? rng.range(1, 64) : rng.range(65, 128), random_addr()));
+        cycles(1);
+      end
+    end
+    ring.window[1] = 128;
+    for (int p = 0; p < PARTS; p++)
+      ring.credit_enable[p][1] = 1;
+    wait_quiet();
+    check_gauges();
+
     // TAG BANKS 1 AND 3 FULL
     // Every partition takes all its port tags, then only the tags of banks 0
     // and 2 come back, so single requests must alternate between those two.
