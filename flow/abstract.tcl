@@ -31,5 +31,33 @@ file mkdir $abstract_dir
 write_timing_model -library_name ${design}_${corner}[string map {. _} $suffix] -cell_name $design \
   $abstract_dir/${design}_$corner$suffix.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/$design$suffix.lef
+  set lef $abstract_dir/$design$suffix.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The partition's signals stop below the open layers, where it has only its supply straps, which are pins of the
+  # view. Their blanket obstruction goes, so that the top may run wires over the partition between the straps.
+  if {[info exists open_layers] && [llength $open_layers]} {
+    set handle [open $lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set kept {}
+    set in_obs 0
+    set skip 0
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+        set skip 0
+      } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        set skip [expr {$layer in $open_layers}]
+      }
+      if {!$skip} {
+        lappend kept $line
+      }
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $kept "\n"]
+    close $handle
+  }
 }

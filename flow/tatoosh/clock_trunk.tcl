@@ -82,13 +82,13 @@ proc trunk_before_tree {} {
     [$partition findITerm clk_core] disconnect
   }
 
-  # The divider's registers and gates, and the strobe register that loads it, stay off the tree as well and are
-  # clocked from the root, so that the divider's enable reaches its gate within the cycle. The strobe registers
-  # ahead of it stay on the tree, where the strobe input and the partitions' strobe are timed.
+  # The divider's registers and gates stay off the tree as well and are clocked from the root, so that the
+  # divider's enable reaches its gates within the cycle. The strobe registers stay on the tree, where the strobe
+  # input and the partitions' strobe are timed; the last one stands at the root, a short wire from the divider.
   set ::root_sinks {}
   foreach iterm [$::root_net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {![regexp {^u_clk_ctrl\.(u_div\.|u_strobe_match\.)} [[$iterm getInst] getName]]} continue
+    if {![string match u_clk_ctrl.u_div.* [[$iterm getInst] getName]]} continue
     lappend ::root_sinks $iterm
     $iterm disconnect
   }
@@ -155,7 +155,13 @@ proc balance_clocks {} {
   foreach clock {clk_core clk_fab clk_ring} {
     dict set means $clock [mean_register_arrival $clock]
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  # A divided clock may be asked to end a little after clk_core (balance_offsets): most crossings run from the
+  # gearbox's clk_fab registers into clk_core ones, whose hold gains what their setup can spare.
+  set target 0.0
+  dict for {clock mean} $means {
+    set offset [expr {[dict exists $::balance_offsets $clock] ? [dict get $::balance_offsets $clock] : 0.0}]
+    set target [expr {max($target, $mean - $offset)}]
+  }
 
   # clk_core: every load of the root net but the divider's local buffer.
   set core_pins {}
@@ -163,7 +169,7 @@ proc balance_clocks {} {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_trunk_local"} continue
     lappend core_pins [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
   }
-  set count [expr {int(round(($target - [dict get $means clk_core]) / $::balance_buffer_delay))}]
+  set count [expr {max(0, int(round(($target - [dict get $means clk_core]) / $::balance_buffer_delay)))}]
   insert_delay $core_pins $count clk_balance_core
   puts [format "clock balance: clk_core mean %.1f ps, target %.1f ps, %d buffers" [dict get $means clk_core] $target $count]
 
@@ -173,7 +179,8 @@ proc balance_clocks {} {
       if {![$iterm isInputSignal]} continue
       get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
     }]
-    set count [expr {int(round(($target - [dict get $means $clock]) / $::balance_buffer_delay))}]
+    set offset [expr {[dict exists $::balance_offsets $clock] ? [dict get $::balance_offsets $clock] : 0.0}]
+    set count [expr {max(0, int(round(($target + $offset - [dict get $means $clock]) / $::balance_buffer_delay)))}]
     insert_delay $pins $count clk_balance_[string range $clock 4 end]
     puts [format "clock balance: %s mean %.1f ps, target %.1f ps, %d buffers" $clock [dict get $means $clock] $target $count]
   }

@@ -39,3 +39,4 @@ set pin_buffer_height 1.0               ;# um above the partitions, at the head 
 set root_mux_cell AO22x2_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_buffer_delay 22.0           ;# ps at SS with its own load, for the count of balance buffers
+set balance_offsets {clk_fab 25.0}        ;# ps that clk_fab ends after clk_core, for the hold of the gearbox crossings

@@ -17,7 +17,7 @@ set scan_head_buffer BUFx2_ASAP7_75t_R
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
-set layer_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1}
 set droute_threads 8
 set fill_cells {}
 foreach vt {R L SL} {

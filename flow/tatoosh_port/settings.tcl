@@ -13,8 +13,8 @@ set width_step 0.432                    ;# whole sites and whole track steps
 set halo_x 3.0                          ;# rows kept clear beside each macro, um
 set halo_y 1.5
 set row_min_width 14.0
-set routing_layers M2-M6
-set clock_layers M4-M6
+set routing_layers M2-M5                ;# M6 holds the power straps and the top's horizontal wires over the partition
+set clock_layers M4-M5
 
 # PINS
 set pin_layers_vertical {M3 M5}
@@ -31,7 +31,7 @@ set core_straps [list M5 $strap_m5 M6 $strap_m6]
 set core_connects {{M1 M2} {M2 M5} {M5 M6}}
 # Macro grids: cell, halo, and the layer pairs joined over its supply pins.
 set macro_grids {
-  {fakeregfile_64x64 1.0 {{M4 M5}}}
+  {fakeregfile_64x64 1.0 {{M4 M5} {M5 M6}}}
 }
 
 # SCAN
@@ -56,3 +56,6 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* *_ASAP7_75t_SL}
 set setup_margin 0
 set long_net_length 0                    ;# none: the partition has no cross-die nets
 set feedthrough_ports {}
+
+# VIEWS
+set open_layers {M6}                    ;# no signal wires: the abstract leaves them open for the top
