@@ -311,7 +311,12 @@ module cpl_land
     // ARRIVALS
     always_comb begin
       for (int s = 0; s < H; s++) begin
-        mine[s] = lane_valid[s] && lane_partition[s] == 2'(p) && !(s == 0 && drop_line);
+        mine[s] = lane_valid[s] && lane_partition[s] == 2'(p);
+      end
+      // Lane 0 is dropped only when it is this partition's data completion, so its own line flag is
+      // enough to decide.
+      if (land_line[p] && candidate_valid == '0) begin
+        mine[0] = 1'b0;
       end
       data_new = land_line[p] && candidate_valid != '0;
     end

@@ -63,7 +63,7 @@ module fab_rx_gearbox
   logic                    toggle_last;
   logic                    second_cycle;
   logic                    hdr_phase;                            // copies of second_cycle, one for each select
-  logic                    line_phase;
+  logic [3:0]              line_phase;                           // one copy for each partition's flag
   logic                    data_phase;
   logic [HDR_SLOTS-1:0]    hold_valid;
   logic [3:0]              hold_line;
@@ -212,7 +212,7 @@ module fab_rx_gearbox
     toggle_last <= toggle_seen;
     second_cycle <= toggle_seen == toggle_last;
     hdr_phase <= toggle_seen == toggle_last;
-    line_phase <= toggle_seen == toggle_last;
+    line_phase <= {4{toggle_seen == toggle_last}};
     data_phase <= toggle_seen == toggle_last;
   end
 
@@ -240,7 +240,7 @@ module fab_rx_gearbox
   // HALF TO THE LANDING
   // Each select has its own copy of the phase, and the line flag is prepared on
   // capture, so the landing's allocation starts from registers.
-  assign land_line = line_phase ? hold_line : capture_line[0];
+  assign land_line = (line_phase & hold_line) | (~line_phase & capture_line[0]);
 
   always_comb begin
     for (int s = 0; s < HDR_SLOTS; s++) begin
