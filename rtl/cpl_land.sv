@@ -75,6 +75,7 @@ module cpl_land
   logic [1:0]              free_step;                            // last cycle's change of the count, -1 to 2
   logic [31:0]             no_line_drops;
   logic                    no_line_full;                         // the drop count has saturated
+  logic                    drop_seen;                            // drop_line, counted a cycle later
   logic [4*EGRESS_SLOTS-1:0] slot_release;                       // xb_slot_release, registered again here
 
   // LANES
@@ -206,6 +207,7 @@ module cpl_land
       free_step <= '0;
       no_line_drops <= '0;
       no_line_full <= 1'b0;
+      drop_seen <= 1'b0;
       drop_credit <= '0;
     end else begin
       if (allocate) begin
@@ -214,10 +216,11 @@ module cpl_land
       group_written <= allocate ? 4'b1 << pick : '0;
       free_step <= 2'($countones(line_release)) - 2'(allocate);
       free_lines <= free_lines + {{9{free_step == 2'b11}}, free_step};
-      if (drop_line && !no_line_full) begin
+      drop_seen <= drop_line;
+      if (drop_seen && !no_line_full) begin
         no_line_drops <= no_line_drops + 32'd1;
       end
-      no_line_full <= no_line_full || (drop_line && no_line_drops == 32'hFFFF_FFFE);
+      no_line_full <= no_line_full || (drop_seen && no_line_drops == 32'hFFFF_FFFE);
       drop_credit <= '0;
       if (drop_line) begin
         drop_credit[{lane_partition[0], lane_fields[0][DH_TAG_LSB +: 2]}] <= 1'b1;
@@ -225,7 +228,7 @@ module cpl_land
     end
   end
 
-  // The count is a status value only, so it takes each cycle's change one cycle late.
+  // Both counts are status values only, so they take each cycle's change one cycle late.
   assign status_free_lines = {21'd0, free_lines};
   assign status_no_line_drops = no_line_drops;
 

@@ -32,6 +32,7 @@ module tx_link_queue
   logic [DEPTH-1:0]     rd_sel_q;                     // head entry, one-hot
   logic [KEPT_W-1:0]    head_keep;
   logic [PTR_W:0]       count_q;
+  logic [PTR_W:0]       count_kept;                   // count after this cycle's pop
   logic                 pop;
   logic                 credit_q;
 
@@ -61,7 +62,9 @@ module tx_link_queue
   end
 
   // POINTERS AND CREDIT RETURN
+  // The slice's valid comes across the die, so it only selects the count at the end.
   assign pop = tx_valid && tx_ready;
+  assign count_kept = count_q - (PTR_W+1)'(pop);
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -76,7 +79,7 @@ module tx_link_queue
       if (pop) begin
         rd_sel_q <= {rd_sel_q[DEPTH-2:0], rd_sel_q[DEPTH-1]};
       end
-      count_q <= count_q + (PTR_W+1)'(link_valid) - (PTR_W+1)'(pop);
+      count_q <= link_valid ? count_kept + 1'b1 : count_kept;
       credit_q <= pop;
     end
   end
