@@ -4,7 +4,8 @@ P4: the top's RTL for placed timing and size
 The top was changed in its RTL only, with the partition, the constraints and
 the flow left as they were, and placed nine times at 4 threads with ideal
 clocks, from the partition's placed views. Each run below is one commit of
-the top's RTL. The bench of both levels passed at every commit with the same
+the top's RTL, except R4, whose extra data register was dropped before it
+was committed. The bench of both levels passed at every commit with the same
 figures (fab, link and request 1.00 beats a cycle, headers 100%, latency 15
 cycles), and so did the phase and four-state reset checks.
 
