@@ -432,10 +432,12 @@ module cpl_land
       end
     end
 
+    // The line flag arrives last, so it only gates a slot that is already known to be free.
     always_comb begin
       bypass = count == '0 && staged == '0 && (!data_new || slot_ready);
       enqueue = !bypass && mine != '0;
-      slot_taken = count != '0 ? drain_data : bypass && data_new;
+      slot_taken = (count != '0 && drain_data)
+                   || (count == '0 && staged == '0 && slot_ready && candidate_valid != '0 && land_line[p]);
     end
 
     // QUEUE WRITE
