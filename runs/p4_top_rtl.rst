@@ -2,7 +2,7 @@ P4: the top's RTL for placed timing and size
 ============================================
 
 The top was changed in its RTL only, with the partition, the constraints and
-the flow left as they were, and placed nine times at 4 threads with ideal
+the flow left as they were, and placed ten times at 4 threads with ideal
 clocks, from the partition's placed views. Each run below is one commit of
 the top's RTL, except R4, whose extra data register was dropped before it
 was committed. The bench of both levels passed at every commit with the same
@@ -96,6 +96,11 @@ Placed timing
      - -138.4
      - -3.41
      - -14.5
+   * - R10
+     - landing's slot take gated last by the line flag
+     - -569.5
+     - -255.32
+     - -13.0
 
 Merging the queues into the gearbox saved about 10,000 cells more, but every
 placement of it missed by 143 to 613 ps on the request data. With the
@@ -123,6 +128,15 @@ partition (-138 ps), a bank's enable behind the crossbar's request register
    -138.4  u_cpl_land.g_partition[3].slot_free  <- u_cpl_land.candidate_valid  10 gates, 416 um
    -101.0  u_cpl_buffer.u_cluster3.u_bank_g1_h1.bank_enable  <- u_read_xbar.current_bank[3]
     -81.3  u_cpl_land.cpl_hdr  <- u_fab_rx_gearbox.hdr_phase  4 gates, 373 um
+
+R10 changed only two gates of the landing, yet its placement put the queues
+of partitions 0 and 3 up to 654 um from their slices, with 1,350 um of wire
+(-569.5 ps), and the repair stopped early again. The request path from the
+outer slices is therefore the open risk of every run, with the six-entry
+queues as well as with the merged entries, and the spread between runs of
+nearly the same netlist (R9 and R10) is larger than any gain measured here.
+It wants a placement bound for the queues (a region between each slice and
+the gearbox band), which is a floorplan change outside this work.
 
 Not reached: the -20 ps aim. Open: the strobe to the partitions
 (``u_clk_ctrl.u_strobe_part``, -10 to -130 ps, one register for four pins
