@@ -25,21 +25,37 @@ bench:
 	signoff run signoff/tatoosh.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_tatoosh
 
 mutants:
-	signoff run signoff/tatoosh_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_tatoosh_port
-	signoff run signoff/tatoosh.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_tatoosh
+	signoff run signoff/tatoosh_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/mutants_tatoosh_port
+	signoff run signoff/tatoosh.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/mutants_tatoosh
 
 early: place
 	signoff run signoff/tatoosh_port.toml --early $(BUILD)/tatoosh_port/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tatoosh_port
 	signoff run signoff/tatoosh.toml --early $(BUILD)/tatoosh/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tatoosh
 
 # CONTINUOUS INTEGRATION
-ci: tools-check mutants place slack-check early floorplan-check checks equiv equiv-bad
+# The layout runs through detailed routing and fill at both levels; the slack check then also fails on router
+# violations that signoff/pending does not hold.
+ci: tools-check mutants place slack-check early floorplan-check checks equiv equiv-bad scan-check scan-check-bad
 
 # FULL SIGN-OFF
-# Builds every level and runs the whole sign-off, partition first.
-signoff: place checks
-	signoff run signoff/tatoosh_port.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/tatoosh.toml -j $(SIGNOFF_JOBS)
+# Builds every level, runs the project's own checks on the final layouts, then the whole sign-off of the
+# partition and of the top. Every step runs even when an earlier one fails, and the target fails at the end if
+# any did.
+OWN_CHECKS := checks scan-check scan-check-bad phase-check-netlist phase-check-netlist-bad clock-check \
+  clock-check-bad crossing-check crossing-check-bad flat-timing equiv equiv-bad slack-check floorplan-check
+
+signoff: place
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run signoff/tatoosh_port.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/tatoosh_port \
+	  || failed="$$failed signoff:tatoosh_port"; \
+	signoff run signoff/tatoosh.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/tatoosh \
+	  || failed="$$failed signoff:tatoosh"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*

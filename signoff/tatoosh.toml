@@ -1,10 +1,9 @@
 include = "signoff/tatoosh.limits.toml"
 design = "designs/tatoosh.json"
 
-# The partition's views as its layout flow writes them, from the placement until the routed views exist.
+# The partition's views of its routed layout, each corner written in a session of its own.
 [vars]
 port_views = "build/tatoosh_port/abstract"
-port_kind = "estimate"
 
 [files]
 synth = "build/tatoosh/synth/synth.v"
@@ -21,9 +20,9 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "tatoosh_port"
-lef = "$port_views/tatoosh_port.$port_kind.lef"
+lef = "$port_views/tatoosh_port.lef"
 gds = "build/tatoosh_port/layout/final.gds"
-lib = { slow = "$port_views/tatoosh_port_slow.$port_kind.lib", typical = "$port_views/tatoosh_port_typical.$port_kind.lib", fast = "$port_views/tatoosh_port_fast.$port_kind.lib" }
+lib = { slow = "$port_views/tatoosh_port_slow.lib", typical = "$port_views/tatoosh_port_typical.lib", fast = "$port_views/tatoosh_port_fast.lib" }
 
 # MODES
 [[mode]]

@@ -124,9 +124,9 @@ proc trunk_after_tree {} {
 
 # CLOCK BALANCE
 # The divided clocks start at the divider beside the root, behind its gate, buffer and mux, and their trees are
-# smaller than clk_core's, so the three trees end apart. Buffers in front of the later-ending trees' roots take up
-# the difference of the mean late arrivals at the registers, one buffer delay at a time: clk_core's are in front
-# of its tree and of the partition trunk together, each divided clock's behind its root mux.
+# smaller than clk_core's, so the three trees end apart. Buffers in front of the earlier-ending trees' roots take
+# up the difference of the mean late arrivals at the registers, one buffer delay at a time: clk_core's are in
+# front of its tree and of the partition trunk together, each divided clock's behind its root mux.
 proc mean_register_arrival {clock} {
   set sum 0.0
   set count 0
@@ -157,10 +157,12 @@ proc balance_clocks {} {
   }
   # A divided clock may be asked to end a little after clk_core (balance_offsets): most crossings run from the
   # gearbox's clk_fab registers into clk_core ones, whose hold gains what their setup can spare.
+  # The target follows clk_core and clk_fab, which meet at thousands of gearbox registers; clk_ring, with a few
+  # crossings, is only brought up to it when it ends earlier, and never delays the others.
   set target 0.0
-  dict for {clock mean} $means {
+  foreach clock {clk_core clk_fab} {
     set offset [expr {[dict exists $::balance_offsets $clock] ? [dict get $::balance_offsets $clock] : 0.0}]
-    set target [expr {max($target, $mean - $offset)}]
+    set target [expr {max($target, [dict get $means $clock] - $offset)}]
   }
 
   # clk_core: every load of the root net but the divider's local buffer.

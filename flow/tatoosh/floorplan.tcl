@@ -176,6 +176,32 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # PINS
+# REQUEST QUEUE REGIONS
+# Each partition's request queue stands in that partition's column, between its link slice and the gearbox band,
+# so that the hop from the slice and the hop to the gearbox each cover part of the die's height. Left free, the
+# placer put a queue up to 650 um from its slice.
+set queue_bottom $band_top
+set queue_top [expr {$row_bottom + 2 * $bank_height + $bank_row_gap}]
+for {set index 0} {$index < 4} {incr index} {
+  set x0 [[[$block findInst u_port$index] getBBox] xMin]
+  set region [odb::dbRegion_create $block queue$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [dbu $queue_bottom] [expr {$x0 + [dbu $partition_width]}] [dbu $queue_top]
+  set group [odb::dbGroup_create $region queue$index]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $queue_pattern [$inst getName] -> queue] && $queue == $index} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no cell of request queue $index matches the queue pattern"
+  }
+  puts [format "request queue region %d: %d cells, %.1f x %.1f um" $index $count $partition_width \
+    [expr {$queue_top - $queue_bottom}]]
+}
+
 source flow/tatoosh/pins.tcl
 
 write_stage floorplan
