@@ -177,11 +177,13 @@ for {set index 0} {$index < 4} {incr index} {
 
 # PINS
 # REQUEST QUEUE REGIONS
-# Each partition's request queue stands in that partition's column, between its link slice and the gearbox band,
-# so that the hop from the slice and the hop to the gearbox each cover part of the die's height. Left free, the
-# placer put a queue up to 650 um from its slice.
+# Each partition's request queue stands in the transport band just above that partition's link slice, and the
+# gearbox's input register for the partition is left free to stand between the queue and the lanes. Left free,
+# the placer put a queue up to 650 um from its slice. A region is closed to every other cell, so the queues
+# cannot be held in the bank rows, where the banks' own logic needs the channels, and they leave the upper part of
+# the band to the crossbar's transport registers.
 set queue_bottom $band_top
-set queue_top [expr {$row_bottom + 2 * $bank_height + $bank_row_gap}]
+set queue_top [expr {min($row_bottom - $halo_y, $queue_bottom + $queue_region_height)}]
 for {set index 0} {$index < 4} {incr index} {
   set x0 [[[$block findInst u_port$index] getBBox] xMin]
   set region [odb::dbRegion_create $block queue$index]

@@ -29,6 +29,7 @@ set bank_pattern {u_cluster([0-3])\.u_bank_g([0-3])_h([01])\.}
 set slice_pattern {^u_port_slice([0-3])\.}
 set port_pins_untraced {^(clk_core|scan_|tl_)}
 set queue_pattern {^u_tx_link_queue([0-3])\.}
+set queue_region_height 20.0            ;# above the slice region, um
 set port_region_height 16.0             ;# above the partition edge, leaving the rest of 40 um for the run along it
 
 # PINS

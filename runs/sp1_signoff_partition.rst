@@ -1,0 +1,49 @@
+S-P1: the partition's first whole sign-off run
+==============================================
+
+``signoff run signoff/tatoosh_port.toml -j 4`` on layout R1 (flow of commit
+ea0d5e3, configuration of that commit with the supply feed points added):
+83 minutes on this machine. The verdict was FAIL, but all but three of its
+failures were rows of ``signoff/pending`` written before the layout existed,
+for checks that now pass. The three real misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+     - fix
+   * - slack (scan)
+     - hold -25.5 ps at SS, -23.8 ps at TT, -22.9 ps at FF, on 4 of 78,765
+       endpoints: ``scan_in[7]`` to ``u_ring_node.up_data[54]`` and three
+       other chain heads
+     - scan inputs count from the mean clock arrival with no least delay,
+       and these heads are clocked after the mean; the functional
+       constraints, which the flow repairs against, leave scan inputs untimed
+     - four buffers behind each scan input (R2: +4.5 ps at FF)
+   * - ir
+     - 5.05% on VDD, 4.97% on VSS, against 1%, at the right-hand tag SRAMs;
+       the logic itself dropped under 3 mV
+     - the SRAM's whole current (2.2 mA) rose through one M5-M6 via
+     - the SRAM grids join M5 to M6 (R2: 10 such vias over each SRAM)
+   * - structure
+     - 158 constant outputs and 32 unread inputs
+     - reserved and top-owned header bits, and the ring fields that the hub
+       has already used
+     - listed under ``[[allow]]`` with their reasons
+
+Figures of the run:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14    PASS  coverage    3 of 3     PASS  mutants   2 of 2
+   PASS  design       14 of 14    PASS  size        2 of 2     PASS  sdc      22 of 22
+   PASS  constrained  19 of 19    PASS  exceptions  3 of 3
+   synth_cells=72103 die_area_um2=33754 core_area_um2=32957 cell_area_um2=20928
+   wire_length_um=8.2767e+05 power_mw=59.608 setup_slack_ns=0.034491 hold_slack_ns=-0.025511
+
+The drc check ran the deck on 75 of the die's 374 windows and judged none of
+its 40,711 markers, which lie in 13 rules that the kit's own blocks break
+too. The lvs check traced metal and vias to the cells' pins; the kit has no
+LVS deck.
