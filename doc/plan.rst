@@ -479,11 +479,32 @@ data cannot act as a strobe. After scan a divider waits for the next strobe.
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
-A designed ``clk_core`` trunk runs from the pin up the channel between
-``u_port1`` and ``u_port2`` to the root muxes and divider in the transport
-band. A horizontal trunk feeds each partition's clock pin at the middle of
-its top edge, and a spine with branches feeds the bank channels and the
-gearbox band. The tree builder works below the trunk taps with bounded skew.
+``clk_core`` runs from the pin up the channel between ``u_port1`` and
+``u_port2``, which has no rows, to a buffer at the channel's head. That
+buffer drives the root muxes, which stand with the divider in the transport
+band just above it. From the root mux a trunk of two levels feeds the four
+partitions' clock pins at the middle of their top edges, so that the
+partitions, whose own trees take about 290 ps at SS, see the clock as early
+as the wires allow. The divider's registers and gates hang on a short net
+of their own at the root, so that the divider's enable reaches its gates
+within the cycle. The tree builder builds the rest from the root with
+bounded skew: the top's registers and SRAMs, the gated branches and the two
+divided clocks. Buffers in front of the tree roots then bring the mean
+arrivals of ``clk_core`` and ``clk_fab`` together, with ``clk_fab`` 25 ps
+later for the hold of the gearbox crossings, and ``clk_ring`` up to them if
+it ends earlier.
+
+A clock gate whose registers spread over more than 80 um gets copies, one
+for each group of its registers, each at the middle of its group. The lane
+slots of the gearbox and the request queues gate up to 636 registers with
+one enable each, spread over 400 to 500 um, and without copies the tree
+builder delayed every other register to the end of those gated trees.
+
+The spine and H-tree of 32 taps first planned for the top were built and
+measured (run C1): below fixed taps the tree builder does not balance the
+branches behind clock gates, and gated registers came 300 to 500 ps after
+the others. The measured insertion at the top stays above the 640 ps cap
+(run C1 and the final layout); it is open in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +754,11 @@ partition has about 39,000 registers, so the tree takes some 2,000 buffers
 (about 1.2 points), and the hold buffers on the SRAM inputs and short paths
 take most of the rest of the 3.5 points. TL pins are on the bottom edge, and
 all pins towards the top on the top edge in the order of the top's clusters,
-on M3 and M5. The partition routes to M6.
+on M3 and M5. The partition routes its signals on M2 to M5 and keeps M6 for
+its supply straps, and its view leaves M6 open, so that the top runs
+horizontal wires over the partitions between the straps: the top has no
+horizontal layer above M6, and with M6 blocked over the partitions its first
+detailed route did not converge in the transport band (run G1).
 
 Top
 ~~~
@@ -782,6 +807,28 @@ straps where an assumed chip M8 grid crosses them, and a partition on its M6
 only at the positions of the top's M7 straps, so the drop along an M6 strap
 between two M7 drops is counted. Macro power is 4 mW a bank and 1.5 mW a tag
 SRAM.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit af95464. Every later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, given in its commit.
+
+The outlines are not frozen yet, because the top does not route. The
+partition's stands at die 210.816 x 160.110 um and core 208.656 x 157.950
+um, sized from the cells after the scan swap, grown by the share that
+stitching and repair added in the last placement, for 64% less the points
+kept for taps, the clock tree and hold (see Floorplan). The routed partition
+holds its cells, taps and SRAMs at 66.6% of its core (whole sign-off run
+S-P1): the tree and the hold buffers took more than the 3.5 points kept for
+them, and its outline must grow by about 4% in area to bring it to 64%.
+
+The top was sized for 60% as placed (die 856.656 x 427.680 um, about two to
+one) and then for 50% (die 856.656 x 533.520 um, 1.6 to one), under its 62%
+ceiling: the smaller outline placed at -246.6 ps and the larger at -69.7 ps,
+and neither has routed yet (run T5). The outline will be frozen with the
+first top that routes, together with the partition's larger one. Both are
+open in ``signoff/pending``.
 
 Sizes and margins
 -----------------

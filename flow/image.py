@@ -108,7 +108,8 @@ def main():
     area = np.zeros((bins_y, bins_x))
     blocks = []
     for name, master, x, y, orient in components:
-        if master not in sizes:
+        # Fill and decap cells of a finished layout would paint every row full.
+        if master not in sizes or master.startswith(("FILLER", "DECAP")):
             continue
         cell_width, cell_height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):

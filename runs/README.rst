@@ -86,6 +86,51 @@ both SRAMs have a typical view only.
      - not routed
      - not routed
      - see P2 record
+   * - R1
+     - partition
+     - routed, GDS
+     - +29.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 20,928
+   * - S-P1
+     - partition
+     - whole sign-off
+     - +34.5
+     - 0
+     - -25.5 (scan)
+     - 0
+     - 0
+     - 20,928
+   * - R2
+     - partition
+     - routed, GDS
+     - +18.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - see record
+   * - S-P2
+     - partition
+     - whole sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - see record
+   * - T5
+     - top
+     - detailed routing, stopped
+     - -543.5 (after the tree)
+     - -14,261
+     - met
+     - none at global routing
+     - 653,787 after three passes
+     - see record
 
 Records
 -------
@@ -95,3 +140,9 @@ Records
 - ``p1_placement.rst``: first placement of both levels and what it decided.
 - ``b1_bench.rst``: first runs of the testbench on the integrated RTL.
 - ``p2_placement.rst``: placement after the slices, resized outlines and port budgets.
+- ``p4_top_rtl.rst``: the top's RTL changes for timing and size, and their placements.
+- ``r1_partition_layout.rst``: the partition from placement to GDS (R1, R2).
+- ``sp1_signoff_partition.rst``: the partition's whole sign-off runs (S-P1, S-P2).
+- ``c1_top_clock.rst``: the top's clock tree trials.
+- ``g1_top_route.rst``: the top's first routes and why the partition leaves M6 open.
+- ``t5_top_layout.rst``: the frozen RTL's top, placed in three outlines, its tree and its routing.

@@ -5,7 +5,7 @@ set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $partition_dir/tatoos
 set macro_libs [list $lib_dir/fakeram_256x128.lib $partition_dir/tatoosh_port_CORNER.lib]
 
 # FLOORPLAN
-set utilization 62.0                    ;# cells, banks and partition outlines over the core as placed, percent
+set utilization 50.0                    ;# cells, banks and partition outlines over the core as placed, percent: under the 62% ceiling, for routing room
 set placement_growth 0.45               ;# scan stitch and repair over the swapped cells, last placement
 set utilization_reserve 2.0             ;# points for taps (0.2), the clock tree and hold buffers
 set core_margin 2.16                    ;# die to core on every side, um
