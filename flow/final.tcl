@@ -10,7 +10,10 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set rules $platform_dir/rcx_patterns.rules
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -setup_margin $setup_margin_final -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+# Repair reroutes what it changes, which on a route left with violations only spends the time limit again.
+if {$repair_routed} {
+  repair_routed_timing -setup_margin $setup_margin_final -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+}
 
 # FILL
 filler_placement $fill_cells

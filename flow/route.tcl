@@ -34,6 +34,12 @@ report_checks -path_delay max -group_path_count 20 > [report_file groute_setup.r
 write_stage groute
 
 # DETAILED ROUTE
-detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer [lindex [split $routing_layers -] 0] \
-  -top_routing_layer [lindex [split $routing_layers -] 1]
+# A route that does not close stops at the level's time limit with its violations left, which the final
+# stage counts.
+set route_options [list -output_drc [report_file route_drc.rpt] -bottom_routing_layer [lindex [split $routing_layers -] 0] \
+  -top_routing_layer [lindex [split $routing_layers -] 1]]
+if {$droute_time_limit > 0} {
+  lappend route_options -droute_time_limit $droute_time_limit
+}
+detailed_route {*}$route_options
 write_stage route

@@ -48,8 +48,10 @@ proc trunk_before_tree {} {
   }
   set partition_top [tcl::mathfunc::max {*}[lmap inst $::partitions {um [[$inst getBBox] yMax]}]]
   set channel_x [expr {([um [[[lindex $::partitions 1] getBBox] xMax]] + [um [[[lindex $::partitions 2] getBBox] xMin]]) / 2}]
+  # The root stands above the link slice and request queue regions, which close the band's lower part to other
+  # cells: placed inside it, the root cells were legalized far away, behind long wires.
   set ::root_x $channel_x
-  set ::root_y [expr {$partition_top + $::root_height}]
+  set ::root_y [expr {$partition_top + $::port_region_height + $::queue_region_height + $::root_height}]
 
   # ROOT
   set mux [$::block findInst u_clk_ctrl.u_core_mux.u_mux]
@@ -113,7 +115,7 @@ proc trunk_after_tree {} {
   foreach {first second} $::partitions side {left right} {
     lassign [iterm_center [$first findITerm clk_core]] x0 y0
     lassign [iterm_center [$second findITerm clk_core]] x1 y1
-    set net [trunk_buffer clk_trunk_port_$side [expr {($x0 + $x1) / 2}] [expr {($y0 + $::root_y) / 2}] $trunk_net]
+    set net [trunk_buffer clk_trunk_port_$side [expr {($x0 + $x1) / 2}] $::root_y $trunk_net]
     foreach partition [list $first $second] {
       [$partition findITerm clk_core] connect $net
     }

@@ -184,7 +184,7 @@ for {set index 0} {$index < 4} {incr index} {
 # the band to the crossbar's transport registers.
 set queue_bottom $band_top
 set queue_top [expr {min($row_bottom - $halo_y, $queue_bottom + $queue_region_height)}]
-for {set index 0} {$index < 4} {incr index} {
+for {set index 0} {$queue_region_height > 0 && $index < 4} {incr index} {
   set x0 [[[$block findInst u_port$index] getBBox] xMin]
   set region [odb::dbRegion_create $block queue$index]
   $region setRegionType INCLUSIVE

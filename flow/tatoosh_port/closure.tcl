@@ -9,7 +9,9 @@ set gate_span_limit 0                   ;# none: the partition's tree meets its 
 
 # REPAIR
 set setup_margin_cts 15                 ;# ps kept for wires to come
-set hold_margin 2                   ;# ps over the fast corner, for the extraction to come
+set setup_margin_route 10
+set setup_margin_final 5
+set hold_margin 2                       ;# ps over the fast corner, for the extraction to come
 set scan_head_buffers 4                 ;# delay behind each scan input, for the chain head's hold in scan mode
 set scan_head_buffer BUFx2_ASAP7_75t_R
 # The kit's hold buffers fall under the platform's bar on small cells; repair may use them, since one gives
@@ -18,15 +20,14 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1}
-set droute_threads 8
+set droute_time_limit 0                 ;# s: none
+set repair_routed 1
+
+# FILL AND LAYOUT
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
-set setup_margin_route 10
-set setup_margin_final 5
-
-# LAYOUT
 set block_gds {}                        ;# hardened blocks' own layouts
