@@ -146,3 +146,5 @@ Records
 - ``c1_top_clock.rst``: the top's clock tree trials.
 - ``g1_top_route.rst``: the top's first routes and why the partition leaves M6 open.
 - ``t5_top_layout.rst``: the frozen RTL's top, placed in three outlines, its tree and its routing.
+- ``signoff.csv``: the figures of the last recorded whole sign-off run of each
+  level, written by ``signoff run --record`` (``make signoff``).

@@ -1,5 +1,5 @@
-S-P1: the partition's first whole sign-off run
-==============================================
+S-P1 and S-P2: the partition's whole sign-off runs
+==================================================
 
 ``signoff run signoff/tatoosh_port.toml -j 4`` on layout R1 (flow of commit
 ea0d5e3, configuration of that commit with the supply feed points added):
@@ -47,3 +47,26 @@ The drc check ran the deck on 75 of the die's 374 windows and judged none of
 its 40,711 markers, which lie in 13 rules that the kit's own blocks break
 too. The lvs check traced metal and vias to the cells' pins; the kit has no
 LVS deck.
+
+S-P2
+----
+
+``signoff run signoff/tatoosh_port.toml -j 3 --record`` on layout R2 (flow of
+commit 87cc1d8, configuration with the ``[[allow]]`` lists): 138 minutes, of
+which the timing audit of scan mode at SS took 48 on one thread. Every check
+passed but ir, and the two failures of the verdict were rows of
+``signoff/pending`` written before the run for checks that it then passed
+(slack and record), now removed.
+
+.. code-block:: text
+
+   PASS  lock placement size structure design grid lvs macros equiv crossings rtl coverage bench
+   PASS  parasitics electrical corners routing power gatesim drc mutants exceptions clocks constrained sdc
+   OPEN  ir   drop/VDD: 5.0493 % (at most 1), 35.3 mV at u_resolve.u_table.g_bank[3].u_bank.u_macro (205.556, 95.52)
+   synth_cells=72103 die_area_um2=33754 core_area_um2=32957 cell_area_um2=20914 wire_length_um=8.3559e+05
+   power_mw=59.002 period_ns=0.7407 setup_slack_ns=0.030953 hold_slack_ns=0.005879
+
+The static drop did not move with the SRAM grids' new M5-M6 vias: the
+SRAM's current still reaches the grid through one M5 strap column over the
+SRAM, out of its M4 supply stripes (``ir/VDD.current.csv``), and the logic
+around the SRAMs drops under 3 mV. The figures are in ``runs/signoff.csv``.
