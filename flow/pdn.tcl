@@ -31,8 +31,12 @@ foreach connect $core_connects {
 
 # MACRO GRIDS
 foreach grid $macro_grids {
-  lassign $grid cell halo connects
+  lassign $grid cell halo connects straps
   define_pdn_grid -name grid_$cell -voltage_domains CORE -macro -cells $cell -halo $halo
+  foreach {layer strap} $straps {
+    add_pdn_stripe -grid grid_$cell -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+      -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+  }
   foreach connect $connects {
     lassign $connect lower upper cut_pitch
     if {$cut_pitch eq ""} {

@@ -29,9 +29,11 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set core_straps [list M5 $strap_m5 M6 $strap_m6]
 set core_connects {{M1 M2} {M2 M5} {M5 M6}}
-# Macro grids: cell, halo, and the layer pairs joined over its supply pins.
+# Macro grids: cell, halo, the layer pairs joined over its supply pins, and straps of its own. Over a tag SRAM,
+# whose supply pins are M4 stripes across its width, M5 straps at a fine pitch take its current up at many
+# points: with the core's two M5 straps alone, one took all of it and the SRAM read 5% of static drop.
 set macro_grids {
-  {fakeregfile_64x64 1.0 {{M4 M5} {M5 M6}}}
+  {fakeregfile_64x64 1.0 {{M4 M5} {M5 M6}} {M5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}}}
 }
 
 # SCAN
