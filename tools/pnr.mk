@@ -141,6 +141,7 @@ $(eval $(call pnr_level,tatoosh))
 # placement are estimates, for the top's first placements; those of the final layout serve the top's layout
 # (slow and fast) and sign-off (the typical one too).
 $(PORT)/layout/final.gds $(PORT)/layout/final.spef $(PORT)/layout/final.v: $(PORT)/layout/final.def ;
+$(TOP)/layout/final.gds $(TOP)/layout/final.spef $(TOP)/layout/final.v: $(TOP)/layout/final.def ;
 
 # $(1) corner, $(2) stage, $(3) suffix
 define port_view
