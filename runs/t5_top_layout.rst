@@ -65,6 +65,41 @@ and was stopped after three passes. Most of the faults are shorts on M6
 between 200 and 300 um, in the transport band, where the router reported
 more nets than tracks in strips one gcell high along the top's M6 supply
 straps (for example 188 faults between x = 512 and 542 um at y = 213 um).
-Reserving 45% of M6 in global routing brought the count after two passes
-from 869,226 down to 520,679, not enough. The next trial thins the top's M6 straps from a 5.4 um pitch to
-21.6 um, which frees most of M6 in the band.
+Later trials on the 50% outline (flow of commit 98fb936):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed WNS / TNS at SS
+     - detailed routing violations, passes 0, 1, 2
+   * - M6 reserve raised to 45%
+     - as above
+     - 1,847,510, 520,679
+   * - the top's M6 straps at 21.6 um in place of 5.4 um
+     - -47.9 ps / -1.16 ns
+     - 3,317,524, 815,782
+   * - as that, with a placement density of 0.40 in place of 0.55
+     - -65.8 ps / -0.13 ns
+     - 3,352,057, 750,058, 555,677
+   * - as that, M6 reserve 60% (M2 20%, M4 10%)
+     - -65.8 ps / -0.13 ns
+     - 1,433,018, 441,252
+   * - as that, reserves of 25% to 50% on every layer
+     - -65.8 ps / -0.13 ns
+     - 1,417,337, 441,409
+   * - no request-queue regions
+     - -367.9 ps / -106 ns
+     - 1,345,692
+
+Every trial left most of its faults as M6 shorts between 204 and 224 um,
+just above the slice and queue regions, where the router reported more nets
+than tracks in strips one gcell high (for example 215 faults between x = 418
+and 444 um at y = 217 um), although global routing reported free tracks on
+every gcell edge. The router's line-end and cut rules on M6 take more of a
+gcell's tracks than global routing allows for when the wires are short hops
+between dense cells. Without the queue regions the first pass had fewer
+faults, but the queues then stood far from their slices again. The next
+step is to spread the cells above the regions (a lower density there, or
+regions that leave channels), and to weigh moving the crossbar transport
+off the band's lower edge.

@@ -43,7 +43,7 @@ set tap_distance 25
 set grid_pin_layers {M7}
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m6 {width 0.288 spacing 0.096 pitch 21.6 offset 0.513}   ;# sparse, for the horizontal wires over the band
 set strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
 set core_straps [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7]
 # Vias between M6 and M7 need a wider cut pitch than pdngen's default to meet the via spacing rule.
@@ -70,7 +70,7 @@ set scan_en_buffer BUFx4_ASAP7_75t_R
 
 # PLACEMENT
 set density_margin 0.05                  ;# over the least density that the cells need
-set density_least 0.55
+set density_least 0.40                    ;# spreads the logic above the slice and queue regions
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* *_ASAP7_75t_SL}
 set setup_margin 0
 set long_net_length 150.0                ;# um of bounding box after the first placement
