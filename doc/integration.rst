@@ -59,8 +59,9 @@ over Tatoosh-UCR must leave M7 and below to it.
 Supply grid
 -----------
 
-The top's grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch and
-M7 straps of 0.544 um at a 21.6 um pitch. The chip's grid is assumed to run
+The top's grid has M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps
+at a 21.6 um pitch (sparse, to leave M6 to the horizontal wires) and M7
+straps of 0.544 um at a 21.6 um pitch. The chip's grid is assumed to run
 horizontal M8 straps at a 43.2 um pitch, VDD from 10.8 um above the die's
 lower edge and VSS half a pitch above it. The top's sign-off feeds each
 supply where those M8 straps cross its M7 straps of the same supply.
