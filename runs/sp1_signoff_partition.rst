@@ -70,3 +70,19 @@ The static drop did not move with the SRAM grids' new M5-M6 vias: the
 SRAM's current still reaches the grid through one M5 strap column over the
 SRAM, out of its M4 supply stripes (``ir/VDD.current.csv``), and the logic
 around the SRAMs drops under 3 mV. The figures are in ``runs/signoff.csv``.
+
+R3: the SRAM grids' own straps
+------------------------------
+
+Layout R3 (commit 440e363) gives each tag SRAM's grid M5 straps of its own at
+a 1.08 um pitch. It routes without a violation, at +41.2 ps of setup (SS)
+and +2.8 ps of hold (FF). ``signoff run --only power,ir`` on it (48 minutes)
+read:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed     power_mw=58.558
+   OPEN  ir           drop/VDD: 2.6071 % (at most 1), 18.2 mV at u_resolve.u_table.g_bank[2].u_bank.u_macro
+                      drop/VSS: 2.929 % (at most 1), 20.5 mV at u_resolve.u_table.g_bank[2].u_bank.u_macro
+
+The drop halved and still misses. R3 has had no whole sign-off run.
