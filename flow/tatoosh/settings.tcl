@@ -48,9 +48,13 @@ set strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
 set core_straps [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7]
 # Vias between M6 and M7 need a wider cut pitch than pdngen's default to meet the via spacing rule.
 set core_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 {0.08 0.08}}}
+# Each partition has M7 straps of its own grid, at the same places in all four copies: the core's pitch from the
+# partition's edge, and one pair over its right column of tag SRAMs (at 201.4 to 209.7 um), which the core's
+# pitch passes by. Fed from the nearest core strap 6 um away, those SRAMs read 2.6% of static drop (run R3).
 set macro_grids {
   {fakeram_256x128 1.0 {{M4 M5}}}
-  {tatoosh_port 0.0 {{M6 M7 {0.08 0.08}}}}
+  {tatoosh_port 0.0 {{M6 M7 {0.08 0.08}}} {M7 {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
+    M7 {width 0.544 spacing 0.256 pitch 100.0 offset 205.156}}}
 }
 
 # SCAN
@@ -73,6 +77,9 @@ set density_margin 0.05                  ;# over the least density that the cell
 set density_least 0.40                    ;# spreads the logic above the slice and queue regions
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* *_ASAP7_75t_SL}
 set setup_margin 0
-set long_net_length 150.0                ;# um of bounding box after the first placement
+# No layer range for long nets: held to M5-M7, the 6,674 nets over 150 um had only M6 for their horizontal runs,
+# and detailed routing left 440,000 to 650,000 faults, mostly M6 shorts above the queue regions; with M4 too it
+# closed after 22 minutes, and with no range at all after one, at about the same placed slack (trials of T6).
+set long_net_length 0
 set long_net_layers M5-M7
 set feedthrough_ports {^tl[0-3]_}
