@@ -85,14 +85,28 @@ proc trunk_before_tree {} {
   }
 
   # The divider's registers and gates stay off the tree as well and are clocked from the root, so that the
-  # divider's enable reaches its gates within the cycle. The strobe registers stay on the tree, where the strobe
-  # input and the partitions' strobe are timed; the last one stands at the root, a short wire from the divider.
+  # divider's enable reaches its gates within the cycle. The first two strobe registers stay on the tree, where
+  # the strobe input and the partitions' strobe are timed. The last one, which feeds only the divider, stands
+  # between the two: clocked at a leaf, its strobe reached the divider's gates about 650 ps after the root edge
+  # and missed setup by 720 ps (run T5); clocked at the root, its own input from the second register, a leaf,
+  # missed by 694 ps. It hangs on the partitions' trunk instead, whose pins the clock reaches about halfway
+  # from the root to the leaves, so that each of its two hops loses only about half of that skew.
   set ::root_sinks {}
+  set ::trunk_sinks {}
   foreach iterm [$::root_net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {![string match u_clk_ctrl.u_div.* [[$iterm getInst] getName]]} continue
-    lappend ::root_sinks $iterm
+    set name [[$iterm getInst] getName]
+    if {[string match u_clk_ctrl.u_div.* $name]} {
+      lappend ::root_sinks $iterm
+    } elseif {[string match u_clk_ctrl.u_strobe_match.* $name]} {
+      lappend ::trunk_sinks $iterm
+    } else {
+      continue
+    }
     $iterm disconnect
+  }
+  if {![llength $::trunk_sinks]} {
+    error "no clock pin of u_clk_ctrl.u_strobe_match on the root net"
   }
 
   # Placement repair may have sized the root muxes down; they get the strong low-threshold cell and keep it.
@@ -119,9 +133,14 @@ proc trunk_after_tree {} {
     foreach partition [list $first $second] {
       [$partition findITerm clk_core] connect $net
     }
+    if {$side eq "left"} {
+      foreach iterm $::trunk_sinks {
+        $iterm connect $net
+      }
+    }
   }
-  puts [format "clock trunk: root %.1f %.1f, %d trunk buffers, %d root cell clock pins" $::root_x $::root_y \
-    [llength $::trunk_cells] [llength $::root_sinks]]
+  puts [format "clock trunk: root %.1f %.1f, %d trunk buffers, %d root cell clock pins, %d on the partition trunk" \
+    $::root_x $::root_y [llength $::trunk_cells] [llength $::root_sinks] [llength $::trunk_sinks]]
 }
 
 # CLOCK BALANCE

@@ -30,8 +30,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # ROUTING
 set layer_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
-set droute_time_limit 1500              ;# s: the top's route does not close yet
-set repair_routed 0                     ;# until the top's route closes
+set droute_time_limit 3600              ;# s: a guard; the route closes in minutes
+set repair_routed 1
 
 # FILL AND LAYOUT
 set fill_cells {}
