@@ -160,7 +160,7 @@ IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram_256x128.lef)
 PNR_IMAGE := python3 flow/image.py $(foreach lef,$(IMAGE_LEFS),--lef $(lef))
 
-pnr-images: doc/tatoosh_port_placed.png doc/tatoosh_port_routed.png doc/tatoosh_placed.png
+pnr-images: doc/tatoosh_port_placed.png doc/tatoosh_port_routed.png doc/tatoosh_placed.png doc/tatoosh_routed.png
 
 doc/tatoosh_port_placed.png: $(PORT)/place.odb flow/image.py
 	$(PNR_IMAGE) --def $(PORT)/place.def --width 900 --out $@
@@ -170,6 +170,9 @@ doc/tatoosh_port_routed.png: $(PORT)/layout/final.def flow/image.py
 
 doc/tatoosh_placed.png: $(TOP)/place.odb $(PORT)/abstract/tatoosh_port.lef flow/image.py
 	$(PNR_IMAGE) --lef $(PORT)/abstract/tatoosh_port.lef --def $(TOP)/place.def --width 1200 --out $@
+
+doc/tatoosh_routed.png: $(TOP)/layout/final.def $(PORT)/abstract/tatoosh_port.lef flow/image.py
+	$(PNR_IMAGE) --lef $(PORT)/abstract/tatoosh_port.lef --def $(TOP)/layout/final.def --width 1200 --out $@
 
 # FLOORPLAN AND SCAN CHECKS
 PNR_CHECK = $(PNR_VIEWER) scripts/check_floorplan.tcl
