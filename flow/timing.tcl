@@ -53,6 +53,7 @@ check_setup -verbose -unconstrained_endpoints
 set listing [sta::redirect_string_end]
 set unconstrained {}
 set excepted 0
+set unloaded 0
 foreach line [lrange [split [string trim $listing] "\n"] 1 end] {
   set name [string trim $line]
   set pattern [string map {[ \\[ ] \\]} $name]
@@ -69,6 +70,11 @@ foreach line [lrange [split [string trim $listing] "\n"] 1 end] {
   }
   if {$name in $false_to || ([llength $starts] && ![llength $timed_starts])} {
     incr excepted
+  } elseif {$endpoint ne "" && [string first / $name] < 0 && [get_property $endpoint direction] eq "input"
+            && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $endpoint]]]} {
+    # An input port that drives nothing (a reserved bit the logic ignores) ends no path; the timer lists such
+    # ports on the extracted layout only.
+    incr unloaded
   } else {
     lappend unconstrained $name
   }
@@ -79,4 +85,5 @@ foreach name [lrange $unconstrained 0 19] {
   puts $out "  $name"
 }
 puts $out "endpoints untimed by false paths $excepted"
+puts $out "input ports that drive nothing $unloaded"
 close $out
