@@ -67,9 +67,12 @@ lower edge and VSS half a pitch above it. The top's sign-off feeds each
 supply where those M8 straps cross its M7 straps of the same supply.
 
 Each partition is fed on its M6 straps where the top's M7 straps of the same
-supply cross them. The sign-off configuration of the partition uses the
-crossings at ``u_port0``'s place; the other copies stand at other offsets to
-the M7 pitch and see the same count of feed points.
+supply cross them. Over each partition copy the top's M7 straps belong to a
+grid of that copy: the same 21.6 um pitch counted from the partition's left
+edge (4.0 um for VSS, 4.8 um for VDD), and one more pair over its right-hand
+tag SRAMs (205.156 and 205.956 um), so all four copies are fed at the same
+points. The sign-off configuration of the partition takes those crossings at
+``u_port0``'s place.
 
 The static drop limit is shared between the levels, since their drops add:
 1% in the partition and 2% in the top.

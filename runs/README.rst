@@ -131,6 +131,15 @@ both SRAMs have a typical view only.
      - none at global routing
      - 653,787 after three passes
      - see record
+   * - T6
+     - top
+     - GDS
+     - -274.6
+     - -2,356
+     - -29.2
+     - none
+     - 0
+     - 219,767 (with banks)
 
 Records
 -------
@@ -146,5 +155,6 @@ Records
 - ``c1_top_clock.rst``: the top's clock tree trials.
 - ``g1_top_route.rst``: the top's first routes and why the partition leaves M6 open.
 - ``t5_top_layout.rst``: the frozen RTL's top, placed in three outlines, its tree and its routing.
+- ``t6_top_routed.rst``: the top routed to GDS, the trials that closed its routing, and the partitions' M7 grid.
 - ``signoff.csv``: the figures of the last recorded whole sign-off run of each
   level, written by ``signoff run --record`` (``make signoff``).
