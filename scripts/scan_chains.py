@@ -178,7 +178,8 @@ class Level:
     def scan_source(self, net):
         inversions = 0
         latches = []
-        for _ in range(64):
+        # The bound only stops a loop: behind a scan input the routed top has over 64 hold buffers in a row.
+        for _ in range(4096):
             driver, net = self.driver_of(net)
             if driver is None:
                 return ("undriven", net, None), inversions, latches
