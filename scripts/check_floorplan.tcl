@@ -348,7 +348,8 @@ check channels {
 }
 
 # TRANSPORT BAND
-# Each placement group's cells stand inside its region, and the top holds one region above each partition.
+# Each placement group's cells stand inside its region, and the top holds one slice region and one request queue
+# region above each partition.
 check transport_regions {
   set wrong {}
   set regions 0
@@ -377,14 +378,17 @@ check transport_regions {
       lappend wrong "$outside cells of [$region getName] stand outside it"
     }
   }
-  if {$level eq "tatoosh" && $regions != 4} {
-    lappend wrong "$regions transport band regions, wants 4"
+  # One link slice region and, with queue regions set, one request queue region above each partition.
+  set wanted [expr {[info exists queue_region_height] && $queue_region_height > 0 ? 8 : 4}]
+  if {$level eq "tatoosh" && $regions != $wanted} {
+    lappend wrong "$regions transport band regions, wants $wanted"
   }
   join [lrange $wrong 0 4] "; "
 }
 
 # ROUTING LAYERS
-# The flow's top layer is the sign-off limits' one, and no pin lies above it.
+# The flow's top layer, the higher of its signal routing and its supply straps, is the sign-off limits' one, and
+# no pin lies above it. The partition keeps its signals to M5 and its M6 to the supply straps.
 check routing_layers {
   set limits [open signoff/$level.limits.toml]
   set text [read $limits]
@@ -392,10 +396,16 @@ check routing_layers {
   if {![regexp {top_layer\s*=\s*"(M[0-9])"} $text -> limit_layer]} {
     error "no top_layer in the limits"
   }
-  set top_layer [lindex [split $routing_layers -] 1]
+  set signal_layer [lindex [split $routing_layers -] 1]
+  set top_layer $signal_layer
+  foreach {layer strap} $core_straps {
+    if {[[[$db getTech] findLayer $layer] getRoutingLevel] > [[[$db getTech] findLayer $top_layer] getRoutingLevel]} {
+      set top_layer $layer
+    }
+  }
   set wrong {}
   if {$top_layer ne $limit_layer} {
-    lappend wrong "flow routes to $top_layer, limits say $limit_layer"
+    lappend wrong "flow routes to $top_layer (signals to $signal_layer), limits say $limit_layer"
   }
   set top_level [[[$db getTech] findLayer $top_layer] getRoutingLevel]
   foreach bterm [$block getBTerms] {
