@@ -36,7 +36,7 @@ eq_list = [$(subst $(eq_space),$(eq_comma)$(eq_space),$(strip $(1)))]
 
 .PHONY: equiv equiv-synth equiv-bad eq-force
 
-equiv: equiv-layout-tatoosh_port equiv-layout-tatoosh
+equiv: equiv-layout-tatoosh_port equiv-chain-tatoosh
 
 equiv-synth: equiv-synth-tatoosh_port equiv-synth-tatoosh
 
@@ -109,6 +109,62 @@ $(foreach level,$(LEVELS),$(eval $(call eq_level,$(level))))
 equiv-layout-tatoosh: equiv-layout-tatoosh_port
 equiv-synth-tatoosh: equiv-synth-tatoosh_port
 
+# THE TOP'S LAYOUT IN TWO STEPS
+# Against the RTL with free registers, the top's routed netlist was left undecided within 900 s (and within 1,800
+# s with its clock gates read as enables): its 473 copies of clock gates, which the clock tree step adds, leave the
+# search no relation between the registers. Its proof is a chain: the synthesized netlist equal to the RTL (as
+# above), and the routed netlist equal to the synthesized one register by register, where the copies of a clock
+# gate count as the gate. Both steps must pass.
+# $(1) level, $(2) candidate kind
+define eq_pair_job
+input_paths:
+  - ['synth/netlist.v', 'ref/ref.v.boxes']
+  - ['$(2)/netlist.v', 'ref/ref.v.boxes']
+verilog_design1_top: $(1)
+verilog_design2_top: $(1)
+liberty_files: $(call eq_list,$(patsubst %,'%',$(EQ_LIBS)))
+registers: paired
+cloned_gates: allow
+clock: $(call eq_list,$(EQ_CLOCKS_$(1)))
+constants: {scan_en: 0, scan_mode: 0}
+control_rule: off
+report_json: pair_$(2).json
+log_file: pair_$(2).log
+threads: $(EQ_THREADS)
+budget_wall_s: $(EQ_WALL_S)
+budget_rss_gb: $(EQ_RSS_GB)
+endef
+
+.PHONY: equiv-pair-tatoosh equiv-chain-tatoosh equiv-pair-bad
+
+# $(1) target, $(2) candidate kind, $(3) exit code that passes, $(4) more prerequisites
+define eq_pair
+$(1): export EQ_JOB = $$(call eq_pair_job,tatoosh,$(2))
+$(1): $(EQ_DIR)/tatoosh/ref/ref.v $(EQ_DIR)/tatoosh/synth/netlist.v $(EQ_DIR)/tatoosh/$(2)/netlist.v $(4)
+	@cd $(EQ_REAL)/tatoosh && printf '%s\n' "$$$$EQ_JOB" > pair_$(2).yaml && rm -f pair_$(2).json pair_$(2).log && \
+	  { $(EQ_TIME) -o pair_$(2).time $(EQ) --config pair_$(2).yaml > pair_$(2).out 2>&1; status=$$$$?; }; \
+	  echo "tatoosh $(2) against synthesis: exit $$$$status, $$$$(tail -1 pair_$(2).time)"; \
+	  grep -m 1 'Verdict' pair_$(2).out || tail -5 pair_$(2).out; \
+	  test $$$$status -eq $(3)
+endef
+
+$(eval $(call eq_pair,equiv-pair-tatoosh,layout,0))
+
+# One XOR2 of the top's routed netlist becomes an XNOR2, and the register-by-register step must not pass it. It
+# ends undecided (exit 2: "a register's pin rests on a register that has no partner, such as a cloned clock
+# gate"), not as a difference (exit 1), and so did a changed AND2; only exit 0 passes, so the step fails on it.
+$(EQ_DIR)/tatoosh/bad/netlist.v: $(EQ_DIR)/tatoosh/layout/netlist.v scripts/mutate_gate.py
+	python3 scripts/mutate_gate.py --cell XOR2x2 --to XNOR2x2 $< $@
+
+$(eval $(call eq_pair,equiv-pair-bad-run,bad,2))
+
+equiv-pair-bad: equiv-pair-bad-run
+	@grep -q -E 'Verdict: (INCONCLUSIVE|NOT-EQUIVALENT)' $(EQ_REAL)/tatoosh/pair_bad.out
+	@echo "equiv-pair-bad: the changed gate was not passed, as it must not be"
+
+equiv-chain-tatoosh: equiv-synth-tatoosh equiv-pair-tatoosh
+	@echo "tatoosh: the routed netlist equals the synthesized one, which equals the RTL"
+
 # BAD CASE
 # One AND2 of the partition's netlist becomes an OR2, and the check must find it.
 $(EQ_DIR)/tatoosh_port/bad/netlist.v: $(EQ_DIR)/tatoosh_port/layout/netlist.v scripts/mutate_gate.py
@@ -116,6 +172,6 @@ $(EQ_DIR)/tatoosh_port/bad/netlist.v: $(EQ_DIR)/tatoosh_port/layout/netlist.v sc
 
 $(eval $(call eq_check,equiv-bad-run,tatoosh_port,bad,1))
 
-equiv-bad: equiv-bad-run
+equiv-bad: equiv-bad-run equiv-pair-bad
 	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_REAL)/tatoosh_port/bad.out
 	@echo "equiv-bad: the changed gate was found, as it must be"
