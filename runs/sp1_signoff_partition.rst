@@ -86,3 +86,46 @@ read:
                       drop/VSS: 2.929 % (at most 1), 20.5 mV at u_resolve.u_table.g_bank[2].u_bank.u_macro
 
 The drop halved and still misses. R3 has had no whole sign-off run.
+
+S-P3: layout R3 with the top's feed points
+------------------------------------------
+
+``signoff run signoff/tatoosh_port.toml -j 4 --record`` on layout R3, rebuilt
+from a clean checkout of commit 1e00841 (the flow's result was the same as
+before, +41.23 ps of setup at SS and +2.83 ps of hold at FF), with the feed
+points that the top's grid gives (commit 4d79119): 58 minutes. Every check
+passed. The verdict was FAIL for one reason only: the pending row
+``tatoosh_port:slack``, written for the placed hold before the tree, had
+nothing left to hold, and sign-off asks for such a row to go. The placed
+stage's rows now stand under ``LEVEL:place_slack``, which the project's own
+slack check reads and sign-off leaves alone.
+
+.. code-block:: text
+
+   PASS  lock size placement structure grid design lvs crossings equiv macros parasitics electrical coverage
+   PASS  corners rtl bench routing power exceptions constrained clocks sdc gatesim ir drc mutants
+   FAIL  slack   fail pending/*: nothing fails under the pending row tatoosh_port:slack: remove the row
+   synth_cells=72103 die_area_um2=33754 core_area_um2=32957 cell_area_um2=20812 wire_length_um=8.3149e+05
+   power_mw=58.558 period_ns=0.7407 setup_slack_ns=0.038551 hold_slack_ns=0.000678
+
+Slack by mode and corner (ns), and the other figures that the report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - func
+     - 0.0386 / 0.1613 / 0.2135
+     - 0.0182 / 0.0105 / 0.0007
+   * - scan
+     - 7.238 / 7.395 / 7.482
+     - 0.0182 / 0.0109 / 0.0011
+
+Static IR drop 0.94% (6.6 mV, limit 1%); clock latency 0.321 ns (clk_ring at
+SS), skew 28.2 ps, clock slew 26.0 ps; mutants 2 of 2 items (survivors listed
+in the report: a clock gate's clock inverted, a status counter's saturation
+bit, the strobe register's scan clear and a request header gate's start of
+packet). The drc check ran the deck on 75 of 374 windows and did not judge
+33,363 markers in 11 rules that the kit's own blocks break too.

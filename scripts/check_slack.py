@@ -10,7 +10,9 @@ CORNERS = (("slow", "max", "setup"), ("fast", "min", "hold"))
 
 
 def pending_levels(path, item):
-    """Level patterns that the pending list holds a row of this item for."""
+    """Level patterns that the pending list holds a row of this item for: LEVEL:ITEM for a check that sign-off
+    makes too, LEVEL_ITEM for one that only the project makes, since sign-off refuses a row LEVEL:ITEM whose item
+    is none of its checks."""
     levels = []
     if not path.exists():
         return levels
@@ -21,6 +23,8 @@ def pending_levels(path, item):
         key = fields[0].split(":")
         if len(key) >= 2 and key[1] == item:
             levels.append(key[0])
+        elif len(key) == 1 and key[0].endswith("_" + item):
+            levels.append(key[0][:-len(item) - 1])
     return levels
 
 
@@ -59,7 +63,10 @@ def main():
     parser.add_argument("--pending", default="signoff/pending", type=Path)
     args = parser.parse_args()
 
-    pending = pending_levels(args.pending, "slack")
+    # The final layout's misses stand under LEVEL:slack, the row that sign-off's own slack check reads; those of an
+    # earlier stage under LEVEL_STAGE_slack, which sign-off leaves alone.
+    item = "slack" if args.stage == "final" else f"{args.stage}_slack"
+    pending = pending_levels(args.pending, item)
     pending_routing = pending_levels(args.pending, "routing")
     failed = 0
     passed = 0
@@ -100,10 +107,10 @@ def main():
                 print(f"FAIL {label}: {int(figures['unconstrained'])} unconstrained endpoints; {summary}")
                 failed += 1
             elif figures["wns"] < 0 and not waived:
-                print(f"FAIL {label}: {summary}; {args.pending} has no {level}:slack row")
+                print(f"FAIL {label}: {summary}; {args.pending} has no {level}{':' if item == 'slack' else '_'}{item} row")
                 failed += 1
             elif figures["wns"] < 0:
-                print(f"OPEN {label}: {summary}; pending as {level}:slack")
+                print(f"OPEN {label}: {summary}; pending as {level}{':' if item == 'slack' else '_'}{item}")
                 passed += 1
             else:
                 print(f"PASS {label}: {summary}")
