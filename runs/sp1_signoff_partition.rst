@@ -129,3 +129,21 @@ in the report: a clock gate's clock inverted, a status counter's saturation
 bit, the strobe register's scan clear and a request header gate's start of
 packet). The drc check ran the deck on 75 of 374 windows and did not judge
 33,363 markers in 11 rules that the kit's own blocks break too.
+
+S-P4: SIGNOFF PASS
+------------------
+
+``signoff run signoff/tatoosh_port.toml -j 4 --record`` on the same layout R3
+with the pending list of commit 63b2bd4 (no slack row for the partition): 62
+minutes. The verdict is ``SIGNOFF PASS tatoosh_port: 27 passed; not
+applicable: frozen, antenna, rebuilt, levels, goals, faults, record``. Its
+figures are those of S-P3 (setup +38.6 ps at SS, hold +0.7 ps at FF in
+func; scan +7.238 ns / +1.1 ps; static drop 0.94%), and they stand in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock placement size structure grid design lvs equiv crossings macros bench parasitics electrical
+   PASS  corners slack coverage rtl routing power exceptions clocks constrained sdc ir gatesim drc mutants
+   N/A   rebuilt frozen antenna levels goals faults record
+   SIGNOFF PASS tatoosh_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
