@@ -30,6 +30,20 @@ if {$long_net_length > 0} {
 
 run_hook place_start
 
+# CLOCK ROOT
+# A level with a designed clock trunk has its root cells placed where the tree will need them, before the
+# placement that the rest follows.
+if {[file exists flow/$::env(LEVEL)/clock_trunk.tcl]} {
+  source flow/$::env(LEVEL)/closure.tcl
+  source flow/$::env(LEVEL)/clock_trunk.tcl
+  place_root_cells
+  detailed_placement
+  foreach cell $root_cells {
+    $cell setPlacementStatus FIRM
+  }
+  puts [format "clock root: %d cells at %.1f %.1f" [llength $root_cells] $root_x $root_y]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_initial_place -density [placement_density $density_margin $density_least]
 estimate_parasitics -placement

@@ -19,6 +19,7 @@ proc iterm_center {iterm} {
 
 proc place_at {inst x y} {
   set master [$inst getMaster]
+  $inst setPlacementStatus PLACED
   $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2}]] [dbu [expr {$y - [um [$master getHeight]] / 2}]]
   $inst setPlacementStatus PLACED
 }
@@ -38,27 +39,27 @@ proc trunk_buffer {name x y input} {
   return $output
 }
 
-# Before the tree: root cells in place, the pin buffer, and the partition pins off the root net.
-proc trunk_before_tree {} {
-  set ::trunk_cells {}
+# The root: above the middle of the channel between u_port1 and u_port2, over the link slice and request queue
+# regions, which close the band's lower part to other cells (placed inside it, the root cells were legalized far
+# away, behind long wires).
+proc root_location {} {
   set ::partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [lmap inst [$::block getInsts] {if {[[$inst getMaster] getName] ne "tatoosh_port"} continue; set inst}]]
   if {[llength $::partitions] != 4} {
     error "expected four partitions, found [llength $::partitions]"
   }
-  set partition_top [tcl::mathfunc::max {*}[lmap inst $::partitions {um [[$inst getBBox] yMax]}]]
+  set ::partition_top [tcl::mathfunc::max {*}[lmap inst $::partitions {um [[$inst getBBox] yMax]}]]
   set channel_x [expr {([um [[[lindex $::partitions 1] getBBox] xMax]] + [um [[[lindex $::partitions 2] getBBox] xMin]]) / 2}]
-  # The root stands above the link slice and request queue regions, which close the band's lower part to other
-  # cells: placed inside it, the root cells were legalized far away, behind long wires.
   set ::root_x $channel_x
-  set ::root_y [expr {$partition_top + $::port_region_height + $::queue_region_height + $::root_height}]
+  set ::root_y [expr {$::partition_top + $::port_region_height + $::queue_region_height + $::root_height}]
+}
 
-  # ROOT
-  set mux [$::block findInst u_clk_ctrl.u_core_mux.u_mux]
-  if {$mux eq "NULL"} {
-    error "no root mux u_clk_ctrl.u_core_mux.u_mux"
-  }
-  set ::root_net [[$mux findITerm Y] getNet]
+# The root muxes, the divider and the strobe registers stand at the root from the first placement on, so that
+# placement and its repairs see their wires as they will be. Placed freely and moved there only with the tree,
+# they left the repair buffers of their old wires behind: a chain of 16 buffers from the last strobe register
+# to the divider's gate (run T6).
+proc place_root_cells {} {
+  root_location
   set ::root_cells {}
   foreach inst [$::block getInsts] {
     if {[string match u_clk_ctrl.* [$inst getName]]} {
@@ -66,6 +67,23 @@ proc trunk_before_tree {} {
       place_at $inst $::root_x [expr {$::root_y + $::root_cell_offset}]
     }
   }
+  if {![llength $::root_cells]} {
+    error "no cell of u_clk_ctrl"
+  }
+}
+
+# Before the tree: root cells in place, the pin buffer, and the partition pins off the root net.
+proc trunk_before_tree {} {
+  set ::trunk_cells {}
+  place_root_cells
+  set partition_top $::partition_top
+
+  # ROOT
+  set mux [$::block findInst u_clk_ctrl.u_core_mux.u_mux]
+  if {$mux eq "NULL"} {
+    error "no root mux u_clk_ctrl.u_core_mux.u_mux"
+  }
+  set ::root_net [[$mux findITerm Y] getNet]
 
   # CHANNEL HEAD BUFFER
   set port [$::block findBTerm clk_core]
@@ -84,21 +102,21 @@ proc trunk_before_tree {} {
     [$partition findITerm clk_core] disconnect
   }
 
-  # The divider's registers and gates stay off the tree as well and are clocked from the root, so that the
-  # divider's enable reaches its gates within the cycle. The first two strobe registers stay on the tree, where
-  # the strobe input and the partitions' strobe are timed. The last one, which feeds only the divider, stands
-  # between the two: clocked at a leaf, its strobe reached the divider's gates about 650 ps after the root edge
-  # and missed setup by 720 ps (run T5); clocked at the root, its own input from the second register, a leaf,
-  # missed by 694 ps. It hangs on the partitions' trunk instead, whose pins the clock reaches about halfway
-  # from the root to the leaves, so that each of its two hops loses only about half of that skew.
+  # The divider's registers and gates stay off the tree and are clocked from the root, so that the divider's
+  # enable reaches its gates within the cycle; so is the last strobe register, which feeds only the divider. The
+  # first strobe register stays on the tree, where the strobe input is timed. The second, which feeds the
+  # partitions and the last, hangs on the partitions' trunk, which the clock reaches about halfway from the
+  # root to the leaves: each hop from a later clock to an earlier one loses only a part of the root-to-leaf
+  # skew, and the partitions' own strobe registers, at their leaves, are clocked after it. With the last
+  # register on that trunk, its hop into the divider missed setup by 275 ps (run T6).
   set ::root_sinks {}
   set ::trunk_sinks {}
   foreach iterm [$::root_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set name [[$iterm getInst] getName]
-    if {[string match u_clk_ctrl.u_div.* $name]} {
+    if {[string match u_clk_ctrl.u_div.* $name] || [string match u_clk_ctrl.u_strobe_match.* $name]} {
       lappend ::root_sinks $iterm
-    } elseif {[string match u_clk_ctrl.u_strobe_match.* $name]} {
+    } elseif {[string match u_clk_ctrl.u_strobe_part.* $name]} {
       lappend ::trunk_sinks $iterm
     } else {
       continue
@@ -106,7 +124,7 @@ proc trunk_before_tree {} {
     $iterm disconnect
   }
   if {![llength $::trunk_sinks]} {
-    error "no clock pin of u_clk_ctrl.u_strobe_match on the root net"
+    error "no clock pin of u_clk_ctrl.u_strobe_part on the root net"
   }
 
   # Placement repair may have sized the root muxes down; they get the strong low-threshold cell and keep it.
@@ -148,11 +166,11 @@ proc trunk_after_tree {} {
 # smaller than clk_core's, so the three trees end apart. Buffers in front of the earlier-ending trees' roots take
 # up the difference of the mean late arrivals at the registers, one buffer delay at a time: clk_core's are in
 # front of its tree and of the partition trunk together, each divided clock's behind its root mux.
-proc mean_register_arrival {clock} {
+proc mean_register_arrival {clock {property arrival_max_rise}} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin $property]
     if {$arrival eq "" || $arrival eq "INF"} continue
     set sum [expr {$sum + $arrival}]
     incr count
@@ -186,10 +204,11 @@ proc balance_clocks {} {
     set target [expr {max($target, [dict get $means $clock] - $offset)}]
   }
 
-  # clk_core: every load of the root net but the divider's local buffer.
+  # clk_core: every load of the root net but the divider's local buffer and the partitions' trunk, which is
+  # balanced on its own below.
   set core_pins {}
   foreach iterm [$::root_net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_trunk_local"} continue
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in {clk_trunk_local clk_trunk_root}} continue
     lappend core_pins [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
   }
   set count [expr {max(0, int(round(($target - [dict get $means clk_core]) / $::balance_buffer_delay)))}]
@@ -208,8 +227,24 @@ proc balance_clocks {} {
     puts [format "clock balance: %s mean %.1f ps, target %.1f ps, %d buffers" $clock [dict get $means $clock] $target $count]
   }
 
+  # The partitions: the trunk takes a fixed number of buffers at its root. The transaction-layer ports pass
+  # straight through the top at the top's mean arrival, so the partitions' pins have a window at FF: no later
+  # than the top's mean less the hold that the partition's view asks at its inputs (159 ps), no earlier than
+  # the mean less its least clock-to-output (237 ps); at SS the partitions' outputs to the top's registers
+  # bound them from above as well. The trunk's wires shrink less than the tree's cells from SS to FF, and the
+  # placement estimate reads the trunk 58 ps later at FF than extraction does, so the count comes from the
+  # routed layouts: none missed the outputs' hold by 52 ps (run T7), six and seven counted on the estimates
+  # missed setup at SS and the inputs' hold at FF (runs T9, T11).
+  insert_delay [get_pins clk_trunk_root/A] $::trunk_balance_buffers clk_balance_trunk
+  puts [format "clock balance: %d trunk buffers" $::trunk_balance_buffers]
+
   estimate_parasitics -placement
   foreach clock {clk_core clk_fab clk_ring} {
     puts [format "mean register clock arrival after balance: %s %.1f ps" $clock [mean_register_arrival $clock]]
   }
+  set pin_sum 0.0
+  foreach partition $::partitions {
+    set pin_sum [expr {$pin_sum + [get_property [get_pins [$partition getName]/clk_core] arrival_max_rise]}]
+  }
+  puts [format "partition clock pins after balance: %.1f ps" [expr {$pin_sum / [llength $::partitions]}]]
 }

@@ -16,6 +16,9 @@ set root_mux_cell AO22x2_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_buffer_delay 22.0           ;# ps at SS with its own load, for the count of balance buffers
 set balance_offsets {clk_fab 25.0}      ;# ps that clk_fab ends after clk_core, for the hold of the gearbox crossings
+# Buffers between the root and the partitions' trunk: with none the outputs' hold at FF missed by 52 ps (run
+# T7), with four the inputs' hold missed by 73 ps (run T12), so four moved the pins by about 125 ps at FF.
+set trunk_balance_buffers 2
 
 # REPAIR
 set setup_margin_cts 15                 ;# ps kept for wires to come
