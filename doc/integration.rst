@@ -104,20 +104,29 @@ constraints state.
      - R1, routed
    * - ``clk_core``
      - top pin
-     - partition pins
-     - about 390 ps
-     - not measured
-     - T5, tree on estimated wires
-   * - ``clk_core``
+     - registers and SRAMs of the top and of the partition copies
+     - 175 to 788 ps (partition copies 643 to 755 ps)
+     - 100 to 494 ps (partition copies 397 to 479 ps)
+     - T13, routed
+   * - ``clk_fab``
      - top pin
-     - top registers, mean
-     - about 745 ps
-     - not measured
-     - T5, tree on estimated wires
+     - registers
+     - 741 to 806 ps
+     - 450 to 490 ps
+     - T13, routed
+   * - ``clk_ring``
+     - top pin
+     - registers of the top and of the partition copies
+     - 682 to 831 ps
+     - 421 to 491 ps
+     - T13, routed
 
-The top's figures include the 5% late derate and rest on estimated wires;
-the top has no routed layout yet. They exceed the 640 ps that the
-specification allows for ``clk_core``, which is open.
+The routed figures are from ``make clock-check`` on layout T13
+(``runs/t13_own_checks.rst``), with the 5% derates, flat across the
+hierarchy. The earliest ``clk_core`` sinks are the divider's and the strobe
+registers at the root. At SS they exceed the 640 ps that the specification
+allows for ``clk_core`` and the 760 ps for the divided clocks, which is
+open: the top's tree is 14 to 18 cells deep.
 
 Port timing
 -----------
