@@ -140,6 +140,42 @@ both SRAMs have a typical view only.
      - none
      - 0
      - 219,767 (with banks)
+   * - T7
+     - top
+     - GDS
+     - -104.7
+     - -3,633
+     - -51.6
+     - none
+     - 0
+     - see record
+   * - T8, T9, T11, T12
+     - top
+     - GDS (T11 stopped after the tree)
+     - -175.4, -271.7, -325.9, -87.5
+     - see record
+     - see record
+     - none
+     - 0
+     - see record
+   * - T13
+     - top
+     - GDS, whole sign-off S-T13
+     - -72.7
+     - -445
+     - -33.6
+     - none
+     - 0
+     - 223,416 after the tree (with banks)
+   * - S-P3, S-P4
+     - partition
+     - whole sign-off (S-P4: SIGNOFF PASS)
+     - +38.6
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 20,812
 
 Records
 -------
@@ -156,5 +192,10 @@ Records
 - ``g1_top_route.rst``: the top's first routes and why the partition leaves M6 open.
 - ``t5_top_layout.rst``: the frozen RTL's top, placed in three outlines, its tree and its routing.
 - ``t6_top_routed.rst``: the top routed to GDS, the trials that closed its routing, and the partitions' M7 grid.
+- ``t7_top_strobe_trunk.rst``: the divider's strobe, the tree's depth and
+  the partitions' trunk (T7 to T13).
+- ``t13_own_checks.rst``: equivalence, clock, crossing, scan, phase and flat
+  timing checks on the routed top T13.
+- ``st13_signoff_top.rst``: the top's whole sign-off run on T13.
 - ``signoff.csv``: the figures of the last recorded whole sign-off run of each
   level, written by ``signoff run --record`` (``make signoff``).

@@ -77,7 +77,10 @@ The table is ``runs/flat_timing.txt`` (written by the target). Flat across
 the hierarchy in func mode: setup -72.7 ps at SS (146 endpoints), hold -57.0
 ps at SS and -51.0 ps at FF (1,283 endpoints); the partitions inside the top
 lose their own hold margin to the transaction-layer inputs. In scan mode the
-top misses hold by up to 209 ps at SS (6,523 endpoints flat): in scan mode
-clk_scan reaches the divided clocks' registers through their root muxes
-alone, ahead of the divider's gates, while the flow repairs hold against the
-functional constraints only.
+top misses hold by up to 209 ps at SS (6,523 endpoints flat); the worst of
+the top's own report are input ports: ``rst_core_n`` into its synchronizer
+(-190.4 ps) and the transaction-layer inputs into ``u_port1`` (-153.4 ps).
+In scan mode every port counts from the mean arrival of ``clk_scan`` with a
+least delay of 0, and the flow repairs hold against the functional
+constraints only, where these inputs are timed on ``clk_core`` (and the
+resets by a maximum delay alone).
