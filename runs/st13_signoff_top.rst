@@ -70,5 +70,12 @@ S-T13b
 .. code-block:: text
 
    OPEN  mutants     all: 83.333 % (at least 85), 25 of 30 caught; control 18 of 20
+   FAIL  crossings   3 of 4 items passed: only "nothing fails under the pending row
+                     tatoosh:crossings: remove the row" (row removed)
+
+When this record was written (21:06, 84 minutes in), S-T13b had reported
+structure, mutants and crossings; macros, routing, power, ir, lvs, clocks,
+constrained, sdc, exceptions and levels had not reported, and their pending
+rows say so.
 
 The survivors are those that ``tb/README.rst`` (Mutant survivors) lists.
