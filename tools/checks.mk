@@ -18,9 +18,9 @@ PHASE_SEEDS ?= 1 2 3 4 5 6 7 8
 # check_sim = top, bench, seed, plusargs
 check_sim = $(CHECKS_SIM) --top $(1) --seed $(3) $(CHECKS_OPTS) $(CHECKS_FILES) $(2) +seed=$(3) $(4)
 
-.PHONY: checks phase-check phase-check-bad reset4-check reset4-check-bad
+.PHONY: checks phase-check phase-check-bad reset4-check reset4-check-bad scan-mode-check scan-mode-check-bad
 
-checks: phase-check phase-check-bad reset4-check reset4-check-bad
+checks: phase-check phase-check-bad reset4-check reset4-check-bad scan-mode-check scan-mode-check-bad
 
 # DIVIDED-CLOCK PHASE
 phase-check:
@@ -61,6 +61,37 @@ reset4-check-bad:
 	grep -q '^FATAL.*reset4 check FAILED' $$log || { tail -20 $$log; exit 1; }; \
 	grep -m 3 '^ERROR' $$log; grep '^FATAL' $$log; \
 	echo "reset4-check-bad: failed as expected"
+
+# SCAN-MODE BENCH
+# The top's extra sign-off bench, here in Poppy with three seeds.
+SCAN_MODE_SEEDS ?= 1 2 3
+
+scan-mode-check:
+	mkdir -p $(CHECKS_OUT)
+	@for seed in $(SCAN_MODE_SEEDS); do \
+	  log=$(CHECKS_OUT)/scan_mode_$$seed.log; \
+	  { $(call check_sim,scan_mode_tb,tests/scan_mode/scan_mode_tb.sv,$$seed,+test=scan_mode) > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log; } || { grep -E '^(ERROR|BENCH)' $$log | head -20; tail -5 $$log; exit 1; }; \
+	  echo "seed $$seed: $$(grep '^scan mode:' $$log)"; \
+	done
+
+# A ring synchronizer that is not held released in scan mode must fail the
+# bench after the exit. The case edits a copy of the reset controller.
+SCAN_MODE_BAD := $(CHECKS_OUT)/scan_mode_bad
+
+scan-mode-check-bad:
+	mkdir -p $(SCAN_MODE_BAD)
+	sed -f tests/cases/scan_mode_bad/reset_ctrl.sed rtl/reset_ctrl.sv > $(SCAN_MODE_BAD)/reset_ctrl.sv
+	@cmp -s rtl/reset_ctrl.sv $(SCAN_MODE_BAD)/reset_ctrl.sv \
+	  && { echo "scan-mode-check-bad: the case changed nothing"; exit 1; }; \
+	log=$(SCAN_MODE_BAD)/sim.log; \
+	if $(CHECKS_SIM) --top scan_mode_tb --seed 1 $(CHECKS_OPTS) \
+	  $(subst rtl/reset_ctrl.sv,$(SCAN_MODE_BAD)/reset_ctrl.sv,$(CHECKS_FILES)) tests/scan_mode/scan_mode_tb.sv \
+	  +seed=1 +test=scan_mode > $$log 2>&1; then \
+	  echo "scan-mode-check-bad: the bench passed on the broken reset hold"; exit 1; fi; \
+	grep -q '^BENCH FAIL' $$log || { tail -20 $$log; exit 1; }; \
+	grep -m 3 '^ERROR' $$log; \
+	echo "scan-mode-check-bad: failed as expected"
 
 # GATE-LEVEL CHECKS
 # The netlists run on the kit's cell models, which name RVT cells only: the LVT and SLVT cells are copies with
