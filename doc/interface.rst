@@ -53,7 +53,7 @@ Clocks and modes
      - 2,962.8 ps
      - die ring, partition ring links, configuration registers
    * - ``clk_scan``
-     - top pin, left edge
+     - top pin, bottom edge beside ``clk_core``
      - 10,000 ps
      - scan shift only
 
@@ -199,8 +199,9 @@ Clocks, resets and test
 Transaction layer, four copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's ``tl<n>_*`` ports are wired straight to the ``tl_*`` ports of
-``u_port<n>`` and behave exactly as the partition's ports below.
+Each of the top's ``tl<n>_*`` ports passes through a buffer (and on inputs
+the hold cells that the layout needs) to the ``tl_*`` port of
+``u_port<n>``, and behaves in every cycle as the partition's port below.
 
 Fabric, receive side (``clk_fab``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

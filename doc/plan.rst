@@ -436,7 +436,7 @@ Clocking
      - 89 / 8 ps
      - 760 ps
    * - ``clk_scan``
-     - port, left edge, scan mode only
+     - port, bottom edge beside ``clk_core``, scan mode only
      - 10,000 ps
      - 300 / 8 ps
      - none
@@ -493,6 +493,16 @@ divided clocks. Buffers in front of the tree roots then bring the mean
 arrivals of ``clk_core`` and ``clk_fab`` together, with ``clk_fab`` 25 ps
 later for the hold of the gearbox crossings, and ``clk_ring`` up to them if
 it ends earlier.
+
+``clk_scan`` enters beside ``clk_core`` and reaches the same root muxes. From
+the left edge it ran through 430 ps of buffers at FF that no other path
+shares, and the derates on them took about 45 ps from the hold of every port
+in scan mode (run S-T13). In scan mode ``clk_scan`` reaches the roots of the
+divided clocks without the divider that ``clk_core`` passes in func mode, so
+their registers came 87 ps earlier against ``clk_core``'s than in func mode
+at FF, and the gearbox crossings missed hold. Buffers ahead of those two
+muxes' ``clk_scan`` inputs take up the divider's delay (181 ps at SS, eight
+buffers, run T14).
 
 A clock gate whose registers spread over more than 80 um gets copies, one
 for each group of its registers, each at the middle of its group. The lane
@@ -764,24 +774,30 @@ Top
 ~~~
 
 The partitions stand in a row along the bottom edge with plain channels of 3
-to 8 um, ``clk_core`` entering in the channel between ``u_port1`` and
-``u_port2``. Above them lies the transport band. The bank array has two rows
-of 16 banks (16.72 x 84 um), R0 and MY in facing pairs with a logic channel
-of at least 35 um between the pin edges and back-to-back pairs at most 10 um
-apart. A cluster is two facing pairs in each row and stands above its
-partition (cluster k above ``u_port<k>``). A gearbox band lies under the
-fabric pins along the top edge, which are ordered so that the bytes of
-cluster k lie above cluster k. Ring hub, reset and scan pins are on the left
-edge. The top routes to M7, with pins on M5 and M7 on the top edge and M4
-and M6 on the left edge.
+to 8 um, ``clk_core`` and ``clk_scan`` entering in the channel between
+``u_port1`` and ``u_port2``. A port band of 6.48 um (24 rows, of which the
+macro halo takes four) lies between the partitions and the core's bottom edge.
+Every transaction-layer port gets its buffer there, and the partitions' inputs
+their hold cells: without the band those ports ran straight to the partition
+pins, sign-off counted 5,644 ports without a buffer, and their inputs missed
+hold by 36 ps at FF (run S-T13). Above the partitions lies the transport band.
+The bank array has two rows of 16 banks (16.72 x 84 um), R0 and MY in facing
+pairs with a logic channel of at least 35 um between the pin edges and
+back-to-back pairs at most 10 um apart. A cluster is two facing pairs in each
+row and stands above its partition (cluster k above ``u_port<k>``). A gearbox
+band lies under the fabric pins along the top edge, which are ordered so that
+the bytes of cluster k lie above cluster k. Ring hub, reset and scan data pins
+are on the left edge. The top routes to M7, with pins on M5 and M7 on the top
+edge and M4 and M6 on the left edge.
 
 The width is four partitions at a pitch of 213.84 um (3.02 um channels). The
-height is what the area needs at 60%, 429.3 um, which is more than the stack
-of 160.1 + 10 + 2 x 84 + 2.2 + 14 = 354.3 um. The 75.0 um beyond the stack go
-to the transport band (41.3 um) and the gearbox band (57.8 um) in proportion
-to their least heights of 10 and 14 um. The logic channels come out at 63.5
-um. The taps take 0.2 points, and the rest of the 2 points is kept for the
-tree of about 57,000 registers and the hold buffers on the bank inputs.
+height is what the area needs at 50% as placed, 529.2 um of core, which is
+more than the stack of 6.48 + 160.1 + 24 + 2 x 84 + 2.2 + 14 = 374.8 um. The
+154.5 um beyond the stack go to the transport band (121.5 um) and the
+gearbox band (70.9 um) in proportion to their least heights of 24 and 14
+um. The logic channels come out at 63.5 um. The taps take 0.2 points, and
+the rest of the 2 points is kept for the tree of about 57,000 registers and
+the hold buffers on the bank inputs.
 
 Each partition's link slice (``u_port_slice<k>``) and every register of the
 top on one of its ports is held in a placement region 16 um high along the

@@ -157,11 +157,11 @@ proc pin_rule {name} {
     if {[regexp {^(cpl_|xb_|tx_)} $name]} { return {top {M3 M5} center} }
   } else {
     if {[regexp {^tl[0-3]_} $name]} { return {bottom {M3 M5} bottom} }
-    if {$name in {clk_core div_sync}} { return {bottom {M5} channel} }
+    if {$name in {clk_core clk_scan div_sync}} { return {bottom {M5} channel} }
     if {[regexp {^fab_rx_data\[([0-9]+)\]$} $name -> bit]} { return [list top {M5 M7} cluster[expr {($bit % 1024) / 8 % 64 / 16}]] }
     if {[regexp {^fab_tx_data\[([0-9]+)\]$} $name -> bit]} { return [list top {M5 M7} cluster[expr {($bit % 512) / 8 / 16}]] }
     if {[regexp {^fab_} $name]} { return {top {M5 M7} headers} }
-    if {[regexp {^(ring_|rst_|scan_|clk_scan$)} $name]} { return {left {M4 M6} left} }
+    if {[regexp {^(ring_|rst_|scan_)} $name]} { return {left {M4 M6} left} }
   }
   return {}
 }
@@ -281,8 +281,9 @@ check macros {
         lappend wrong "$name is not above u_port$cluster"
       }
     } elseif {$cell eq "tatoosh_port"} {
-      if {$orientation ne "R0" || abs($y0 - $core_y0) > 0.01} {
-        lappend wrong "$name is not an unturned partition on the bottom edge"
+      set band [expr {[info exists ::port_band] ? $::port_band : 0.0}]
+      if {$orientation ne "R0" || abs($y0 - $core_y0 - $band) > 0.01} {
+        lappend wrong [format "%s is not an unturned partition %.2f um above the bottom edge" $name $band]
       }
     }
   }

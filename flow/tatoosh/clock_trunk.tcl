@@ -238,6 +238,25 @@ proc balance_clocks {} {
   insert_delay [get_pins clk_trunk_root/A] $::trunk_balance_buffers clk_balance_trunk
   puts [format "clock balance: %d trunk buffers" $::trunk_balance_buffers]
 
+  # Scan mode: clk_scan reaches the divided roots straight, without the divider that clk_core passes in func
+  # mode, and clocked their registers 87 ps earlier against clk_core's than func mode does at FF (S-T13), so the
+  # gearbox's crossings missed hold in scan mode. Buffers ahead of those muxes' scan inputs take up the
+  # divider's delay, measured as the func clock's arrival at each mux against clk_core's at the core mux.
+  estimate_parasitics -placement
+  set core_mux u_clk_ctrl.u_core_mux.u_mux
+  set core_func [get_property [get_pins $core_mux/A1] arrival_max_rise]
+  set core_scan [get_property [get_pins $core_mux/B1] arrival_max_rise]
+  foreach {clock mux} {clk_fab u_clk_ctrl.u_fab_mux.u_mux clk_ring u_clk_ctrl.u_ring_mux.u_mux} {
+    set divider [expr {[get_property [get_pins $mux/A1] arrival_max_rise] - $core_func}]
+    set scan [expr {[get_property [get_pins $mux/B1] arrival_max_rise] - $core_scan}]
+    set count [expr {max(0, int(round(($divider - $scan) / $::balance_buffer_delay)))}]
+    set inst [$::block findInst $mux]
+    $inst setDoNotTouch 0
+    insert_delay [get_pins $mux/B1] $count clk_balance_scan_[string range $clock 4 end]
+    $inst setDoNotTouch 1
+    puts [format "clock balance: %s divider %.1f ps, clk_scan %.1f ps, %d scan buffers" $clock $divider $scan $count]
+  }
+
   estimate_parasitics -placement
   foreach clock {clk_core clk_fab clk_ring} {
     puts [format "mean register clock arrival after balance: %s %.1f ps" $clock [mean_register_arrival $clock]]

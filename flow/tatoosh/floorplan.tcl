@@ -28,7 +28,7 @@ set core_width [expr {3 * $partition_pitch + $partition_width}]
 set core_sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 set area_height [expr {($placed_area + $block_area) / (($utilization - $utilization_reserve) / 100.0) / $core_width}]
-set stack_height [expr {$partition_height + $transport_band + 2 * $bank_height + $bank_row_gap + $gearbox_band}]
+set stack_height [expr {$port_band + $partition_height + $transport_band + 2 * $bank_height + $bank_row_gap + $gearbox_band}]
 set core_rows [expr {int(ceil(max($area_height, $stack_height) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 
@@ -52,10 +52,12 @@ puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f
   [expr {100.0 * ($placed_area + $block_area) / ($core_width * $core_height)}] $channel]
 
 # PARTITIONS
-# Each partition abuts the bottom edge of the core above its transaction layer pins.
+# Each partition stands above its transaction layer pins, with a band of rows between it and the core's bottom
+# edge where every one of those ports gets its buffer and the hold cells that the partition's inputs need.
+set partition_y [expr {$core_margin + $port_band}]
 for {set index 0} {$index < 4} {incr index} {
   set x [expr {$core_margin + $index * $partition_pitch}]
-  place_macro -macro_name u_port$index -location [list $x $core_margin] -orientation R0 -exact
+  place_macro -macro_name u_port$index -location [list $x $partition_y] -orientation R0 -exact
 }
 
 # BANKS
@@ -72,7 +74,7 @@ if {$back_gap > $back_gap_limit || $back_gap < $least_gap} {
 }
 set cluster_offset [expr {($partition_width - 2 * $pair_width - $back_gap) / 2}]
 set channel_width [expr {$pair_width - 2 * $bank_width}]
-set row_bottom [expr {$core_margin + $partition_height + $transport}]
+set row_bottom [expr {$partition_y + $partition_height + $transport}]
 set bank_count 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $bank_master} continue
@@ -158,7 +160,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set band_bottom [expr {$core_margin + $partition_height}]
+set band_bottom [expr {$partition_y + $partition_height}]
 set band_top [expr {min($row_bottom - $halo_y, $band_bottom + $port_region_height)}]
 for {set index 0} {$index < 4} {incr index} {
   set x0 [[[$block findInst u_port$index] getBBox] xMin]

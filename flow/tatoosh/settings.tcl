@@ -11,6 +11,7 @@ set utilization_reserve 2.0             ;# points for taps (0.2), the clock tree
 set core_margin 2.16                    ;# die to core on every side, um
 set track_step 0.144
 set partition_channel 3.0               ;# least plain channel between partitions, um
+set port_band 6.48                      ;# rows under the partitions for the transaction-layer port buffers and hold cells, um
 set transport_band 24.0                 ;# crossbar registers and the wires between the halves above the partitions, um
 set gearbox_band 14.0                   ;# under the fabric pins, um
 set bank_row_gap 2.16                   ;# between the two bank rows, um
@@ -82,4 +83,4 @@ set setup_margin 0
 # closed after 22 minutes, and with no range at all after one, at about the same placed slack (trials of T6).
 set long_net_length 0
 set long_net_layers M5-M7
-set feedthrough_ports {^tl[0-3]_}
+set feedthrough_ports {}
