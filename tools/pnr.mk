@@ -13,11 +13,12 @@ PORT_VIEWS := $(PORT)/abstract/tatoosh_port.lef $(PORT)/abstract/tatoosh_port_sl
 PNR_NETLIST_tatoosh_port ?= $(PORT)/synth/synth.v
 PNR_NETLIST_tatoosh ?= $(TOP)/synth/synth.v
 PNR_SDC_tatoosh_port := $(wildcard constraints/tatoosh_port.func.sdc constraints/tatoosh_port.common.sdc)
-PNR_SDC_tatoosh := $(wildcard constraints/tatoosh.func.sdc constraints/tatoosh.common.sdc)
+PNR_SDC_tatoosh := $(wildcard constraints/tatoosh.func.sdc constraints/tatoosh.scan.sdc constraints/tatoosh.common.sdc)
 PNR_INPUTS_tatoosh := $(PORT_VIEWS)
 PNR_GDS_tatoosh := $(PORT)/layout/final.gds
 PNR_ENV_tatoosh_port := NETLIST=$(PNR_NETLIST_tatoosh_port) SDC=constraints/tatoosh_port.func.sdc
-PNR_ENV_tatoosh := NETLIST=$(PNR_NETLIST_tatoosh) SDC=constraints/tatoosh.func.sdc PARTITION_DIR=$(PORT)/abstract
+PNR_ENV_tatoosh := NETLIST=$(PNR_NETLIST_tatoosh) SDC=constraints/tatoosh.func.sdc SCAN_SDC=constraints/tatoosh.scan.sdc \
+  PARTITION_DIR=$(PORT)/abstract
 
 .PHONY: pnr pnr-port pnr-top pnr-images pnr-check pnr-check-bad pnr-force
 
@@ -67,6 +68,66 @@ set_opt_config -area_per_period 20 -close_reachable 1
 if {[llength $$long_nets]} {
   set_net_routing -layers $$long_net_layers [get_nets $$long_nets]
 }
+endef
+
+# Buffers and inverters that a net drives, level by level, and the nets between them.
+define BUFFER_TREE
+proc buffer_tree {net} {
+  set nets {}
+  set cells {}
+  set frontier [list $$net]
+  while {[llength $$frontier]} {
+    set net [lindex $$frontier 0]
+    set frontier [lrange $$frontier 1 end]
+    lappend nets $$net
+    foreach iterm [$$net getITerms] {
+      set inst [$$iterm getInst]
+      if {![$$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$$inst getMaster] getName]]} continue
+      lappend cells $$inst
+      lappend frontier [[$$inst findITerm Y] getNet]
+    }
+  }
+  return [list $$nets $$cells]
+}
+endef
+
+# Both modes hold scan_en constant, so no repair sees the slew on its tree, which sign-off found at up to 0.47 ns
+# (S-T13): it is repaired once with the enable free, and then kept from the repairs that follow. From global
+# routing on, the top's repairs see scan mode beside func mode: in scan mode every port counts from clk_scan's
+# mean arrival with no least delay, and its hold misses (S-T13) lay where func mode times nothing.
+define ROUTE_START_tatoosh
+$(BUFFER_TREE)
+set scan_en_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+lassign [buffer_tree $$scan_en_net] nets cells
+set buffer_master [[ord::get_db] findMaster $$::scan_en_buffer]
+foreach inst $$cells {
+  if {[string match HB* [[$$inst getMaster] getName]]} {
+    $$inst swapMaster $$buffer_master
+  }
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+lassign [buffer_tree $$scan_en_net] nets cells
+foreach object [concat $$nets $$cells] {
+  $$object setDoNotTouch 1
+}
+puts "scan enable tree: [llength $$cells] cells kept"
+read_sdc -mode func $$::env(SDC)
+set_mode func
+set_propagated_clock [all_clocks]
+set_mode scan
+foreach corner {slow fast} {
+  define_scene scan_$$corner -mode scan -liberty [library_files $$corner $$::macro_libs]
+}
+read_sdc -mode scan $$::env(SCAN_SDC)
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -global_routing
+foreach mode {func scan} {
+  set_mode $$mode
+  puts "$$mode mode: worst hold [sta::worst_slack_cmd min] s, worst setup [sta::worst_slack_cmd max] s"
+}
+set_mode func
 endef
 
 define PLACE_REPORTS
