@@ -81,7 +81,7 @@ Clock insertion at the block pins
 ---------------------------------
 
 ``clk_core`` enters at the middle of the lower edge, in the channel between
-``u_port1`` and ``u_port2``. The divided clocks ``clk_fab`` and ``clk_ring``
+``u_port1`` and ``u_port2``, with ``clk_scan`` beside it. The divided clocks ``clk_fab`` and ``clk_ring``
 are made inside the top (and ``clk_ring`` again inside each partition), so
 their insertion counts from the ``clk_core`` pin. The fabric and ring ports
 are timed against the mean arrival of their clock at the registers, as the
@@ -105,25 +105,26 @@ constraints state.
    * - ``clk_core``
      - top pin
      - registers and SRAMs of the top and of the partition copies
-     - 175 to 788 ps (partition copies 643 to 755 ps)
-     - 100 to 494 ps (partition copies 397 to 479 ps)
-     - T13, routed
+     - 182 to 788 ps (partition copies 681 to 788 ps)
+     - 104 to 506 ps (partition copies 427 to 506 ps)
+     - T14, routed
    * - ``clk_fab``
      - top pin
      - registers
-     - 741 to 806 ps
-     - 450 to 490 ps
-     - T13, routed
+     - 665 to 726 ps
+     - 410 to 450 ps
+     - T14, routed
    * - ``clk_ring``
      - top pin
      - registers of the top and of the partition copies
-     - 682 to 831 ps
-     - 421 to 491 ps
-     - T13, routed
+     - 697 to 801 ps
+     - 432 to 509 ps
+     - T14, routed
 
-The routed figures are from ``make clock-check`` on layout T13
-(``runs/t13_own_checks.rst``), with the 5% derates, flat across the
-hierarchy. The earliest ``clk_core`` sinks are the divider's and the strobe
+The routed figures are from ``make clock-check`` on layout T14
+(``runs/st14_signoff_top.rst``), with the 5% derates, flat across the
+hierarchy. ``u_port1`` is clocked 40 ps after the other copies, since its
+pin lies farther from the trunk buffer that it shares with ``u_port0``. The earliest ``clk_core`` sinks are the divider's and the strobe
 registers at the root. At SS they exceed the 640 ps that the specification
 allows for ``clk_core`` and the 760 ps for the divided clocks, which is
 open: the top's tree is 14 to 18 cells deep.

@@ -167,6 +167,24 @@ both SRAMs have a typical view only.
      - none
      - 0
      - 223,416 after the tree (with banks)
+   * - T14
+     - top
+     - GDS, whole sign-off S-T14
+     - -74.8
+     - -21,565
+     - -7.4 (func), -7.1 (scan)
+     - none
+     - 0
+     - 221,645 after the tree (with banks)
+   * - T15, T16
+     - top
+     - GDS
+     - -92.7, -149.7
+     - -38,409, -26,609
+     - -12.1, -11.9
+     - none
+     - 0
+     - see record
    * - S-P3, S-P4
      - partition
      - whole sign-off (S-P4: SIGNOFF PASS)
@@ -197,5 +215,9 @@ Records
 - ``t13_own_checks.rst``: equivalence, clock, crossing, scan, phase and flat
   timing checks on the routed top T13.
 - ``st13_signoff_top.rst``: the top's whole sign-off run on T13.
+- ``t14_port_band.rst``: the port band, ``clk_scan`` at the root and both
+  modes in repair (T14 to T16).
+- ``st14_signoff_top.rst``: the top's whole sign-off run on T14, the own
+  checks on T14, and the stopped run S-T13c.
 - ``signoff.csv``: the figures of the last recorded whole sign-off run of each
   level, written by ``signoff run --record`` (``make signoff``).
