@@ -20,16 +20,16 @@ Hand-off views
      - top (``tatoosh``)
      - partition (``tatoosh_port``)
    * - layout (GDS, with the kit's cells merged)
-     - ``tatoosh/layout/final.gds``
+     - ``tatoosh/eco/final.gds``
      - ``tatoosh_port/layout/final.gds``
    * - placed and routed DEF and database
-     - ``tatoosh/layout/final.def``, ``final.odb``
+     - ``tatoosh/eco/final.def``, ``final.odb``
      - ``tatoosh_port/layout/final.def``, ``final.odb``
    * - netlist, and with supply pins
-     - ``tatoosh/layout/final.v``, ``final_pg.v``
+     - ``tatoosh/eco/final.v``, ``final_pg.v``
      - ``tatoosh_port/layout/final.v``, ``final_pg.v``
    * - parasitics (the kit's one set of extraction rules)
-     - ``tatoosh/layout/final.spef``
+     - ``tatoosh/eco/final.spef``
      - ``tatoosh_port/layout/final.spef``
    * - abstract
      - none

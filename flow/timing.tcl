@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/port_budgets.tcl
 source flow/$::env(LEVEL)/settings.tcl
 set corner $::env(CORNER)
 set stage $::env(STAGE)
@@ -22,13 +23,13 @@ proc set_false_path {args} {
   uplevel 1 [list sdc_set_false_path {*}$args]
 }
 
-# Before the tree, clocks are ideal and wires estimated from the placement; the final layout is timed with
-# propagated clocks on its extracted wires.
+# Before the tree, clocks are ideal and wires estimated from the placement; a routed layout is timed with
+# propagated clocks on its extracted wires, and its output budgets are read as sign-off reads them.
 source $platform_dir/setRC.tcl
-if {$stage eq "final"} {
-  read_spef $::env(BUILD_DIR)/layout/final.spef
+if {$stage in {final eco}} {
+  read_spef $::env(BUILD_DIR)/[expr {$stage eq "final" ? "layout" : "eco"}]/final.spef
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  read_sdc_routed [[lindex [sta::scenes] 0] name] $::env(SDC)
   set_propagated_clock [all_clocks]
 } else {
   set ::clock_tree_built 0

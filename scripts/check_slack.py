@@ -65,15 +65,16 @@ def main():
 
     # The final layout's misses stand under LEVEL:slack, the row that sign-off's own slack check reads; those of an
     # earlier stage under LEVEL_STAGE_slack, which sign-off leaves alone.
-    item = "slack" if args.stage == "final" else f"{args.stage}_slack"
+    routed = args.stage in ("final", "eco")
+    item = "slack" if routed else f"{args.stage}_slack"
     pending = pending_levels(args.pending, item)
     pending_routing = pending_levels(args.pending, "routing")
     failed = 0
     passed = 0
     for level in args.levels:
         waived = any(fnmatch.fnmatchcase(level, pattern) for pattern in pending)
-        if args.stage == "final":
-            report = args.build / level / "reports" / "final_checks.rpt"
+        if routed:
+            report = args.build / level / "reports" / f"{args.stage}_checks.rpt"
             try:
                 counts = read_layout_checks(report)
             except (OSError, ValueError) as error:

@@ -1,0 +1,57 @@
+source flow/platform.tcl
+source flow/corners.tcl
+source flow/port_budgets.tcl
+source flow/$::env(LEVEL)/settings.tcl
+source flow/$::env(LEVEL)/closure.tcl
+source flow/tatoosh/useful_skew.tcl
+read_stage_corners final
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $rules
+
+# REPAIR ON THE ROUTED LAYOUT
+# The hook extracts the routed wires, reads both modes' constraints with the output budgets as sign-off counts
+# them, repairs the last misses with the wires of untouched nets left in place, and then gives registers that
+# still miss setup a later clock (useful_skew.tcl) where their hold and the paths they launch leave room.
+set useful_skew_margin 5                ;# ps left to setup and hold beside each skewed register
+run_hook eco_repair
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# CHECKS
+set drc_report [report_file eco_drc.rpt]
+detailed_route -check_only -output_drc $drc_report
+set violations 0
+set handle [open $drc_report]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*violation type} $line]} {
+    incr violations
+  }
+}
+close $handle
+set antennas [check_antennas -report_file [report_file eco_antenna.rpt]]
+set checks [open [report_file eco_checks.rpt] w]
+puts $checks "router violations $violations"
+puts $checks "antenna violations $antennas"
+close $checks
+
+# LAYOUT
+set layout_dir $::env(BUILD_DIR)/eco
+file mkdir $layout_dir
+write_stage eco
+write_db $layout_dir/final.odb
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
+write_verilog -include_pwr_gnd $layout_dir/final_pg.v
+
+extract_parasitics -ext_model_file $rules
+write_spef $layout_dir/final.spef
+
+# GDS
+set gds_cells [lmap vt $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+lappend gds_cells {*}$block_gds
+write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_cells -allow_empty {fake.*} $layout_dir/final.gds
