@@ -105,7 +105,7 @@ GATE_FILES = $(GATE_KIT_FILES) $(GATE_COPIES) tb/macros/fakeram_256x128.sv tb/ma
   rtl/tatoosh_pkg.sv
 GATE_MODELS := --cells '$(CHECKS_KIT)/asap7sc7p5t_*.v' --cells '$(CHECKS_KIT)/empty.v' --cells 'tb/macros/*.sv'
 PORT_NETLIST ?= $(BUILD)/tatoosh_port/layout/final.v
-TOP_NETLIST ?= $(BUILD)/tatoosh/layout/final.v
+TOP_NETLIST ?= $(BUILD)/tatoosh/eco/final.v
 PORT_CHAIN_REPORT ?= $(BUILD)/tatoosh_port/reports/scan_chains.rpt
 TOP_CHAIN_REPORT ?= $(BUILD)/tatoosh/reports/scan_chains.rpt
 TOP_CHAIN_REPORTS = tatoosh_port=$(PORT_CHAIN_REPORT) tatoosh=$(TOP_CHAIN_REPORT)

@@ -14,7 +14,7 @@ EQ_REAL_BUILD := $(shell readlink -m $(BUILD))
 EQ_REAL := $(EQ_REAL_BUILD)/equiv
 
 EQ_NETLIST_tatoosh_port ?= $(BUILD)/tatoosh_port/layout/final.v
-EQ_NETLIST_tatoosh ?= $(BUILD)/tatoosh/layout/final.v
+EQ_NETLIST_tatoosh ?= $(BUILD)/tatoosh/eco/final.v
 
 # The functional clocks divided from clk_core are gated inside both levels, so clk_core is the only clock of the
 # partition. The top adds clk_scan, which its root muxes pass only under scan_mode.

@@ -29,7 +29,8 @@ pnr-port: $(PORT)/reports/place_slow.rpt $(PORT)/reports/place_fast.rpt $(PORT_E
   $(PORT)/abstract/tatoosh_port_typical.lib $(PORT)/reports/final_slow.rpt $(PORT)/reports/final_fast.rpt
 
 pnr-top: $(TOP)/reports/place_slow.rpt $(TOP)/reports/place_fast.rpt $(TOP)/layout/final.def \
-  $(TOP)/reports/final_slow.rpt $(TOP)/reports/final_fast.rpt
+  $(TOP)/reports/final_slow.rpt $(TOP)/reports/final_fast.rpt $(TOP)/eco/final.def $(TOP)/reports/eco_slow.rpt \
+  $(TOP)/reports/eco_fast.rpt
 
 pnr-force:
 
@@ -130,6 +131,40 @@ foreach mode {func scan} {
 set_mode func
 endef
 
+# The top's last repair, on the routed and extracted layout: both modes, the output budgets as sign-off counts them,
+# and repair of timing only, since the repairs of slew and of late long nets that the final stage also runs
+# reroute thousands of nets around the few they mend (each such round there lost 110 to 120 ps of setup, T14).
+define ECO_REPAIR_tatoosh
+set ::clock_tree_built 1
+source $$::platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+extract_parasitics -for_timing -ext_model_file $$::rules
+read_sdc_routed slow -mode func $$::env(SDC)
+set_mode func
+set_propagated_clock [all_clocks]
+set_mode scan
+foreach corner {slow fast} {
+  define_scene scan_$$corner -mode scan -liberty [library_files $$corner $$::macro_libs]
+}
+read_sdc -mode scan $$::env(SCAN_SDC)
+set_propagated_clock [all_clocks]
+set_mode func
+set_opt_config -close_reachable 0
+remove_fillers
+set eco_options [list -all_gains -skip_design -skip_layers -setup_margin $$::setup_margin_final -hold_margin $$::hold_margin]
+repair_routed_timing {*}$$eco_options -extract_args [list -ext_model_file $$::rules]
+follow_edits
+set skewed [delay_late_registers $$::useful_skew_margin]
+if {[llength $$skewed]} {
+  puts "useful skew on [llength $$skewed] registers: [follow_edits -detailed -extract_args [list -ext_model_file $$::rules]]"
+}
+foreach mode {func scan} {
+  set_mode $$mode
+  puts "$$mode mode after repair: worst setup [sta::worst_slack_cmd max] s, worst hold [sta::worst_slack_cmd min] s"
+}
+set_mode func
+endef
+
 define PLACE_REPORTS
 report_failing_paths -format tsv -max_count 200 -file [report_file place_failing.tsv]
 endef
@@ -165,7 +200,7 @@ $(call pnr_step,$(BUILD)/$(1)/place.odb,flow/place.tcl flow/$(1)/settings.tcl fl
   $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/scan_stitch.odb $(BUILD)/$(1)/hooks/place_start.tcl \
   $(BUILD)/$(1)/hooks/place_reports.tcl,$(1),flow/place.tcl,$(PNR_ENV_$(1)) HOOK_DIR=$(BUILD)/$(1)/hooks,place)
 
-$(call pnr_step,$(BUILD)/$(1)/reports/place_slow.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
+$(call pnr_step,$(BUILD)/$(1)/reports/place_slow.rpt,flow/timing.tcl flow/port_budgets.tcl flow/$(1)/settings.tcl flow/platform.tcl \
   $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/place.odb,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=place CORNER=slow,place_slow)
 
 $(call pnr_hook,$(1),cts_start,CTS_START_$(1))
@@ -184,18 +219,30 @@ $(call pnr_step,$(BUILD)/$(1)/layout/final.def,flow/final.tcl flow/corners.tcl f
   flow/platform.tcl $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(PNR_GDS_$(1)) $(BUILD)/$(1)/route.odb,$(1),flow/final.tcl,\
   $(PNR_ENV_$(1)),final)
 
-$(call pnr_step,$(BUILD)/$(1)/reports/final_slow.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
+$(call pnr_step,$(BUILD)/$(1)/reports/final_slow.rpt,flow/timing.tcl flow/port_budgets.tcl flow/$(1)/settings.tcl flow/platform.tcl \
   $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/layout/final.def,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=final CORNER=slow,final_slow)
 
-$(call pnr_step,$(BUILD)/$(1)/reports/final_fast.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
+$(call pnr_step,$(BUILD)/$(1)/reports/final_fast.rpt,flow/timing.tcl flow/port_budgets.tcl flow/$(1)/settings.tcl flow/platform.tcl \
   $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/layout/final.def,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=final CORNER=fast,final_fast)
 
-$(call pnr_step,$(BUILD)/$(1)/reports/place_fast.rpt,flow/timing.tcl flow/$(1)/settings.tcl flow/platform.tcl \
+$(call pnr_step,$(BUILD)/$(1)/reports/place_fast.rpt,flow/timing.tcl flow/port_budgets.tcl flow/$(1)/settings.tcl flow/platform.tcl \
   $(PNR_SDC_$(1)) $(PNR_INPUTS_$(1)) $(BUILD)/$(1)/place.odb,$(1),flow/timing.tcl,$(PNR_ENV_$(1)) STAGE=place CORNER=fast,place_fast)
 endef
 
 $(eval $(call pnr_level,tatoosh_port))
 $(eval $(call pnr_level,tatoosh))
+
+# TOP ECO
+# The top's last misses are repaired on its routed database, whose layout goes to $(TOP)/eco.
+$(eval $(call pnr_hook,tatoosh,eco_repair,ECO_REPAIR_tatoosh))
+
+$(eval $(call pnr_step,$(TOP)/eco/final.def,flow/tatoosh/eco.tcl flow/tatoosh/useful_skew.tcl flow/port_budgets.tcl flow/corners.tcl flow/tatoosh/settings.tcl \
+  flow/tatoosh/closure.tcl flow/platform.tcl $(PNR_SDC_tatoosh) $(PNR_INPUTS_tatoosh) $(PNR_GDS_tatoosh) \
+  $(TOP)/layout/final.def $(TOP)/hooks/eco_repair.tcl,tatoosh,flow/tatoosh/eco.tcl,$(PNR_ENV_tatoosh) HOOK_DIR=$(TOP)/hooks,eco))
+
+$(foreach corner,slow fast,$(eval $(call pnr_step,$(TOP)/reports/eco_$(corner).rpt,flow/timing.tcl flow/port_budgets.tcl \
+  flow/tatoosh/settings.tcl flow/platform.tcl $(PNR_SDC_tatoosh) $(PNR_INPUTS_tatoosh) $(TOP)/eco/final.def,tatoosh,\
+  flow/timing.tcl,$(PNR_ENV_tatoosh) STAGE=eco CORNER=$(corner),eco_$(corner))))
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own; the slow session also writes the LEF. Views of the
@@ -203,6 +250,7 @@ $(eval $(call pnr_level,tatoosh))
 # (slow and fast) and sign-off (the typical one too).
 $(PORT)/layout/final.gds $(PORT)/layout/final.spef $(PORT)/layout/final.v: $(PORT)/layout/final.def ;
 $(TOP)/layout/final.gds $(TOP)/layout/final.spef $(TOP)/layout/final.v: $(TOP)/layout/final.def ;
+$(TOP)/eco/final.gds $(TOP)/eco/final.spef $(TOP)/eco/final.v $(TOP)/eco/final.odb: $(TOP)/eco/final.def ;
 
 # $(1) corner, $(2) stage, $(3) suffix
 define port_view
@@ -232,8 +280,8 @@ doc/tatoosh_port_routed.png: $(PORT)/layout/final.def flow/image.py
 doc/tatoosh_placed.png: $(TOP)/place.odb $(PORT)/abstract/tatoosh_port.lef flow/image.py
 	$(PNR_IMAGE) --lef $(PORT)/abstract/tatoosh_port.lef --def $(TOP)/place.def --width 1200 --out $@
 
-doc/tatoosh_routed.png: $(TOP)/layout/final.def $(PORT)/abstract/tatoosh_port.lef flow/image.py
-	$(PNR_IMAGE) --lef $(PORT)/abstract/tatoosh_port.lef --def $(TOP)/layout/final.def --width 1200 --out $@
+doc/tatoosh_routed.png: $(TOP)/eco/final.def $(PORT)/abstract/tatoosh_port.lef flow/image.py
+	$(PNR_IMAGE) --lef $(PORT)/abstract/tatoosh_port.lef --def $(TOP)/eco/final.def --width 1200 --out $@
 
 # FLOORPLAN AND SCAN CHECKS
 PNR_CHECK = $(PNR_VIEWER) scripts/check_floorplan.tcl
@@ -251,19 +299,43 @@ pnr-check-bad:
 	  grep -E '^(FAIL|PASS)' $(BUILD)/check_floorplan_bad.log; echo "check_floorplan failed on the bad floorplan, as it must"; \
 	fi
 
+# PLACEMENT LEGALITY OF THE FINAL LAYOUTS
+# The legalizer's check with the region groups judged by geometry and rows at the heights that have none (see the
+# script). The bad input moves one member of a region group out of its region.
+PLACEMENT_CHECK = $(PNR_VIEWER) scripts/check_placement.tcl
+
+.PHONY: placement-check placement-check-bad
+
+placement-check:
+	LEVEL=tatoosh_port BUILD_DIR=$(PORT) STAGE=layout/final $(PLACEMENT_CHECK) > $(BUILD)/check_placement_port.log 2>&1 \
+	  || { grep -E '^(FAIL|PASS|rows|region)' $(BUILD)/check_placement_port.log; exit 1; }
+	@grep -E '^(FAIL|PASS|rows|region|placement)' $(BUILD)/check_placement_port.log
+	LEVEL=tatoosh BUILD_DIR=$(TOP) PARTITION_DIR=$(PORT)/abstract STAGE=eco/final $(PLACEMENT_CHECK) \
+	  > $(BUILD)/check_placement_top.log 2>&1 || { grep -E '^(FAIL|PASS|rows|region)' $(BUILD)/check_placement_top.log; exit 1; }
+	@grep -E '^(FAIL|PASS|rows|region|placement)' $(BUILD)/check_placement_top.log
+
+placement-check-bad:
+	@if LEVEL=tatoosh BUILD_DIR=$(TOP) PARTITION_DIR=$(PORT)/abstract STAGE=eco/final BAD=1 $(PLACEMENT_CHECK) \
+	  > $(BUILD)/check_placement_bad.log 2>&1; then \
+	  grep -E '^(FAIL|PASS|bad)' $(BUILD)/check_placement_bad.log; echo "check_placement passed a cell outside its region"; exit 1; \
+	else \
+	  grep -E '^(FAIL|PASS|bad)' $(BUILD)/check_placement_bad.log; echo "check_placement failed on the bad input, as it must"; \
+	fi
+
 # PLACED SLACK
 # Setup at the slow corner and hold at the fast one must not be negative unless signoff/pending holds the level's
 # slack row, and no endpoint may be unconstrained.
 SLACK_CHECK := python3 scripts/check_slack.py
 SLACK_REPORTS := $(foreach level,$(PORT) $(TOP),$(foreach stage,place final,$(level)/reports/$(stage)_slow.rpt \
-  $(level)/reports/$(stage)_fast.rpt))
+  $(level)/reports/$(stage)_fast.rpt)) $(TOP)/reports/eco_slow.rpt $(TOP)/reports/eco_fast.rpt
 
 .PHONY: pnr-slack pnr-slack-bad
 
 # The final stage adds the router's and the antenna checker's violation counts.
 pnr-slack: $(SLACK_REPORTS)
 	$(SLACK_CHECK) --build $(BUILD) --pending signoff/pending tatoosh_port tatoosh
-	$(SLACK_CHECK) --build $(BUILD) --pending signoff/pending --stage final tatoosh_port tatoosh
+	$(SLACK_CHECK) --build $(BUILD) --pending signoff/pending --stage final tatoosh_port
+	$(SLACK_CHECK) --build $(BUILD) --pending signoff/pending --stage eco tatoosh
 
 # The case holds a setup miss that no pending row covers, unconstrained endpoints and a cut-off report, so the
 # check must fail on it.

@@ -11,9 +11,9 @@ STA_MODES ?= func scan
 PORT_ODB ?= $(BUILD)/tatoosh_port/layout/final.odb
 PORT_SPEF ?= $(BUILD)/tatoosh_port/layout/final.spef
 PORT_NETLIST ?= $(BUILD)/tatoosh_port/layout/final.v
-TOP_ODB ?= $(BUILD)/tatoosh/layout/final.odb
-TOP_SPEF ?= $(BUILD)/tatoosh/layout/final.spef
-TOP_NETLIST ?= $(BUILD)/tatoosh/layout/final.v
+TOP_ODB ?= $(BUILD)/tatoosh/eco/final.odb
+TOP_SPEF ?= $(BUILD)/tatoosh/eco/final.spef
+TOP_NETLIST ?= $(BUILD)/tatoosh/eco/final.v
 PARTITION_VIEWS ?= $(BUILD)/tatoosh_port/abstract
 FLAT_SUMMARY ?= runs/flat_timing.txt
 
