@@ -830,21 +830,23 @@ RTL freeze and outline
 The RTL is frozen at commit af95464. Every later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, given in its commit.
 
-The outlines are not frozen yet, because the top does not route. The
-partition's stands at die 210.816 x 160.110 um and core 208.656 x 157.950
-um, sized from the cells after the scan swap, grown by the share that
-stitching and repair added in the last placement, for 64% less the points
-kept for taps, the clock tree and hold (see Floorplan). The routed partition
-holds its cells, taps and SRAMs at 66.6% of its core (whole sign-off run
-S-P1): the tree and the hold buffers took more than the 3.5 points kept for
-them, and its outline must grow by about 4% in area to bring it to 64%.
+The outlines are not frozen yet. The partition's stands at die 210.816 x
+160.110 um and core 208.656 x 157.950 um, sized from the cells after the
+scan swap, grown by the share that stitching and repair added in the last
+placement, for 64% less the points kept for taps, the clock tree and hold
+(see Floorplan). The routed partition holds its cells, taps and SRAMs at
+66% of its core: the tree and the hold buffers took more than the 3.5
+points kept for them. With 6.0 points kept, the partition grows to die
+215.136 x 163.350 um (57.9% as placed) and meets its flow timing (run T17).
 
-The top was sized for 60% as placed (die 856.656 x 427.680 um, about two to
-one) and then for 50% (die 856.656 x 533.520 um, 1.6 to one), under its 62%
-ceiling: the smaller outline placed at -246.6 ps and the larger at -69.7 ps,
-and neither has routed yet (run T5). The outline will be frozen with the
-first top that routes, together with the partition's larger one. Both are
-open in ``signoff/pending``.
+The top routes at 50% (die 856.656 x 533.520 um, 1.6 to one), under its
+62% ceiling. Sized for 60% as placed, about two to one, it placed at
+-246.6 ps (run T5) and -282.9 ps (run O1), on the paths from the banks
+through the read crossbar, and with the grown partition at 50% it reached -163 ps at global
+routing against -102 ps in T14 (run T17), because the partitions' inputs
+then took 250 ps of hold cells. The outline will be frozen with the
+partition's larger one once the top meets timing around it. Both are open
+in ``signoff/pending``.
 
 Sizes and margins
 -----------------

@@ -185,6 +185,33 @@ both SRAMs have a typical view only.
      - none
      - 0
      - see record
+   * - T14e
+     - top
+     - ECO on T14 to GDS, sign-off S-T14e and S-T14e2 without the audit
+     - -72.8 (sign-off)
+     - -3,372 (sign-off)
+     - +1.9 (func and scan, sign-off)
+     - none
+     - 0
+     - see record
+   * - O1
+     - top
+     - placement (62% top, grown partition; not kept)
+     - -282.9
+     - -7,512
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - T17
+     - top
+     - global routing (grown partition; not kept)
+     - -163.3
+     - n/a
+     - -23.8
+     - n/a
+     - n/a
+     - n/a
    * - S-P3, S-P4
      - partition
      - whole sign-off (S-P4: SIGNOFF PASS)
@@ -219,5 +246,8 @@ Records
   modes in repair (T14 to T16).
 - ``st14_signoff_top.rst``: the top's whole sign-off run on T14, the own
   checks on T14, and the stopped run S-T13c.
+- ``t14e_eco.rst``: the top's ECO stage with useful skew (T14e), its
+  sign-off runs S-T14e and S-T14e2, the retried timing audit, the fault of
+  the legality check, and the outline trials O1 and T17.
 - ``signoff.csv``: the figures of the last recorded whole sign-off run of each
   level, written by ``signoff run --record`` (``make signoff``).
