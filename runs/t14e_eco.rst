@@ -91,6 +91,9 @@ run (S-T14e, ``-j 8``) was killed by the kernel for memory after equiv
 reported up to gatesim and was then stopped, because its drc check ran 26
 of 929 windows in 9 minutes (over five hours in all). S-T14e2 (``-j 6``)
 ran the rest without drc, so drc was not run on T14e (it passed on T14).
+Two more runs took the checks that S-T14e2 had not reported (S-T14e3 with
+power and ir, S-T14e4 with lvs, levels, goals and record), each watched by
+a guard that stopped the driver before the kernel would.
 
 .. code-block:: text
 
@@ -102,6 +105,13 @@ ran the rest without drc, so drc was not run on T14e (it passed on T14).
                             by 3.372 ns in all
             (the driver was then killed by the kernel for memory at 49 GB,
             before routing, power, ir, lvs, levels, goals and record reported)
+   S-T14e3  PASS bench power (3 of 3 items)
+            ir: the driver grew from 16 to 42 GB within a minute of preparing
+            the grid's analysis and was stopped by a memory guard
+   S-T14e4  PASS bench
+            lvs, levels, goals, record: the driver grew past 37 GB in 26
+            minutes while preparing the layout, before the deck started, and
+            was stopped by a memory guard
 
 .. list-table::
    :header-rows: 1
