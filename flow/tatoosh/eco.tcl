@@ -25,6 +25,46 @@ set trim_setup_target 12                ;# ps
 set trim_hold_margin 5                  ;# ps
 run_hook eco_repair
 
+# PORT BAND SUPPLY
+# The port band is fed from the partitions' M7 straps (band_supply.tcl), added here on the routed layout so that
+# the placement, the tree and the routes stay as repaired. The signal wires that the new straps cut, found by the
+# router's checker, are taken up and routed again.
+source flow/tatoosh/band_supply.tcl
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set band_report [report_file eco_band_drc.rpt]
+detailed_route -check_only -output_drc $band_report
+set cut_names {}
+set handle [open $band_report]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $cut_names} {
+        lappend cut_names $name
+      }
+    }
+  }
+}
+close $handle
+
+# A name that the database keeps with a backslash before each bracket is looked up that way too.
+set block [ord::get_db_block]
+set cut_nets {}
+foreach name $cut_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} { error "net $name of the band's check is not in the design" }
+  lappend cut_nets $net
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+if {[llength $cut_nets]} {
+  run_hook band_reroute
+}
+foreach net $cut_nets {
+  if {[$net getWire] eq "NULL"} { error "net [$net getName] has no wires after the port band's rerouting" }
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect
