@@ -170,6 +170,11 @@ foreach mode {func scan} {
 set_mode func
 endef
 
+# Signal nets whose wires the top's port band supply cut, taken up by the ECO stage, are routed again.
+define BAND_REROUTE_tatoosh
+puts "port band supply: [llength $$::cut_nets] nets routed again: [follow_edits -detailed -extract_args [list -ext_model_file $$::rules]]"
+endef
+
 define PLACE_REPORTS
 report_failing_paths -format tsv -max_count 200 -file [report_file place_failing.tsv]
 endef
@@ -240,10 +245,11 @@ $(eval $(call pnr_level,tatoosh))
 # TOP ECO
 # The top's last misses are repaired on its routed database, whose layout goes to $(TOP)/eco.
 $(eval $(call pnr_hook,tatoosh,eco_repair,ECO_REPAIR_tatoosh))
+$(eval $(call pnr_hook,tatoosh,band_reroute,BAND_REROUTE_tatoosh))
 
 $(eval $(call pnr_step,$(TOP)/eco/final.def,flow/tatoosh/eco.tcl flow/tatoosh/useful_skew.tcl flow/tatoosh/hold_trim.tcl flow/port_budgets.tcl flow/corners.tcl flow/tatoosh/settings.tcl \
-  flow/tatoosh/closure.tcl flow/platform.tcl $(PNR_SDC_tatoosh) $(PNR_INPUTS_tatoosh) $(PNR_GDS_tatoosh) \
-  $(TOP)/layout/final.def $(TOP)/hooks/eco_repair.tcl,tatoosh,flow/tatoosh/eco.tcl,$(PNR_ENV_tatoosh) HOOK_DIR=$(TOP)/hooks,eco))
+  flow/tatoosh/band_supply.tcl flow/tatoosh/closure.tcl flow/platform.tcl $(PNR_SDC_tatoosh) $(PNR_INPUTS_tatoosh) $(PNR_GDS_tatoosh) \
+  $(TOP)/layout/final.def $(TOP)/hooks/eco_repair.tcl $(TOP)/hooks/band_reroute.tcl,tatoosh,flow/tatoosh/eco.tcl,$(PNR_ENV_tatoosh) HOOK_DIR=$(TOP)/hooks,eco))
 
 $(foreach corner,slow fast,$(eval $(call pnr_step,$(TOP)/reports/eco_$(corner).rpt,flow/timing.tcl flow/port_budgets.tcl \
   flow/tatoosh/settings.tcl flow/platform.tcl $(PNR_SDC_tatoosh) $(PNR_INPUTS_tatoosh) $(TOP)/eco/final.def,tatoosh,\
