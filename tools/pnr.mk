@@ -280,7 +280,8 @@ IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram_256x128.lef)
 PNR_IMAGE := python3 flow/image.py $(foreach lef,$(IMAGE_LEFS),--lef $(lef))
 
-pnr-images: doc/tatoosh_port_placed.png doc/tatoosh_port_routed.png doc/tatoosh_placed.png doc/tatoosh_routed.png
+pnr-images: doc/tatoosh_port_placed.png doc/tatoosh_port_routed.png doc/tatoosh_placed.png doc/tatoosh_routed.png \
+  doc/tatoosh_band_supply.png
 
 doc/tatoosh_port_placed.png: $(PORT)/place.odb flow/image.py
 	$(PNR_IMAGE) --def $(PORT)/place.def --width 900 --out $@
@@ -293,6 +294,11 @@ doc/tatoosh_placed.png: $(TOP)/place.odb $(PORT)/abstract/tatoosh_port.lef flow/
 
 doc/tatoosh_routed.png: $(TOP)/eco/final.def $(PORT)/abstract/tatoosh_port.lef flow/image.py
 	$(PNR_IMAGE) --lef $(PORT)/abstract/tatoosh_port.lef --def $(TOP)/eco/final.def --width 1200 --out $@
+
+# The top's supply straps and upper vias over the port band under u_port2 and u_port3.
+doc/tatoosh_band_supply.png: $(TOP)/eco/final.def $(PORT)/abstract/tatoosh_port.lef flow/supply_image.py flow/image.py
+	python3 flow/supply_image.py --lef $(PORT)/abstract/tatoosh_port.lef --def $(TOP)/eco/final.def \
+	  --area 520 0 660 30 --width 1200 --out $@
 
 # FLOORPLAN AND SCAN CHECKS
 PNR_CHECK = $(PNR_VIEWER) scripts/check_floorplan.tcl
