@@ -64,7 +64,9 @@ at a 21.6 um pitch (sparse, to leave M6 to the horizontal wires) and M7
 straps of 0.544 um at a 21.6 um pitch. The chip's grid is assumed to run
 horizontal M8 straps at a 43.2 um pitch, VDD from 10.8 um above the die's
 lower edge and VSS half a pitch above it. The top's sign-off feeds each
-supply where those M8 straps cross its M7 straps of the same supply.
+supply where those M8 straps cross its M7 straps of the same supply. The
+M7 straps over the partitions also run down through the port band under
+them to the band's M6 pair, so that the band is fed along its length.
 
 Each partition is fed on its M6 straps where the top's M7 straps of the same
 supply cross them. Over each partition copy the top's M7 straps belong to a

@@ -824,6 +824,14 @@ only at the positions of the top's M7 straps, so the drop along an M6 strap
 between two M7 drops is counted. Macro power is 4 mW a bank and 1.5 mW a tag
 SRAM.
 
+The port band under the partitions lies outside the M8 feeds' reach and
+between the partitions' outlines, so its own M6 pair would join the grid
+only in the channels, up to 200 um from the band's ends. Instead each M7
+strap over a partition runs down through the band to that pair, which feeds
+the band every 21.6 um along its length. The extensions are added in the
+top's ECO stage on the routed layout, and the few transaction-layer wires
+that they cut are routed again.
+
 RTL freeze and outline
 ----------------------
 

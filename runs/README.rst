@@ -281,6 +281,26 @@ both SRAMs have a typical view only.
      - n/a
      - n/a
      - n/a
+   * - T20
+     - top
+     - final (the grid of T19 built again on T14f's clock tree database
+       before routing; 213 router faults; not kept)
+     - -243.0 (global route, after repair); -234.0 (final)
+     - -91,998 (global route)
+     - n/a
+     - none (555 edges over the adjusted capacity)
+     - 213
+     - n/a
+   * - T21
+     - top
+     - ECO to GDS (T14f with the port band fed from the partitions' M7 straps
+       in the ECO stage)
+     - -65.9 (flow)
+     - -972 (flow)
+     - -6.1 (flow)
+     - none
+     - 0
+     - see record
    * - S-P3, S-P4
      - partition
      - whole sign-off (S-P4: SIGNOFF PASS)
@@ -323,5 +343,8 @@ Records
   the slice gate's enable), and the own drop check of the top.
 - ``t19_grid.rst``: the reinforced grid that fixes the top's drop (T19a,
   T19, T19m), and why it is held back.
+- ``t21_band_supply.rst``: the port band's supply added in the top's ECO
+  stage (T21), the trial of the whole reinforced grid after the tree (T20),
+  and the sign-off runs on T21.
 - ``signoff.csv``: the figures of the last recorded whole sign-off run of each
   level, written by ``signoff run --record`` (``make signoff``).
