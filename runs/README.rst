@@ -294,10 +294,11 @@ both SRAMs have a typical view only.
    * - T21
      - top
      - ECO to GDS (T14f with the port band fed from the partitions' M7 straps
-       in the ECO stage)
-     - -65.9 (flow)
-     - -972 (flow)
-     - -6.1 (flow)
+       in the ECO stage), sign-off S-T21, S-T21-ir, S-T21-route, S-T21-drc,
+       S-T21-lvs and S-T21-goals
+     - -72.8 (sign-off; flow -65.9)
+     - -2,390 (sign-off; flow -972)
+     - +1.9 (func and scan, sign-off; flow -6.1)
      - none
      - 0
      - see record

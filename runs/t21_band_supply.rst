@@ -151,3 +151,28 @@ results as on T14f: ``make slack-check`` and ``make placement-check`` pass,
 and skew limits that ``signoff/pending`` lists (``clock_results``), and
 ``make flat-timing`` reads the same worst slacks (flat, SS, func: -81.4 ps
 on 4,049 endpoints, TNS -88.09 ns against -88.02 ns on T14f).
+
+``--only drc -j 6`` (S-T21-drc, 9,351 s, at most 19.4 GB) passes: the GDS
+holds every wire, via and pin of the database, and the deck's judged rules
+find nothing. As on T14f, the deck ran on 929 of the die's 4,644 windows,
+drawn by the check, and 401,518 markers in 14 rules that stock blocks break
+too were not judged; the check does not say whether the windows over the
+port band's new straps were among those drawn, and the router's own check of
+the stage found no fault there. The first ``--only routing,antenna,power``
+run was stopped by the machine's out-of-memory killer after 612 s (24.9 GB,
+beside S-T21 and S-T21-goals) and was started again alone beside the drc run.
+
+``--only routing,antenna,power -j 4`` (S-T21-route, 5,401 s, at most
+25.4 GB) passes routing (0 of 338,062 signal nets open, 0 shorts, 0 rule
+violations, nothing above M7) and power (618.6 mW on the workload at TT, as
+on T14f); antenna is not applicable, since the kit has no antenna rules.
+
+``--only lvs -j 4`` (S-T21-lvs, 1,936 s, at most 45.0 GB, alone on the
+machine) passes all seven items. The kit has no LVS deck, so the check
+traces the GDS's metal and vias to the cells' pins; the banks are black
+boxes taken as their LEF pins, and the partitions are traced to their pins.
+
+Not run on T21: gatesim, equiv, structure and crossings, which read the
+netlist, since the routed netlist is the same file as T14f's, where they
+passed (S-T14f2); and the timing audit's four checks (clocks, sdc,
+constrained, exceptions), for the reason in ``signoff/pending``.
