@@ -37,7 +37,7 @@ early: place
 # CONTINUOUS INTEGRATION
 # The layout runs through detailed routing and fill at both levels; the slack check then also fails on router
 # violations that signoff/pending does not hold.
-ci: tools-check mutants place slack-check early floorplan-check placement-check placement-check-bad checks equiv equiv-bad \
+ci: tools-check mutants place slack-check flat-timing-bad early floorplan-check placement-check placement-check-bad checks equiv equiv-bad \
   scan-check scan-check-bad
 
 # FULL SIGN-OFF
@@ -45,7 +45,7 @@ ci: tools-check mutants place slack-check early floorplan-check placement-check 
 # partition and of the top. Every step runs even when an earlier one fails, and the target fails at the end if
 # any did.
 OWN_CHECKS := checks scan-check scan-check-bad phase-check-netlist phase-check-netlist-bad clock-check \
-  clock-check-bad crossing-check crossing-check-bad flat-timing equiv equiv-bad slack-check floorplan-check placement-check \
+  clock-check-bad crossing-check crossing-check-bad flat-timing flat-timing-bad equiv equiv-bad slack-check floorplan-check placement-check \
   placement-check-bad ir-check ir-check-bad
 
 signoff: place

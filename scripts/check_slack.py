@@ -5,27 +5,11 @@ import re
 import sys
 from pathlib import Path
 
-# Setup is judged at the slow corner and hold at the fast one.
+import pending_rows
+
+# Setup is judged at the slow corner and hold at the fast one, both in func mode, which the flow's reports time.
 CORNERS = (("slow", "max", "setup"), ("fast", "min", "hold"))
-
-
-def pending_levels(path, item):
-    """Level patterns that the pending list holds a row of this item for: LEVEL:ITEM for a check that sign-off
-    makes too, LEVEL_ITEM for one that only the project makes, since sign-off refuses a row LEVEL:ITEM whose item
-    is none of its checks."""
-    levels = []
-    if not path.exists():
-        return levels
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        if not fields or fields[0].startswith("#"):
-            continue
-        key = fields[0].split(":")
-        if len(key) >= 2 and key[1] == item:
-            levels.append(key[0])
-        elif len(key) == 1 and key[0].endswith("_" + item):
-            levels.append(key[0][:-len(item) - 1])
-    return levels
+MODE = "func"
 
 
 def read_report(path, check):
@@ -67,12 +51,12 @@ def main():
     # earlier stage under LEVEL_STAGE_slack, which sign-off leaves alone.
     routed = args.stage in ("final", "eco")
     item = "slack" if routed else f"{args.stage}_slack"
-    pending = pending_levels(args.pending, item)
-    pending_routing = pending_levels(args.pending, "routing")
+    pending_routing = [pattern for pattern, _ in pending_rows.rows(args.pending, "routing")]
+    row_name = lambda level: f"{level}{':' if item == 'slack' else '_'}{item}"
     failed = 0
     passed = 0
     for level in args.levels:
-        waived = any(fnmatch.fnmatchcase(level, pattern) for pattern in pending)
+        held = pending_rows.limits(args.pending, item, level)
         if routed:
             report = args.build / level / "reports" / f"{args.stage}_checks.rpt"
             try:
@@ -107,11 +91,13 @@ def main():
             if figures["unconstrained"] > 0:
                 print(f"FAIL {label}: {int(figures['unconstrained'])} unconstrained endpoints; {summary}")
                 failed += 1
-            elif figures["wns"] < 0 and not waived:
-                print(f"FAIL {label}: {summary}; {args.pending} has no {level}{':' if item == 'slack' else '_'}{item} row")
+                continue
+            verdict, reason = pending_rows.judge(figures["wns"], (None, MODE, kind, corner), held)
+            if verdict == "FAIL":
+                print(f"FAIL {label}: {summary}; {reason} ({args.pending}, {row_name(level)})")
                 failed += 1
-            elif figures["wns"] < 0:
-                print(f"OPEN {label}: {summary}; pending as {level}{':' if item == 'slack' else '_'}{item}")
+            elif verdict == "OPEN":
+                print(f"OPEN {label}: {summary}; {reason} ({row_name(level)})")
                 passed += 1
             else:
                 print(f"PASS {label}: {summary}")
