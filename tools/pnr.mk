@@ -340,8 +340,8 @@ placement-check-bad:
 	fi
 
 # PLACED SLACK
-# Setup at the slow corner and hold at the fast one must not be negative unless signoff/pending holds the level's
-# slack row, and no endpoint may be unconstrained.
+# Setup at the slow corner and hold at the fast one must not be negative unless a row of signoff/pending names
+# that figure and the report is no worse, and no endpoint may be unconstrained.
 SLACK_CHECK := python3 scripts/check_slack.py
 SLACK_REPORTS := $(foreach level,$(PORT) $(TOP),$(foreach stage,place final,$(level)/reports/$(stage)_slow.rpt \
   $(level)/reports/$(stage)_fast.rpt)) $(TOP)/reports/eco_slow.rpt $(TOP)/reports/eco_fast.rpt
@@ -370,6 +370,14 @@ pnr-slack-bad:
 	else \
 	  cat $(BUILD)/check_slack_final_bad.log; echo "check_slack failed on the router violations, as it must"; \
 	fi
+	@for case in pending:hold pending_short:setup; do \
+	  rows=$${case%%:*}; check=$${case##*:}; log=$(BUILD)/check_slack_waiver_$$rows.log; \
+	  $(SLACK_CHECK) --build tests/cases/slack_waiver_bad --pending tests/cases/slack_waiver_bad/$$rows --stage eco \
+	    tatoosh > $$log 2>&1; status=$$?; cat $$log; \
+	  if [ $$status = 0 ] || ! grep -q "^FAIL tatoosh $$check" $$log; then \
+	    echo "check_slack did not fail the $$check figure that $$rows leaves open"; exit 1; fi; \
+	  echo "check_slack failed the $$check figure that $$rows does not hold open, as it must"; \
+	done
 
 # TARGETS THE BUILD NAMES
 .PHONY: place floorplan-check slack-check

@@ -29,7 +29,7 @@ if [ -s $(1).rpt ]; then grep -E '^(FAIL|clock_tree |crossing_skew )' $(1).rpt; 
 tail -1 $(1).log
 endef
 
-.PHONY: clock-check clock-check-bad crossing-check crossing-check-bad flat-timing
+.PHONY: clock-check clock-check-bad crossing-check crossing-check-bad flat-timing flat-timing-bad
 
 # CLOCK TREE
 # Insertion, skew, crossing skew and clock-path slew for each level, corner and mode. Every session runs, and the
@@ -107,7 +107,21 @@ flat-timing:
 	  for scope in flat tatoosh_port tatoosh; do for corner in $(STA_CORNERS); do for mode in $(STA_MODES); do \
 	    printf '%-13s %-6s %-5s %10s %11s %8s %10s %11s %8s\n' $$(cat $(STA_OUT)/flat/$${scope}_$${corner}_$${mode}.txt); \
 	  done; done; done; } > $(FLAT_SUMMARY); \
-	cat $(FLAT_SUMMARY)
+	cat $(FLAT_SUMMARY); \
+	python3 scripts/check_flat_timing.py $(STA_OUT)/flat --pending signoff/pending
+
+# The case holds the figures of a routed top whose flat hold miss is named short in one pending list and not at
+# all in the other, so the check must fail on the flat hold figure in both.
+flat-timing-bad:
+	@mkdir -p $(STA_OUT)
+	@for rows in pending pending_slack_only; do \
+	  log=$(STA_OUT)/flat_timing_bad_$$rows.log; \
+	  python3 scripts/check_flat_timing.py tests/cases/flat_timing_bad/results \
+	    --pending tests/cases/flat_timing_bad/$$rows > $$log 2>&1; status=$$?; cat $$log; \
+	  if [ $$status = 0 ] || ! grep -q '^FAIL flat fast func hold' $$log; then \
+	    echo "flat timing passed the hold miss that $$rows does not hold open"; exit 1; fi; \
+	  echo "flat timing failed the hold miss that $$rows does not hold open, as it must"; \
+	done
 
 # STATIC IR DROP OF THE TOP
 # A quick check of the top's grid beside sign-off's ir check (see signoff/pending). Each partition copy draws the total of the
