@@ -124,8 +124,9 @@ constraints state.
      - T14, routed
 
 The routed figures are from ``make clock-check`` on layout T14
-(runs record of the top's whole sign-off on T14), with the 5% derates, flat across the
-hierarchy. ``u_port1`` is clocked 40 ps after the other copies, since its
+(runs record of the top's whole sign-off on T14), flat across the hierarchy
+and without derates, since the clock check takes them off before it reads a
+latency, so they are the tree as built. ``u_port1`` is clocked 40 ps after the other copies, since its
 pin lies farther from the trunk buffer that it shares with ``u_port0``. The earliest ``clk_core`` sinks are the divider's and the strobe
 registers at the root. At SS they exceed the 640 ps that the specification
 allows for ``clk_core`` and the 760 ps for the divided clocks, which is

@@ -24,7 +24,12 @@ Conventions
   two synchronizer registers, one distribution register and, in a partition,
   the partition's input register, so the logic is in reset from the fourth
   edge of its clock after the pin is first sampled low until the fourth edge
-  after it is first sampled high. A port in reset accepts nothing: its
+  after it is first sampled high. The fabric domain takes its reset straight
+  from the synchronizer, so its logic is in reset two edges earlier at both
+  ends, from the second ``clk_fab`` edge after the pin is first sampled low
+  until the second edge after it is first sampled high, and a completion is
+  taken on the third ``clk_fab`` edge after the pin is first sampled high.
+  A port in reset accepts nothing: its
   ``ready`` is low, it issues no credit and drives no ``valid``. Beats that
   a port accepted in the edges before the reset reached its logic are lost
   with the queues that hold them. A testbench should expect a window of up to
@@ -220,7 +225,7 @@ Fabric, receive side (``clk_fab``)
    * - ``fab_rx_hdr_valid``
      - in
      - 2H
-     - header slot ``s`` holds a completion header; slots 0 to H-1 belong to half 0, H to 2H-1 to half 1
+     - header slot ``s`` holds a completion header; slots 0 to H-1 belong to half 0, H to 2H-1 to half 1. A slot counts only while its half's ``fab_rx_valid`` bit is high
    * - ``fab_rx_hdr``
      - in
      - 2H x 64
@@ -236,7 +241,8 @@ Fabric, receive side (``clk_fab``)
 
 Only the first slot of a half (slot 0 or slot H) may carry data, and then the
 data is that half's line. A has-data bit in any other slot is cleared on
-arrival, and that completion is handled as header-only. Half 0 is taken by
+arrival, and that completion is handled as header-only. A half marked in
+``fab_rx_valid`` with no header slot valid is ignored. Half 0 is taken by
 the core side one ``clk_core`` cycle ahead of half 1. A completion carries at
 most 128 bytes. The fabric splits a read's completions at 128-byte address
 boundaries only, so each completion with data covers one 128-byte block of
@@ -335,8 +341,8 @@ Die ring (``clk_ring``)
      - packet
 
 The ring is slotted with one slot per ``clk_ring`` cycle and no
-back-pressure. A packet whose destination is not ``ring_node_id`` leaves on
-``ring_out`` exactly two ``clk_ring`` cycles after it arrived, unchanged. A
+back-pressure. A packet on ``ring_in`` in ring cycle n whose destination is
+not ``ring_node_id`` is on ``ring_out`` in cycle n + 2, unchanged. A
 packet for this node is taken off and its slot leaves empty, unless a packet
 of this node's own is waiting, which then takes that slot. Own packets
 (read responses) go only into empty slots, oldest first.
@@ -366,8 +372,8 @@ A packet for this node is handled by its kind and unit:
      - dropped and counted
 
 Each unit (a partition or the top's registers) answers up to four
-configuration reads outstanding to it, in the order received, and a
-requester keeps no more than four reads outstanding to one unit. Within that
+configuration reads outstanding to it, in the order received, and at most
+four reads are outstanding to one unit from all requesters together. Within that
 limit no response is lost, however full the ring is. A read beyond the limit
 may be lost, and a lost response of the top's registers is counted in
 register 0x0005. A partition's responses are taken with ``ring_up_ready``, a
@@ -515,6 +521,10 @@ UIO TLPs wait in
 separate queues, so a UIO TLP waiting for a tag, a fabric credit,
 completion space or the epoch hold never delays a posted write.
 
+The beats of a TLP may have idle cycles between them. Two outstanding UIO
+requests with the same requester ID and tag are allowed, and each has its
+own port tag.
+
 Request header (128 bits, on ``tl_req_hdr``, ``tx_hdr`` and ``fab_tx_hdr``):
 
 .. list-table::
@@ -533,20 +543,21 @@ Request header (128 bits, on ``tl_req_hdr``, ``tx_hdr`` and ``fab_tx_hdr``):
    * - [43:28]
      - requester ID
    * - [45:44]
-     - source partition, set by the top on ``fab_tx_hdr``
+     - source partition, set by the top on ``fab_tx_hdr``, ignored on ``tl_req_hdr``
    * - [47:46]
-     - epoch, set by the top on ``fab_tx_hdr`` of a UIO request
+     - epoch, set by the top on ``fab_tx_hdr`` of a UIO request, ignored on ``tl_req_hdr``
    * - [48]
-     - first beat of the TLP (``tx_hdr`` and ``fab_tx_hdr``)
+     - first beat of the TLP (``tx_hdr`` and ``fab_tx_hdr``), ignored on ``tl_req_hdr``
    * - [49]
-     - last beat of the TLP (``tx_hdr`` and ``fab_tx_hdr``)
+     - last beat of the TLP (``tx_hdr`` and ``fab_tx_hdr``), ignored on ``tl_req_hdr``
    * - [63:50]
      - reserved
    * - [127:64]
      - address
 
 A write has ``ceil(length/64)`` data beats, its first byte in byte 0 of the
-first beat. A read is one beat whose data is ignored.
+first beat. Bytes past a write's length are free, on ``fab_tx`` too. A read
+is one beat whose data is ignored.
 
 Transaction layer, completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,7 +605,9 @@ header-only completions. Completions of one tag bank (port tag bits [1:0])
 leave in the order in which they arrived from the fabric (beats in order,
 then slots in ascending order), which also keeps the order of each port tag.
 Completions of different banks leave in any order. A beat carries at most
-one header of each bank. On a ``sop`` beat the header-only completions take
+one header of each bank. The two beats of a data completion are consecutive
+link beats, and the valid header slots of a beat are contiguous from slot 0.
+On a ``sop`` beat the header-only completions take
 the slots after the data header, in ascending bank order. Banks whose next
 completion carries data take turns for the data beats. A data completion
 leaves only once both half lines of its slot have arrived, even when it is
@@ -877,7 +890,8 @@ synchronous resets. Dividers never reset.
      - ring hub, ring nodes, scratch registers of both levels and the top's ring-drop count (register 0x0005)
      - ring packets in flight are lost. Credit packets recover by repetition (see Credits). A configuration read in flight gets no response
 
-A reset alone leaves the other domains running. While its reset is asserted a
+A reset pin stays high for at least its minimum low time before it is
+asserted again. A reset alone leaves the other domains running. While its reset is asserted a
 port accepts nothing (``tl_req_ready`` low, no credit pulses, no ``valid``).
 An access in the first cycle after a reset ends is taken normally.
 
@@ -885,7 +899,8 @@ Epoch
 ~~~~~
 
 Every UIO request sent to the fabric carries the 2-bit epoch, kept in the
-top's ``clk_fab`` domain and advanced when a core reset ends. The top counts
+top's ``clk_fab`` domain and advanced when a core reset ends. When the core
+reset ends while ``rst_fab_n`` is still asserted, the epoch stays 0. The top counts
 the requests outstanding in each epoch (sent, less last completions
 received). After the epoch advances, UIO requests are held until the new
 epoch has no request outstanding, so an epoch value is reused only when no
@@ -952,6 +967,8 @@ Where requests meet
      - the packet is lost
    * - a UIO request held by the epoch and posted writes behind it on one partition
      - the UIO request waits in the partition's queue and the posted writes are sent
+   * - a configuration write and a later read of the same register
+     - the read returns the written value
 
 Configuration registers
 -----------------------
@@ -959,7 +976,9 @@ Configuration registers
 Registers are 32 bits, reached by ring packets of unit 0 to 3 (partition) or
 15 (top). Status counters saturate at their maximum. Each register belongs to
 the domain given in the table and takes its reset value on that domain's
-reset.
+reset. A read of a register while its own domain is in reset returns the
+value before the reset or the reset value. A write to a read-only register
+is ignored.
 
 .. list-table::
    :header-rows: 1
