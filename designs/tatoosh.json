@@ -93,7 +93,8 @@
       "+test=reset_all",
       "+test=reset_sweep",
       "+test=credits",
-      "+test=errors"
+      "+test=errors",
+      "+test=reset_credits"
     ]
   },
   "spec": "doc/plan.rst",

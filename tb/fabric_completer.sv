@@ -11,10 +11,12 @@ package tb_fabric_pkg;
     bit empty_slot[HDR_SLOTS] = '{default: 0};  // zero-length completion instead of the plan
     bit raw_valid[HDR_SLOTS] = '{default: 0};
     logic [FAB_HDR_W-1:0] raw[HDR_SLOTS];       // stray header
+    bit data_bit[HDR_SLOTS] = '{default: 0};    // has-data set on a header-only completion
   endclass
 
   class fabric_completer;
     int credits[POOLS] = '{default: 0};
+    longint returned[POOLS] = '{default: 0};    // header credits seen on fab_rx_credit
 
     // PINS
     logic [1:0] rx_valid;
@@ -30,13 +32,9 @@ package tb_fabric_pkg;
     bit header_load = 0;                        // zero-length completions in every slot
     bit timing = 0;                             // mark sent lines for the latency figure
     fabric_half directed[$];
-    bit was_running = 0;
-    bit reset_seen = 0;
     tb_completion arrivals[$];                  // expected completions of the beat being built
 
     function new();
-      for (int i = 0; i < POOLS; i++)
-        credits[i] = BANK_QUEUE_DEPTH;
       rx_valid = 0;
       rx_hdr_valid = 0;
       rx_hdr = '0;
@@ -72,6 +70,7 @@ package tb_fabric_pkg;
     // SEND ONE COMPLETION
     function void send(tb_request r, tb_completion c, int h, int s);
       int pool;
+      int bytes;
       pool = pool_of(r);
       credits[pool]--;
       place(h, s, fabric_header(r, c));
@@ -85,9 +84,11 @@ package tb_fabric_pkg;
       c.timed = timing;
       c.check_count = 1;
       c.slot = h * HDR_SLOTS + s;
-      c.stray = r.fabric_counted + c.length > r.length || (r.kind == REQ_UIO_WRITE && c.has_data);
+      // A completion without data counts 0 bytes, whatever its length field.
+      bytes = c.has_data ? c.length : 0;
+      c.stray = r.fabric_counted + bytes > r.length || (r.kind == REQ_UIO_WRITE && c.has_data);
       if (!c.stray)
-        r.fabric_counted += c.length;
+        r.fabric_counted += bytes;
 
       // While the hold is on every completion is dropped as one of an old epoch.
       if (r.lost || model.hold) begin
@@ -229,6 +230,11 @@ package tb_fabric_pkg;
             send(r, r.plan.pop_front(), h, s);
           else
             fail($sformatf("bench: directed slot for %s with nothing planned", r.name()));
+          // The quad clears this bit on arrival, so the completion stays header-only.
+          if (e.data_bit[s] && s == 0)
+            fail($sformatf("bench: has-data bit forced on slot 0 for %s", r.name()));
+          else if (e.data_bit[s])
+            rx_hdr[FAB_HDR_W * (h * HDR_SLOTS + s) + FC_DATA_BIT] = 1;
         end
         if (e.raw_valid[s]) begin
           int pool;
@@ -247,16 +253,8 @@ package tb_fabric_pkg;
     function void drive();
       rx_valid = 0;
       rx_hdr_valid = 0;
-      if (!model.fabric_running()) begin
-        was_running = 0;
+      if (!model.fabric_running())
         return;
-      end
-      if (!was_running) begin
-        was_running = 1;
-        if (reset_seen)
-          for (int i = 0; i < POOLS; i++)
-            credits[i] = BANK_QUEUE_DEPTH;
-      end
       for (int h = 0; h < 2; h++) begin
         if (directed.size() > 0)
           void'(fill_directed(h));
@@ -277,14 +275,18 @@ package tb_fabric_pkg;
         if (tx_valid != 0 || credit != 0)
           fail($sformatf("fabric in reset: fab_tx_valid %b fab_rx_credit %h", tx_valid, credit));
       end
+      // The fabric holds no header credit after its reset, at power-up too,
+      // and counts only what the top returns after the reset ends.
       if (model.fab_reset) begin
-        reset_seen = 1;
+        for (int i = 0; i < POOLS; i++)
+          credits[i] = 0;
         return;
       end
       for (int i = 0; i < POOLS; i++) begin
         int count;
         count = int'(credit[4*i +: 4]);
         credits[i] += count;
+        returned[i] += count;
         model.headers_resolved += count;
         if (credits[i] > BANK_QUEUE_DEPTH)
           fail($sformatf("fab_rx_credit: pool %0d holds %0d header credits", i, credits[i]));

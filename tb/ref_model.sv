@@ -113,13 +113,8 @@ package tb_ref_model_pkg;
         epoch_open[e] = 0;
       for (int p = 0; p < PARTS; p++)
         bank_known[p] = 0;
-      for (int p = 0; p < PARTS; p++) begin
-        for (int i = 0; i < posted_fifo[p].size(); i++)
-          posted_fifo[p][i].may_drop = 1;
-        for (int i = 0; i < uio_fifo[p].size(); i++)
-          uio_fifo[p][i].may_drop = 1;
-      end
-      // The fabric loses every completion it still owes.
+      // Requests not yet on fab_tx stay queued, because they are offered after
+      // the reset. The fabric loses every completion it still owes.
       foreach (fabric_open[i]) begin
         tb_request r;
         r = fabric_open[i];

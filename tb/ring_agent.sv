@@ -21,6 +21,10 @@ package tb_ring_pkg;
     bit repeat_pending = 0;
     int burst = 0;                              // pools still owed a packet after a ring reset
     bit was_in_reset = 0;
+    bit reset_rounds[PARTS][2];                 // pool is heard in the rounds after a ring reset
+    int late_count = 0;                         // clk_ring cycles the fabric's count trails fab_tx
+    int packet_delay = 0;                       // clk_ring cycles from the fabric to ring_in
+    longint received_history[PARTS][2][$];      // fabric's count in past ring cycles, newest first
 
     // OTHER TRAFFIC
     logic [RING_W-1:0] directed[$];
@@ -44,6 +48,7 @@ package tb_ring_pkg;
         for (int q = 0; q < 2; q++) begin
           automatic_limit[p][q] = 1;
           credit_enable[p][q] = 1;
+          reset_rounds[p][q] = 1;
           dropped[p][q] = 0;
         end
       in_valid = 0;
@@ -67,14 +72,28 @@ package tb_ring_pkg;
       return value;
     endfunction
 
+    // A packet carries the count as the fabric held it when the packet left,
+    // late_count + packet_delay ring cycles before it is on ring_in.
+    function longint counted(int p, int q);
+      int age;
+      age = late_count + packet_delay;
+      if (age == 0 || received_history[p][q].size() == 0)
+        return model.tx_received[p][q];
+      if (age >= received_history[p][q].size())
+        return received_history[p][q][$];
+      return received_history[p][q][age];
+    endfunction
+
     function logic [RING_W-1:0] credit_packet(int p, int q);
       logic [RING_W-1:0] value;
-      if (automatic_limit[p][q] && model.tx_received[p][q] + window[q] > model.tx_limit[p][q])
-        model.tx_limit[p][q] = model.tx_received[p][q] + window[q];
+      longint received;
+      received = counted(p, q);
+      if (automatic_limit[p][q] && received + window[q] > model.tx_limit[p][q])
+        model.tx_limit[p][q] = received + window[q];
       value = packet(NODE_ID, RING_CREDIT, 4'(p), 16'h0, 32'h0);
       value[RP_POOL_LSB +: 2] = 2'(q);
       value[RP_LIMIT_LSB +: 12] = 12'(model.tx_limit[p][q]);
-      value[RP_RECEIVED_LSB +: 12] = 12'(model.tx_received[p][q]);
+      value[RP_RECEIVED_LSB +: 12] = 12'(received);
       return value;
     endfunction
 
@@ -110,7 +129,7 @@ package tb_ring_pkg;
         p = pointer / 2;
         q = pointer % 2;
         pointer = (pointer + 1) % (2 * PARTS);
-        if (!credit_enable[p][q] && !every)
+        if (every ? !reset_rounds[p][q] : !credit_enable[p][q])
           continue;
         value = credit_packet(p, q);
         return 1;
@@ -123,6 +142,12 @@ package tb_ring_pkg;
       logic [RING_W-1:0] value;
       bit any;
       any = 0;
+      for (int p = 0; p < PARTS; p++)
+        for (int q = 0; q < 2; q++) begin
+          received_history[p][q].push_front(model.tx_received[p][q]);
+          while (received_history[p][q].size() > late_count + packet_delay + 1)
+            void'(received_history[p][q].pop_back());
+        end
       if (model.ring_reset) begin
         was_in_reset = 1;
         burst = 0;

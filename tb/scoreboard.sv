@@ -146,7 +146,7 @@ package tb_scoreboard_pkg;
             end
 
       // RESTART AFTER A CORE RESET
-      if (r.generation == model.generation && cycle < model.core_release_cycle + 64)
+      if (r.generation == model.generation && cycle < model.core_release_cycle + CREDIT_QUIET_CYCLES)
         fail($sformatf("fab_tx: %s sent %0d cycles after the core reset ended", r.name(), cycle - model.core_release_cycle));
 
       // FABRIC TRANSMIT CREDITS
@@ -155,8 +155,11 @@ package tb_scoreboard_pkg;
       if (model.tx_received[p][pool] > model.tx_limit[p][pool])
         fail($sformatf("fab_tx: partition %0d pool %0d received %0d beats against a limit of %0d", p, pool, model.tx_received[p][pool], model.tx_limit[p][pool]));
 
+      // A UIO request taken after the fabric's reset pin fell is lost with the fabric's other traffic.
       r.on_fabric = 1;
-      if (r.is_uio()) begin
+      if (r.is_uio() && model.fab_reset) begin
+        lose(r);
+      end else if (r.is_uio()) begin
         model.uio_sent(int'(hdr[RQ_EPOCH_LSB +: 2]));
         accept_uio(r, hdr);
       end else if (hdr[RQ_EPOCH_LSB +: 2] != 0) begin

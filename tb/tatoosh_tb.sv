@@ -248,6 +248,9 @@ module tatoosh_tb;
     // Outputs of a divided domain may change only on the edges where its reference clock rises.
     if (divided_step() % 2 == 0) begin
       fabric.sample(fab_tx_valid, fab_tx_hdr, fab_tx_data, fab_rx_credit);
+      // The fabric counts every beat it takes, also in the edges after its reset pin fell.
+      if (cycle >= 40 && model.fab_reset && !model.fab_port_quiet() && fab_tx_valid != 0)
+        board.check_tx(fab_tx_valid, fab_tx_hdr, fab_tx_data);
       held_tx_valid = fab_tx_valid;
       held_tx_hdr = fab_tx_hdr;
       held_credit = fab_rx_credit;
@@ -1656,6 +1659,566 @@ module tatoosh_tb;
     wait_quiet();
     counters_check();
     check_gauges();
+
+    // HAS-DATA CLEARED AND HEADER-ONLY LENGTHS
+    run_cleared_data();
+  endtask
+
+  // FABRIC RESET AND COMPLETION COUNT RUNS
+  // Every completion the fabric sent for these requests must reach the link.
+  task automatic wait_delivered(ref tb_request list[$], input string when, input int limit = 3000);
+    int missing;
+    for (int i = 0; i < limit; i++) begin
+      missing = 0;
+      foreach (list[k])
+        if (list[k].is_uio() && list[k].on_fabric && (list[k].expected.size() > 0 || (!list[k].lost && !list[k].fabric_done)))
+          missing++;
+      if (missing == 0)
+        break;
+      cycles(1);
+    end
+    foreach (list[k]) begin
+      tb_request r;
+      r = list[k];
+      if (!r.is_uio() || !r.on_fabric)
+        continue;
+      if (r.expected.size() > 0)
+        fail($sformatf("link %0d: %0d completions of %s sent %s never reached the link, the first after %0d bytes in bank %0d",
+                       r.part, r.expected.size(), r.name(), when, r.expected[0].counted, r.port_tag % TAG_BANKS));
+      else if (!r.lost && !r.fabric_done)
+        fail($sformatf("fabric: %s sent %s still unanswered, pool %0d holds %0d header credits",
+                       r.name(), when, fabric.pool_of(r), fabric.credits[fabric.pool_of(r)]));
+    end
+  endtask
+
+  task automatic run_fab_reset_held();
+    tb_request early[$];
+    tb_request late[$];
+    tb_request sent[$];
+    longint returned[TAG_BANKS];
+    int waiting[TAG_BANKS];
+    int answered;
+    int stable;
+
+    // POOLS OF PARTITION 0 FILLED BEHIND A STOPPED LINK
+    tl[0].ready_percent = 0;
+    fabric.header_percent = 100;
+    for (int i = 0; i < 120; i++)
+      early.push_back(send(0, REQ_UIO_WRITE, rng.range(1, 64), random_addr()));
+    wait_all_on_fabric(early);
+    answered = -1;
+    stable = 0;
+    for (int i = 0; i < 2000 && stable < 100; i++) begin
+      int count;
+      count = 0;
+      foreach (early[k])
+        count += int'(early[k].fabric_done);
+      stable = (count == answered) ? stable + 1 : 0;
+      answered = count;
+      cycles(1);
+    end
+    for (int b = 0; b < TAG_BANKS; b++) begin
+      waiting[b] = model.bank_order[0][b].size();
+      if (fabric.credits[b] != 0)
+        fail($sformatf("bench: pool %0d holds %0d header credits with link 0 stopped", b, fabric.credits[b]));
+    end
+    $display("%0d of %0d writes answered, headers inside by bank %0d %0d %0d %0d", answered, early.size(),
+             waiting[0], waiting[1], waiting[2], waiting[3]);
+
+    // FABRIC RESET WITH NO CREDIT LEFT
+    fab_pin = 0;
+    cycles(40);
+    fab_pin = 1;
+    cycles(1);
+    for (int b = 0; b < TAG_BANKS; b++)
+      returned[b] = fabric.returned[b];
+
+    // NEW WRITES WHILE THE LINK STAYS STOPPED
+    // No header can leave a bank queue behind the stopped link, so the top
+    // has no credit of partition 0 to give back until the link runs again.
+    for (int i = 0; i < 40; i++)
+      late.push_back(send(0, REQ_UIO_WRITE, rng.range(1, 64), random_addr()));
+    wait_all_on_fabric(late);
+    cycles(100);
+    for (int b = 0; b < TAG_BANKS; b++)
+      if (fabric.returned[b] != returned[b])
+        fail($sformatf("fab_rx_credit: pool %0d gave %0d credits after the fabric reset with link 0 stopped since before it",
+                       b, fabric.returned[b] - returned[b]));
+    for (int i = TAG_BANKS; i < POOLS; i++)
+      if (fabric.credits[i] != BANK_QUEUE_DEPTH)
+        fail($sformatf("fab_rx_credit: pool %0d holds %0d header credits after the fabric reset with no header inside", i, fabric.credits[i]));
+
+    // LINK RUNNING AGAIN
+    tl[0].ready_percent = 100;
+    wait_delivered(early, "before the fabric reset");
+    wait_delivered(late, "after the fabric reset");
+    wait_quiet();
+    check_gauges();
+    pulse(1, 0, 0);
+    traffic(200);
+    wait_quiet();
+    check_gauges();
+
+    // LINKS STOPPING AROUND FABRIC RESETS IN MID-TRAFFIC
+    // Every link stops shortly before each reset, so the bank queues are full
+    // when it comes, and stays stopped for a while after the fabric starts
+    // spending its fresh credits.
+    for (int round = 0; round < 3; round++) begin
+      int stop_left[PARTS];
+      int reset_at;
+      sent.delete();
+      reset_at = rng.range(200, 300);
+      for (int p = 0; p < PARTS; p++) begin
+        stop_left[p] = rng.range(20, 200);
+        tl[p].ready_percent = 100;
+      end
+      for (int i = 0; i < 700; i++) begin
+        if (i == reset_at - 120)
+          for (int p = 0; p < PARTS; p++) begin
+            tl[p].ready_percent = 0;
+            stop_left[p] = rng.range(140, 200);
+          end
+        if (i == reset_at) begin
+          int headers[PARTS];
+          int held[PARTS];
+          for (int p = 0; p < PARTS; p++) begin
+            headers[p] = 0;
+            held[p] = 0;
+            for (int b = 0; b < TAG_BANKS; b++) begin
+              headers[p] += model.bank_order[p][b].size();
+              held[p] += fabric.credits[p * TAG_BANKS + b];
+            end
+          end
+          $display("fabric reset %0d at cycle %0d: headers inside %0d %0d %0d %0d, header credits at the fabric %0d %0d %0d %0d",
+                   round, cycle, headers[0], headers[1], headers[2], headers[3], held[0], held[1], held[2], held[3]);
+          fab_reset_mid_traffic(round % 2);
+        end
+        for (int p = 0; p < PARTS; p++) begin
+          stop_left[p]--;
+          if (stop_left[p] == 0) begin
+            tl[p].ready_percent = (tl[p].ready_percent == 0) ? 100 : 0;
+            stop_left[p] = rng.range(20, 200);
+          end
+          if (i < 500 && tl[p].queue.size() < 2 && rng.chance(40))
+            sent.push_back(send_random(p, 512));
+        end
+        cycles(1);
+      end
+      for (int p = 0; p < PARTS; p++)
+        tl[p].ready_percent = 100;
+      wait_delivered(sent, $sformatf("around fabric reset %0d", round));
+      wait_quiet();
+      check_gauges();
+      pulse(1, 0, 0);
+      wait_quiet();
+    end
+    check_gauges();
+  endtask
+
+  function automatic tb_completion header_only(tb_request r, int length, int remain, logic [2:0] status = 3'd0);
+    tb_completion c;
+    c = new();
+    c.req = r;
+    c.length = length;
+    c.has_data = 0;
+    c.status = status;
+    c.remain = remain;
+    return c;
+  endfunction
+
+  task automatic run_cleared_data();
+    tb_request list[$];
+    tb_request r;
+    tb_completion c;
+    fabric_half e;
+    int on_fabric[PARTS];
+    counters_mark();
+
+    // HAS-DATA CLEARED IN SLOT 1 OF HALF 0
+    r = send(0, REQ_UIO_READ, 100, aligned_addr(128), 1);
+    wait_on_fabric(r);
+    cycles(20);
+    c = header_only(r, 40, 100);
+    r.plan.push_front(c);
+    e = half_of(null, r);
+    e.data_bit[1] = 1;
+    fabric.directed.push_back(e);
+    repeat (7)
+      fabric.directed.push_back(half_of());
+    fabric.directed.push_back(half_of(r));
+    wait_directed();
+    if (fabric.directed.size() == 0 && c.slot != 1)
+      fail($sformatf("bench: cleared completion of %s went in slot %0d", r.name(), c.slot));
+    list.push_back(r);
+    wait_delivered(list, "after a cleared has-data bit");
+
+    // HEADER-ONLY WITH A LENGTH, SLOT 2 OF HALF 1
+    r = send(0, REQ_UIO_READ, 100, aligned_addr(128), 1);
+    wait_on_fabric(r);
+    cycles(20);
+    c = header_only(r, 40, 100);
+    r.plan.push_front(c);
+    fabric.directed.push_back(half_of());
+    fabric.directed.push_back(half_of(null, null, r));
+    repeat (5)
+      fabric.directed.push_back(half_of());
+    fabric.directed.push_back(half_of(r));
+    wait_directed();
+    if (fabric.directed.size() == 0 && c.slot != HDR_SLOTS + 2)
+      fail($sformatf("bench: header-only completion of %s went in slot %0d", r.name(), c.slot));
+    list.delete();
+    list.push_back(r);
+    wait_delivered(list, "after a header-only completion with a length");
+
+    // ERROR WITH A LENGTH PAST THE REQUEST
+    // It carries no data, so it counts 0 bytes and ends the read.
+    r = send(1, REQ_UIO_READ, 100, aligned_addr(128), 1);
+    wait_on_fabric(r);
+    cycles(20);
+    r.terminate_at(0, 3'd2);
+    r.plan[0].length = 128;
+    fabric.directed.push_back(half_of(null, r));
+    wait_directed();
+    list.delete();
+    list.push_back(r);
+    wait_delivered(list, "as an error with a length");
+    wait_quiet();
+    counters_check();
+    check_gauges();
+
+    // EVERY PARTITION, BOTH HALVES AND EVERY HEADER-ONLY SLOT
+    counters_mark();
+    list.delete();
+    for (int p = 0; p < PARTS; p++)
+      list.push_back(send(p, REQ_UIO_READ, 256, aligned_addr(128), 1));
+    wait_all_on_fabric(list);
+    cycles(20);
+    foreach (list[p]) begin
+      list[p].plan.insert(1, header_only(list[p], 64, 128));
+      list[p].plan.push_front(header_only(list[p], 128, 256));
+    end
+    e = half_of(null, list[1], list[2], list[3]);
+    e.data_bit[1] = 1;
+    e.data_bit[2] = 1;
+    e.data_bit[3] = 1;
+    fabric.directed.push_back(e);
+    e = half_of(null, list[0]);
+    e.data_bit[1] = 1;
+    fabric.directed.push_back(e);
+    repeat (4)
+      fabric.directed.push_back(half_of());
+    foreach (list[p])
+      fabric.directed.push_back(half_of(list[p]));
+    fabric.directed.push_back(half_of(list[3], list[0], list[1], list[2]));
+    fabric.directed.push_back(half_of());
+    foreach (list[p])
+      fabric.directed.push_back(half_of(list[p]));
+    wait_directed();
+    wait_delivered(list, "around cleared and header-only completions");
+    wait_quiet();
+    counters_check();
+    check_gauges();
+
+    // EVERY PORT TAG FREE AGAIN
+    list.delete();
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < PORT_TAGS; i++)
+        list.push_back(send(p, REQ_UIO_WRITE, 64, random_addr(), 1));
+    for (int i = 0; i < 3000; i++) begin
+      bit done;
+      done = 1;
+      for (int p = 0; p < PARTS; p++)
+        on_fabric[p] = 0;
+      foreach (list[k])
+        on_fabric[list[k].part] += int'(list[k].on_fabric);
+      for (int p = 0; p < PARTS; p++)
+        if (on_fabric[p] < PORT_TAGS)
+          done = 0;
+      if (done)
+        break;
+      cycles(1);
+    end
+    for (int p = 0; p < PARTS; p++)
+      if (on_fabric[p] != PORT_TAGS)
+        fail($sformatf("tl%0d: %0d of %0d port tags could be taken again", p, on_fabric[p], PORT_TAGS));
+    release_all(list);
+    wait_quiet(8000);
+    check_gauges();
+  endtask
+
+  // CREDIT PACKET RUNS
+  // Posted writes of one length kept queued on every partition of the mask, for one cycle.
+  task automatic stream_cycle(logic [PARTS-1:0] parts, int length);
+    for (int p = 0; p < PARTS; p++)
+      if (parts[p])
+        while (tl[p].queue.size() < 4)
+          void'(send(p, REQ_POSTED, length, aligned_addr(64)));
+    cycles(1);
+  endtask
+
+  // One credit packet in the next free ring slot
+  task automatic credit_now(int p, int q, logic [PARTS-1:0] parts, output longint sent);
+    ring.directed.push_back(ring.credit_packet(p, q));
+    while (ring.directed.size() > 0)
+      stream_cycle(parts, 64);
+    sent = cycle;
+  endtask
+
+  task automatic run_core_reset_late_beat();
+    longint mark;
+    longint fall_count;
+    int late_resets;
+
+    // Partition 0 alone, its posted packet in every other ring slot. Each
+    // packet counts beats 8 ring cycles late and takes 25 ring cycles to
+    // ring_in, so it leaves out every beat of the last 137 core cycles before
+    // ring_in samples it. That is the oldest count the interface allows in
+    // the agent's steps of one ring cycle.
+    for (int p = 1; p < PARTS; p++)
+      for (int q = 0; q < 2; q++)
+        ring.credit_enable[p][q] = 0;
+    ring.window[0] = 2;
+    ring.late_count = 8;
+    ring.packet_delay = 25;
+    late_resets = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      mark = model.tx_received[0][0];
+      for (int i = 0; i < 800 && model.tx_received[0][0] == mark; i++)
+        stream_cycle(4'b0001, 64);
+      if (model.tx_received[0][0] == mark)
+        fail($sformatf("partition 0 sent no posted beat in 800 cycles before core reset %0d", offset));
+
+      // CORE RESET AT AN OFFSET FROM A NEW LIMIT
+      mark = model.tx_limit[0][0];
+      for (int i = 0; i < 800 && model.tx_limit[0][0] == mark; i++)
+        stream_cycle(4'b0001, 64);
+      for (int i = 0; i < offset; i++)
+        stream_cycle(4'b0001, 64);
+      core_pin = 0;
+      stream_cycle(4'b0001, 64);
+      fall_count = model.tx_received[0][0];
+      for (int i = 1; i < CORE_RESET_CYCLES; i++)
+        stream_cycle(4'b0001, 64);
+      core_pin = 1;
+      for (int i = 0; i < 40; i++)
+        stream_cycle(4'b0001, 64);
+      if (model.tx_received[0][0] > fall_count)
+        late_resets++;
+    end
+    $display("core resets with a posted beat on fab_tx after the pin fell: %0d of 32", late_resets);
+    if (late_resets == 0)
+      fail("bench: no core reset fell while a TLP was on its way to fab_tx");
+
+    ring.late_count = 0;
+    ring.packet_delay = 0;
+    ring.window[0] = 128;
+    for (int p = 1; p < PARTS; p++)
+      for (int q = 0; q < 2; q++)
+        ring.credit_enable[p][q] = 1;
+    wait_quiet();
+    check_gauges();
+  endtask
+
+  task automatic run_fab_reset_offer();
+    longint mark[PARTS][2];
+    int gaps[49];
+
+    // Gaps of 300 to 347 cycles in an order drawn from the seed
+    for (int i = 0; i < 48; i++)
+      gaps[i] = 300 + i;
+    for (int i = 47; i > 0; i--) begin
+      int j;
+      int swap;
+      j = rng.range(0, i);
+      swap = gaps[i];
+      gaps[i] = gaps[j];
+      gaps[j] = swap;
+    end
+    gaps[48] = 300;
+
+    // TWO-BEAT POSTED WRITES, ONE TLP OF CREDIT AT A TIME
+    ring.window[0] = 2;
+    for (int p = 0; p < PARTS; p++)
+      mark[p][0] = model.tx_received[p][0];
+    for (int pulse_index = 0; pulse_index <= 48; pulse_index++) begin
+      for (int i = 0; i < gaps[pulse_index]; i++)
+        stream_cycle('1, 128);
+      for (int p = 0; p < PARTS; p++)
+        if (model.tx_received[p][0] == mark[p][0])
+          fail($sformatf("partition %0d sent no posted beat in %0d cycles after fabric reset %0d, fabric count %0d, limit %0d",
+                         p, gaps[pulse_index], pulse_index, model.tx_received[p][0], model.tx_limit[p][0]));
+      if (pulse_index == 48)
+        break;
+      fab_pin = 0;
+      for (int i = 0; i < CORE_RESET_CYCLES; i++)
+        stream_cycle('1, 128);
+      fab_pin = 1;
+      stream_cycle('1, 128);
+      for (int p = 0; p < PARTS; p++)
+        mark[p][0] = model.tx_received[p][0];
+    end
+    ring.window[0] = 128;
+
+    // TWO-BEAT UIO WRITES AGAINST A WINDOW OF TWO BEATS
+    // The fabric pauses its completions first, so none is inside the receive gearbox at the reset.
+    ring.window[1] = 2;
+    for (int p = 0; p < PARTS; p++)
+      mark[p][1] = model.tx_received[p][1];
+    for (int pulse_index = 0; pulse_index <= 12; pulse_index++) begin
+      for (int i = 0; i < gaps[pulse_index]; i++) begin
+        for (int p = 0; p < PARTS; p++)
+          if (tl[p].queue.size() < 3)
+            void'(send(p, REQ_UIO_WRITE, rng.range(65, 128), random_addr()));
+        cycles(1);
+      end
+      for (int p = 0; p < PARTS; p++)
+        if (model.tx_received[p][1] == mark[p][1])
+          fail($sformatf("partition %0d sent no UIO beat in %0d cycles after fabric reset %0d, fabric count %0d, limit %0d",
+                         p, gaps[pulse_index], 48 + pulse_index, model.tx_received[p][1], model.tx_limit[p][1]));
+      if (pulse_index == 12)
+        break;
+      fabric.enable = 0;
+      cycles(12);
+      fab_pin = 0;
+      cycles(CORE_RESET_CYCLES);
+      fab_pin = 1;
+      cycles(1);
+      fabric.enable = 1;
+      for (int p = 0; p < PARTS; p++)
+        mark[p][1] = model.tx_received[p][1];
+    end
+    ring.window[1] = 128;
+
+    // Tags of requests lost in the fabric come back at the next core reset.
+    wait_quiet();
+    pulse(1, 0, 0);
+    wait_quiet();
+    check_gauges();
+  endtask
+
+  task automatic run_ring_reset_credit();
+    int delays[2] = '{56, 136};
+    longint sent;
+    longint lead;
+    longint mark;
+    longint stale;
+    longint settled;
+    longint released;
+
+    // Each case starts with a ring reset while partition 0 hears no packet, so
+    // its packets are counted from there. Each delay is run with four packets
+    // of partition 0 before the second ring reset and with five, the fifth a
+    // repeat of the posted packet in the quiet time, so that the ring reset
+    // meets an even and an odd count of packets.
+    ring.window[0] = 6;
+    ring.late_count = 8;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 200 + rng.range(0, 31); i > 0; i--)
+        stream_cycle(4'b0001, 64);
+
+      // PARTITION 0 AT ITS LIMIT WITH NO PACKET OF ITS OWN
+      for (int q = 0; q < 2; q++) begin
+        ring.credit_enable[0][q] = 0;
+        ring.reset_rounds[0][q] = 0;
+      end
+      for (int i = 0; i < 600 && model.tx_received[0][0] != model.tx_limit[0][0]; i++)
+        stream_cycle(4'b0001, 64);
+      for (int i = 0; i < 64; i++)
+        stream_cycle(4'b0001, 64);
+      ring_pin = 0;
+      for (int i = 0; i < 40; i++)
+        stream_cycle(4'b0001, 64);
+      ring_pin = 1;
+      for (int i = 0; i < 100; i++)
+        stream_cycle(4'b0001, 64);
+
+      // ONE NEW LIMIT, TIMED FROM RING_IN TO ITS FIRST BEAT ON FAB_TX
+      mark = model.tx_received[0][0];
+      credit_now(0, 0, 4'b0001, sent);
+      while (model.tx_received[0][0] == mark && cycle < sent + 200)
+        stream_cycle(4'b0001, 64);
+      lead = cycle - sent;
+      for (int i = 0; i < 600 && model.tx_received[0][0] != model.tx_limit[0][0]; i++)
+        stream_cycle(4'b0001, 64);
+      for (int i = 0; i < 64; i++)
+        stream_cycle(4'b0001, 64);
+
+      // THE NEXT LIMIT, WITH THE CORE PIN FALLING FOUR CYCLES AHEAD OF ITS FIRST BEAT
+      credit_now(0, 0, 4'b0001, sent);
+      while (cycle < sent + lead - 4)
+        stream_cycle(4'b0001, 64);
+      core_pin = 0;
+      for (int i = 0; i < CORE_RESET_CYCLES; i++)
+        stream_cycle(4'b0001, 64);
+      core_pin = 1;
+      stream_cycle(4'b0001, 64);
+      released = model.core_release_cycle;
+
+      // UIO AND POSTED PACKETS IN THE QUIET TIME, THE POSTED ONE COUNTING AS OF THE FALL
+      ring.directed.push_back(ring.credit_packet(0, 1));
+      stale = ring.counted(0, 0);
+      ring.directed.push_back(ring.credit_packet(0, 0));
+      if (k % 2 == 1)
+        ring.directed.push_back(ring.credit_packet(0, 0));
+
+      // RING RESET, THEN NO PACKET OF PARTITION 0
+      while (cycle < released + delays[k / 2])
+        stream_cycle(4'b0001, 64);
+      settled = model.tx_received[0][0];
+      $display("ring reset %0d cycles after the core reset, the posted packet in the quiet time %0d beats behind the fabric",
+               delays[k / 2], settled - stale);
+      if (settled == stale)
+        fail($sformatf("bench: the packet in the quiet time counts every beat sent, %0d", stale));
+      ring_pin = 0;
+      for (int i = 0; i < 40; i++)
+        stream_cycle(4'b0001, 64);
+      ring_pin = 1;
+      for (int i = 0; i < 240; i++)
+        stream_cycle(4'b0001, 64);
+      if (model.tx_received[0][0] != settled)
+        fail($sformatf("partition 0 sent %0d posted beats after the ring reset %0d cycles after its core reset, with no credit packet taken",
+                       model.tx_received[0][0] - settled, delays[k / 2]));
+
+      // A REAL PACKET, THEN PACKETS AS USUAL
+      ring.directed.push_back(ring.credit_packet(0, 1));
+      credit_now(0, 0, 4'b0001, sent);
+      for (int i = 0; i < 300 && model.tx_received[0][0] != model.tx_limit[0][0]; i++)
+        stream_cycle(4'b0001, 64);
+      if (model.tx_received[0][0] != model.tx_limit[0][0])
+        fail($sformatf("partition 0 at %0d of a limit of %0d after its first credit packet", model.tx_received[0][0], model.tx_limit[0][0]));
+      for (int q = 0; q < 2; q++) begin
+        ring.credit_enable[0][q] = 1;
+        ring.reset_rounds[0][q] = 1;
+      end
+      mark = model.tx_received[0][0];
+      for (int i = 0; i < 200; i++)
+        stream_cycle(4'b0001, 64);
+      if (model.tx_received[0][0] < mark + 12)
+        fail($sformatf("partition 0 sent %0d posted beats in 200 cycles after its credit packets resumed", model.tx_received[0][0] - mark));
+    end
+    ring.late_count = 0;
+    ring.window[0] = 128;
+    wait_quiet();
+    check_gauges();
+  endtask
+
+  // CREDITS ACROSS RESETS
+  // Each part starts from every domain reset at once, as at power-up, since each sets up its own
+  // pools, windows and link stops.
+  task automatic restart();
+    wait_quiet();
+    pulse(1, 1, 1);
+    cycles(80);
+  endtask
+
+  task automatic run_reset_credits();
+    run_fab_reset_held();
+    restart();
+    run_fab_reset_offer();
+    restart();
+    run_core_reset_late_beat();
+    restart();
+    run_ring_reset_credit();
   endtask
 
   initial begin
@@ -1700,6 +2263,8 @@ module tatoosh_tb;
     watchdog_cycles = 30000;
     if (test == "workload")
       watchdog_cycles = 40000;
+    if (test == "reset_credits")
+      watchdog_cycles = 60000;
 
     rng = new(seed);
     model = new();
@@ -1740,6 +2305,12 @@ module tatoosh_tb;
       "reset_sweep": run_reset_sweep();
       "credits":     run_credits();
       "errors":      run_errors();
+      "reset_credits":        run_reset_credits();
+      "fab_reset_held":       run_fab_reset_held();
+      "fab_reset_offer":      run_fab_reset_offer();
+      "cleared_data":         run_cleared_data();
+      "core_reset_late_beat": run_core_reset_late_beat();
+      "ring_reset_credit":    run_ring_reset_credit();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     $display("test %s done at cycle %0d", test, cycle);

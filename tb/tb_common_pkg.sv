@@ -15,6 +15,7 @@ package tb_common_pkg;
   localparam int RESET_WINDOW_EDGES = 6;        // edges of the domain after a pin change
   localparam int EPOCH_SETTLE_CYCLES = 20;      // clk_core, core reset pin rise to epoch advance
   localparam int UNIT_READS = 4;                // configuration reads outstanding to one unit
+  localparam int CREDIT_QUIET_CYCLES = 128;     // clk_core, no fabric request after a core reset
 
   // ERRORS AND TIME
   int unsigned errors = 0;
