@@ -110,7 +110,7 @@ requirement was eased to answer a finding.
        the whole limit as free and overran the fabric's buffer.
      - critical
      - Credit packets carry the fabric's received count too. After a core
-       reset the partition waits 16 ring cycles and loads its sent count from
+       reset the partition waits 32 ring cycles and loads its sent count from
        the next packet of each pool.
      - protocol model; bench run ``reset_core`` with a fabric model that is
        not reset

@@ -32,7 +32,10 @@ Conventions
   A port in reset accepts nothing: its
   ``ready`` is low, it issues no credit and drives no ``valid``. Beats that
   a port accepted in the edges before the reset reached its logic are lost
-  with the queues that hold them. A testbench should expect a window of up to
+  with the queues that hold them. The fabric side has two exceptions: a TLP
+  granted before its reset still leaves on ``fab_tx`` (see Fabric, transmit
+  side), and completion headers taken before its reset are kept (see
+  Credits). A testbench should expect a window of up to
   six edges around each pin change in which either behaviour is seen.
 
 Clocks and modes
@@ -249,8 +252,8 @@ boundaries only, so each completion with data covers one 128-byte block of
 the read, and no two completions of a read share a block. Completions of
 one tag arrive in address order, completions of different tags in any order.
 The receive side has no back-pressure: the fabric sends a header only with a
-credit of its pool (partition, tag bank). Each pool starts with
-``BANK_QUEUE_DEPTH`` (8) credits after ``rst_fab_n``.
+credit of its pool (partition, tag bank). The fabric holds no credit after
+``rst_fab_n`` and is given its credits on ``fab_rx_credit`` (see Credits).
 
 Fabric completion header (64 bits):
 
@@ -270,7 +273,7 @@ Fabric completion header (64 bits):
    * - [15:13]
      - status: 0 successful, any other value terminates the request
    * - [23:16]
-     - length of this completion's data in bytes, 0 to 128
+     - length in bytes, 0 to 128, counted only with data (see Completions)
    * - [36:24]
      - byte count remaining, this completion included (PCIe meaning)
    * - [63:37]
@@ -312,6 +315,17 @@ within a beat. The priority between partitions rotates every ``clk_fab``
 cycle. The transmit side has no
 back-pressure: each partition sends only with fabric credits that arrive on
 the ring (see Credits).
+
+A fabric reset loses no TLP that a partition has sent on ``tx``. A TLP that
+the top granted before its fabric side entered reset is still put on
+``fab_tx``, so ``fab_tx_valid`` can be high up to the third ``clk_fab`` edge
+after ``rst_fab_n`` is first sampled low. From the fourth edge until the reset
+ends ``fab_tx_valid`` is low, and every TLP that has not reached ``fab_tx``
+waits in the top and is offered after the reset, with the epoch current then.
+The fabric must count every beat on a ``clk_fab`` edge on which a
+``fab_tx_valid`` bit is high, whatever the state of its own reset, and must
+keep its cumulative received counts and its credit limits through
+``rst_fab_n``. A TLP that the fabric took can still be lost inside the fabric.
 
 Die ring (``clk_ring``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -631,7 +645,7 @@ Restored completion header (96 bits):
    * - [48:42]
      - lower address: bits [6:0] of the request's address plus the bytes counted before this completion
    * - [56:49]
-     - length of this completion's data in bytes
+     - length field of the fabric header, unchanged
    * - [59:57]
      - attributes of the request
    * - [60]
@@ -797,9 +811,9 @@ without credits can find the buffer full.
 
 In the partition each header goes into the queue of its tag bank. Each bank
 runs one pipeline that takes one header a cycle, reads the tag's entry, adds
-the completion's length to the received byte count and restores the header. A
+the completion's bytes to the received byte count and restores the header. A
 completion is a stray, which is dropped and counted (with its line and slot
-released), when its tag is not in use or when its length would take the
+released), when its tag is not in use or when its bytes would take the
 received count past the request's length. A tag is released when its count
 reaches the request's length or when a completion with a status other than 0
 arrives for it (the error completion is passed to the link). At the release
@@ -815,8 +829,10 @@ bank queue or pipeline still holds a header of it.
 - The stray test comes first: an error completion that would take the count
   past the length is a stray, dropped and counted, and does not release the
   tag. A stray changes neither the count nor the tag's state.
-- A header-only completion of a read carries no bytes and changes no count.
-  A data completion of 0 bytes uses no line.
+- A completion without data (has-data clear, or cleared on arrival) counts 0
+  bytes in the byte count and in the stray test, whatever its length field,
+  so a header-only completion of a read changes no count. A data completion
+  counts its length field. A data completion of 0 bytes uses no line.
 
 Latency
 ~~~~~~~
@@ -846,20 +862,39 @@ has sent. It may send while the limit exceeds its count (modulo 4096). A lost
 or repeated packet corrupts no pool. The fabric side must send each pool's
 packet at least every 32 ``clk_ring`` cycles and within 8 ``clk_ring``
 cycles after a ring reset ends, and must count a beat as received within 8
-``clk_ring`` cycles of its ``fab_tx`` beat.
+``clk_ring`` cycles of its ``fab_tx`` beat. The counts in a packet must be
+at most 27 ``clk_ring`` cycles old at the edge on which ``ring_in`` samples
+the packet. A packet sampled on edge E then includes every beat put on
+``fab_tx`` 35 ``clk_ring`` cycles or more before E.
 
-After a core reset the partition's sent count is unknown. For 64
-``clk_core`` cycles (16 ``clk_ring`` cycles) after the core reset ends inside
+After a core reset the partition's sent count is unknown. For 128
+``clk_core`` cycles (32 ``clk_ring`` cycles) after the core reset ends inside
 the partition it ignores credit packets and sends nothing to the fabric. It
 then loads its sent count of each pool from the received count of the first
-packet of that pool that arrives, and sends again.
+packet of that pool that arrives, and sends again. Only a credit packet that
+arrives on the ring loads or changes the count or limit of a pool. A ring
+reset alone changes neither, at any time, so a partition that has had no
+packet of a pool since its quiet time ended sends nothing on that pool until
+one arrives, whatever ring resets come between.
 
-Header credits for the fabric are kept in the top's ``clk_fab`` domain. A
-credit is returned when the partition's bank queue releases the header, when
-the top drops the header (old epoch, no free line, core in reset, epoch
-advance), and, for every header still held inside, when a core reset is
-asserted. Those are returned in the first ``clk_fab`` cycle that sees the
-core reset, as one count of each pool on ``fab_rx_credit``.
+Header credits for the fabric are kept in the top's ``clk_fab`` domain,
+which counts the headers of each pool held inside (taken and not yet
+released or dropped). A credit is returned when the partition's bank queue
+releases the header, when the top drops the header (old epoch, no free line,
+core in reset, epoch advance), and, for every header still held inside, when
+a core reset is asserted. Those are returned in the first ``clk_fab`` cycle
+that sees the core reset, as one count of each pool on ``fab_rx_credit``.
+
+The fabric holds no header credit after ``rst_fab_n``, at power-up too. In
+the ``clk_fab`` cycle that ends on the third ``clk_fab`` edge after
+``rst_fab_n`` is first sampled high, the top returns for each pool
+``BANK_QUEUE_DEPTH`` (8) less its headers still inside, so the credits of the
+fabric and the headers inside never exceed 8 a pool. A fabric reset keeps
+the count of headers inside. Those headers go on to the link in bank order,
+and each returns its credit when its bank queue releases it, some
+``clk_fab`` cycles later. A header on ``fab_rx`` up to the first ``clk_fab``
+edge after ``rst_fab_n`` is first sampled low is taken as usual, and one on a
+later edge of the reset is lost with the fabric's traffic.
 
 Resets
 ------
@@ -883,8 +918,8 @@ synchronous resets. Dividers never reset.
      - requests not yet offered to the fabric side are dropped, and a TLP already offered goes out whole. The epoch advances by one, so completions of earlier requests are dropped on arrival. Header credits held inside are returned. Fabric transmit credits are reloaded as under Credits
    * - ``rst_fab_n``
      - 16 ``clk_fab`` cycles
-     - the fabric side of both gearboxes, the epoch (to 0) and its counts, the old-epoch count, header credit counts (to 8 a pool)
-     - the fabric drops its traffic in flight too. A TLP offered on the last ``clk_fab`` edge before the reset can be lost. Tags of requests whose completions were lost stay in use until the next core reset, which is the stated recovery
+     - the fabric side of both gearboxes but the count of headers held inside, the epoch (to 0) and its counts, the old-epoch count
+     - the fabric drops its traffic in flight too. Headers held inside go on to the link, and their room is returned as header credits after the reset (see Credits). A TLP sent on ``tx`` is not lost in the top (see Fabric, transmit side). Tags of requests whose completions were lost stay in use until the next core reset, which is the stated recovery
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
      - ring hub, ring nodes, scratch registers of both levels and the top's ring-drop count (register 0x0005)
@@ -892,7 +927,8 @@ synchronous resets. Dividers never reset.
 
 A reset pin stays high for at least its minimum low time before it is
 asserted again. A reset alone leaves the other domains running. While its reset is asserted a
-port accepts nothing (``tl_req_ready`` low, no credit pulses, no ``valid``).
+port accepts nothing (``tl_req_ready`` low, no credit pulses, no ``valid``),
+but for the fabric side's exceptions under Conventions.
 An access in the first cycle after a reset ends is taken normally.
 
 Epoch
@@ -930,7 +966,7 @@ on ``tx_uio_hold`` through one ``clk_fab`` register and one ``clk_core``
 register, and the partition registers it again. While its copy is high the
 partition grants no UIO request, as if a fabric UIO credit were missing, and
 its posted writes keep going. The hold rises only when a core reset ends, when the partition's
-queues are empty and the credit quiet time (64 ``clk_core`` cycles) keeps it
+queues are empty and the credit quiet time (128 ``clk_core`` cycles) keeps it
 from sending, so the partition sees the hold before it can send a UIO
 request. The hold therefore never stops a TLP in the top's transmit
 gearbox, and posted writes never wait behind a held UIO request.

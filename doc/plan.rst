@@ -401,13 +401,18 @@ partition: ``uio_hold`` reaches each partition's ``tx_uio_hold`` through a
 ``clk_fab`` register on the way and the top's port register, and stops UIO
 grants in ``req_ingress`` as a missing credit would, so posted writes keep
 flowing. The hold rises only when a core reset ends, and the partition sends
-nothing for its 64-cycle credit quiet time after that reset, so it sees the
+nothing for its 128-cycle credit quiet time after that reset, so it sees the
 hold before it can send a UIO TLP. The gearbox keeps a copy of the hold as a
 second guard, which then never fires. The epoch is stamped from the
 ``clk_fab`` cycle in which the lane registers load, and posted TLPs carry
 [47:46] = 0. On a core reset the TLPs not yet offered are dropped, and a TLP
-already in the offer register goes out whole. An offer made on the last
-``clk_fab`` edge before a fabric reset can be lost.
+already in the offer register goes out whole. The ``fab_tx`` valid bits have
+no reset of their own and fall one edge after the fabric reset clears the
+offer register, so an offer granted in the last ``clk_fab`` cycle before a
+fabric reset still goes out whole on the first edge of the reset. Its slots
+were freed on the core edge inside that cycle, which cannot yet see the
+reset. TLPs still in the slots stay there and are offered once the reset
+ends.
 
 Clocking
 --------
@@ -660,7 +665,7 @@ epoch advances by one when the core reset ends, so they are dropped on
 arrival, and the top holds UIO requests until the new epoch has no request
 outstanding. Header credits held inside are returned to the fabric. The
 fabric is not reset, so the partition reloads its fabric credit count from
-the fabric's received count 16 ring cycles after the reset. The transaction
+the fabric's received count after a quiet time of 32 ring cycles. The transaction
 layers share the core reset and restart their credit counts. The minimum low
 time is 32 ``clk_core`` cycles: the synchronizer and two distribution
 registers take 4, the fabric side returns the credits of everything held
@@ -672,20 +677,26 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 A fabric reset clears the fabric side of both gearboxes, the epoch and its
-counts, and the header credit counts, together with the fabric's own
-interface. Completions in flight are lost. Their tags stay in use until the
-next core reset, which is the stated recovery. Minimum low time: 16
-``clk_fab`` cycles.
+counts, together with the fabric's own interface. The receive gearbox keeps
+its count of the headers held inside, because those headers still go on to
+the link, and its phase toggle runs on, so the core side keeps summing their
+releases. Both are cleared by the core reset instead. The fabric holds no
+header credit after its reset, and the first ``clk_fab`` cycle after it
+returns 8 less the headers inside for each pool. Completions in flight in
+the fabric are lost. Their tags stay in use until the next core reset, which
+is the stated recovery. Minimum low time: 16 ``clk_fab`` cycles.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 A ring reset is die-wide, since a slotted ring node in reset passes nothing.
 It clears the ring hub, the ring nodes and the configuration registers.
-Packets in flight are lost. Credit packets carry cumulative values and are
-repeated by their senders at least every 32 ring cycles and after every ring
-reset, so a lost or repeated packet corrupts no pool and a lost last update
-is replaced. Minimum low time: 8 ``clk_ring`` cycles.
+The credit toggle of each ring node is cleared by the core reset instead,
+because the credit unit takes every change of it for a new packet, so a ring
+reset never loads a pool. Packets in flight are lost. Credit packets carry
+cumulative values and are repeated by their senders at least every 32 ring
+cycles and after every ring reset, so a lost or repeated packet corrupts no
+pool and a lost last update is replaced. Minimum low time: 8 ``clk_ring`` cycles.
 
 Resets together
 ~~~~~~~~~~~~~~~
@@ -915,9 +926,16 @@ Sizes and margins
      - 12 bits
      - cumulative modulo 4096, far above any limit in flight
    * - credit quiet time after a core reset
-     - 64 core cycles
-     - 16 ring cycles, longer than the 8 ring cycles within which the fabric
-       counts a sent beat as received
+     - 128 core cycles
+     - in core cycles from the edge P that first samples the pin low, the
+       TLP already offered goes out on ``fab_tx`` by P + 5 and the fabric
+       counts it by P + 37. With the minimum low time the pin is sampled
+       high from P + 32 and the credit unit takes packets from P + 164. A
+       packet reaches it 18 cycles after ``ring_in`` samples it (hub input
+       and output registers, slice, node input register, toggle and
+       capture), so the first packet taken is sampled at P + 146 or later.
+       Its counts include the late beat if they are at most 109 core cycles
+       old there, and the interface note allows 27 ring cycles
    * - restored-header queue per tag bank in egress
      - 16 entries
      - ready to the bank pipeline while 8 or fewer will be held after the

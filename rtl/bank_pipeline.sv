@@ -76,6 +76,7 @@ module bank_pipeline
   logic [ENTRY_W-1:0] s1_entry;
   logic [5:0]         s1_row;
   logic [7:0]         s1_len;
+  logic [7:0]         s1_bytes;
   logic               s1_after_s2;
   logic               s1_after_s3;
 
@@ -90,6 +91,7 @@ module bank_pipeline
   logic [5:0]         s2_row;
   logic [2:0]         s2_status;
   logic [7:0]         s2_len;
+  logic [7:0]         s2_bytes;           // bytes counted, 0 without data
 
   logic [15:0]        table_reqid;
   logic [9:0]         table_tag;
@@ -162,11 +164,15 @@ module bank_pipeline
   assign s1_row = s1_entry[5:0];
   assign s1_len = s1_entry[QE_LEN_LSB +: 8];
 
+  // A header-only completion counts no bytes, whatever its length field says, and the restored
+  // header still carries that field.
+  assign s1_bytes = s1_entry[QE_DATA_BIT] ? s1_len : 8'd0;
+
   assign table_read = s1_valid;
   assign table_read_row = s1_row;
 
   // A header without bytes never changes the count, so it leaves the write port to an allocation.
-  assign port_busy = s1_valid && (s1_len != 8'd0);
+  assign port_busy = s1_valid && (s1_bytes != 8'd0);
 
   // Forwarding selects are found here, one cycle ahead of the loop.
   assign s1_after_s2 = s2_valid && (s2_row == s1_row);
@@ -184,6 +190,7 @@ module bank_pipeline
 
   always_ff @(posedge clk) begin
     s2_entry <= s1_entry;
+    s2_bytes <= s1_bytes;
     s2_in_use <= bank_in_use[s1_row];
     s2_pick_s3 <= s1_after_s2;
     s2_pick_s4 <= !s1_after_s2 && s1_after_s3;
@@ -211,8 +218,8 @@ module bank_pipeline
                           | ({COUNT_W{s2_pick_table}} & table_remaining);
   assign alive_before = (s2_pick_s3 && s3_alive) || (s2_pick_s4 && s4_alive) || (s2_pick_table && s2_in_use);
 
-  assign {over, remaining_after} = {1'b0, remaining_before} - {6'd0, s2_len};
-  assign done = remaining_before == {5'd0, s2_len};
+  assign {over, remaining_after} = {1'b0, remaining_before} - {6'd0, s2_bytes};
+  assign done = remaining_before == {5'd0, s2_bytes};
   assign counted = alive_before && !over;
   assign finished = counted && (done || (s2_status != 3'd0));
 
@@ -222,7 +229,7 @@ module bank_pipeline
 
   // Unused lines at release: the 128-byte boundaries between the last byte counted and the last byte of the read.
   assign last_byte_low = table_end - 7'd1;
-  assign no_bytes = (remaining_before == table_length) && (s2_len == 8'd0);
+  assign no_bytes = (remaining_before == table_length) && (s2_bytes == 8'd0);
   assign lowaddr_zero = table_end == table_length[6:0];
 
   // Entries

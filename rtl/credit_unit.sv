@@ -28,7 +28,7 @@ module credit_unit
   input  logic [4:0]             egress_lines_back
 );
 
-  localparam int QUIET_CYCLES_LOG2 = 6;      // 64 core cycles are 16 ring cycles
+  localparam int QUIET_CYCLES_LOG2 = 7;      // 128 core cycles are 32 ring cycles
 
   logic                       toggle_capture;
   logic                       pool_capture;
@@ -73,6 +73,9 @@ module credit_unit
   assign packet_new = toggle_capture ^ toggle_seen;
 
   // QUIET TIME AFTER CORE RESET
+  // The first packet taken after the quiet time must count the TLP that the
+  // gearbox still sends after the reset is asserted. This sets the oldest
+  // count that a credit packet may carry when it reaches the top.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_count <= '0;

@@ -53,6 +53,8 @@ module fab_rx_gearbox
 
   // FABRIC STATE
   logic                    core_in_reset;                        // core reset as last sampled
+  logic                    held_clear;                           // the same, kept through a fabric reset
+  logic                    fab_in_reset;                         // fabric reset as last sampled
   logic [3:0]              held [POOLS];
   logic [2:0]              credit_seen [POOLS];                  // core-side sums as sampled
   logic [OUTSTANDING_W-1:0] outstanding [4];
@@ -85,7 +87,6 @@ module fab_rx_gearbox
       capture_old <= '0;
       capture_line[0] <= '0;
       capture_line[1] <= '0;
-      fab_toggle <= 1'b0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         capture_live[s] <= fab_rx_valid[s / HDR_SLOTS] && fab_rx_hdr_valid[s];
@@ -104,7 +105,6 @@ module fab_rx_gearbox
                                 && fab_rx_hdr[h*HDR_SLOTS*FAB_HDR_W + FC_PART_LSB +: 2] == 2'(p);
         end
       end
-      fab_toggle <= !fab_toggle;
     end
   end
 
@@ -115,6 +115,16 @@ module fab_rx_gearbox
     capture_data <= fab_rx_data;
   end
 
+  // The toggle keeps running through a fabric reset, so the core side keeps its phase and
+  // the credit sums below take every release of the headers still inside.
+  always_ff @(posedge clk_fab) begin
+    if (!rst_core_n) begin
+      fab_toggle <= 1'b0;
+    end else begin
+      fab_toggle <= !fab_toggle;
+    end
+  end
+
   // HEADER CREDITS
   // The core-side sums cross into plain registers first, so the crossing carries no logic.
   always_ff @(posedge clk_fab) begin
@@ -123,37 +133,41 @@ module fab_rx_gearbox
     end
   end
 
-  // Pulses from the core side are trusted only up to the headers counted inside, because
-  // headers taken before a fabric reset were already given back to the fabric.
+  // The count of headers inside is kept through a fabric reset, because those headers still go
+  // on to the link. The fabric holds no credit after its reset, so the first cycle after it
+  // returns for each pool the room that its headers inside leave in the bank queue.
   always_ff @(posedge clk_fab) begin
-    if (!rst_fab_n) begin
-      for (int q = 0; q < POOLS; q++) begin
-        held[q] <= '0;
+    for (int q = 0; q < POOLS; q++) begin
+      logic [3:0] taken;
+      logic [3:0] dropped;
+      logic [3:0] released;
+      logic [3:0] room;
+      logic [3:0] returned;
+      taken = '0;
+      dropped = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if ({capture_hdr[s][FC_PART_LSB +: 2], capture_hdr[s][FC_TAG_LSB +: 2]} == 4'(q)) begin
+          taken = taken + 4'(capture_accept[s]);
+          dropped = dropped + 4'(capture_live[s] && !capture_accept[s]);
+        end
       end
-      fab_rx_credit <= '0;
-    end else begin
-      for (int q = 0; q < POOLS; q++) begin
-        logic [3:0] taken;
-        logic [3:0] dropped;
-        logic [3:0] released;
-        taken = '0;
-        dropped = '0;
-        for (int s = 0; s < SLOTS; s++) begin
-          if ({capture_hdr[s][FC_PART_LSB +: 2], capture_hdr[s][FC_TAG_LSB +: 2]} == 4'(q)) begin
-            taken = taken + 4'(capture_accept[s]);
-            dropped = dropped + 4'(capture_live[s] && !capture_accept[s]);
-          end
-        end
-        released = 4'(credit_seen[q]) < held[q] ? 4'(credit_seen[q]) : held[q];
-        if (core_in_reset) begin
-          fab_rx_credit[4*q +: 4] <= held[q] + dropped;
-          held[q] <= '0;
-        end else begin
-          fab_rx_credit[4*q +: 4] <= released + dropped;
-          held[q] <= held[q] + taken - released;
-        end
+      released = 4'(credit_seen[q]) < held[q] ? 4'(credit_seen[q]) : held[q];
+      room = fab_in_reset ? 4'(BANK_QUEUE_DEPTH) - held[q] : '0;
+      if (held_clear) begin
+        returned = held[q];
+        held[q] <= '0;
+      end else begin
+        returned = released;
+        held[q] <= held[q] + taken - released;
+      end
+      if (!rst_fab_n) begin
+        fab_rx_credit[4*q +: 4] <= '0;
+      end else begin
+        fab_rx_credit[4*q +: 4] <= room + returned + dropped;
       end
     end
+    held_clear <= !rst_core_n;
+    fab_in_reset <= !rst_fab_n;
   end
 
   // EPOCH

@@ -391,12 +391,17 @@ module fab_tx_gearbox
     end
   end
 
+  // The lane valid bits take the fabric reset one edge late, from the cleared offer register, so
+  // a TLP granted in the cycle before the reset still goes out whole. Its slots were freed on the
+  // core edge inside that cycle, before the reset could be seen there.
+  always_ff @(posedge fab_clk) begin
+    fab_tx_valid <= busy;
+  end
+
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      fab_tx_valid <= '0;
       tx_uio_sent <= '0;
     end else begin
-      fab_tx_valid <= busy;
       tx_uio_sent <= uio_count;
     end
   end

@@ -4,6 +4,7 @@ module ring_node
 (
   input  logic              clk,            // partition ring clock
   input  logic              rst_n,
+  input  logic              core_rst_n,     // partition core reset, for the credit toggle
 
   // LINK TO THE HUB
   input  logic              dn_valid,
@@ -132,8 +133,11 @@ module ring_node
   // the core side sees it stable for a whole ring cycle at least.
   assign credit_accept = in_valid && in_kind == RING_CREDIT && !in_data[RP_POOL_LSB + 1];
 
+  // The core side takes every change of the toggle for a packet, so the ring
+  // reset leaves it alone. The core reset clears it instead, and the change
+  // falls in the quiet time that follows that reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       credit_toggle <= 1'b0;
     end else if (credit_accept) begin
       credit_toggle <= !credit_toggle;

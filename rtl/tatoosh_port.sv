@@ -288,6 +288,7 @@ module tatoosh_port
   ring_node u_ring_node (
     .clk              (clk_ring),
     .rst_n            (ring_rst_n),
+    .core_rst_n       (core_rst_n),
     .dn_valid         (ring_dn_valid),
     .dn_data          (ring_dn_data),
     .up_valid         (ring_up_valid),
