@@ -5,6 +5,7 @@ source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/closure.tcl
 source flow/tatoosh/useful_skew.tcl
 source flow/tatoosh/hold_trim.tcl
+source flow/tatoosh/ring_hold.tcl
 read_stage_corners final
 set_dont_use $dont_use
 unset_dont_use $hold_cells
@@ -23,6 +24,9 @@ set useful_skew_margin 5                ;# ps left to setup and hold beside each
 # from a register 10 ps earlier), and its estimate of a trimmed cell's delay was up to 7 ps short.
 set trim_setup_target 12                ;# ps
 set trim_hold_margin 5                  ;# ps
+# Flat timing of T21 read the hub's ring outputs at -8.6 ps of hold at FF, where the top with its partitions as
+# views read them at +2 ps or more (ring_hold.tcl).
+set ring_output_hold_margin 15          ;# ps
 run_hook eco_repair
 
 # PORT BAND SUPPLY
