@@ -150,6 +150,7 @@ read_sdc -mode scan $$::env(SCAN_SDC)
 set_propagated_clock [all_clocks]
 set_mode func
 set_opt_config -close_reachable 0
+ring_output_hold_budget $$::ring_output_hold_margin
 remove_fillers
 set eco_options [list -all_gains -skip_design -skip_layers -setup_margin $$::setup_margin_final -hold_margin $$::hold_margin]
 repair_routed_timing {*}$$eco_options -extract_args [list -ext_model_file $$::rules]
@@ -163,6 +164,7 @@ set trimmed [trim_hold_cells $$::trim_setup_target $$::trim_hold_margin]
 if {[llength $$trimmed]} {
   puts "hold trim on [llength $$trimmed] cells: [follow_edits -detailed -extract_args [list -ext_model_file $$::rules]]"
 }
+ring_output_hold_budget 0
 foreach mode {func scan} {
   set_mode $$mode
   puts "$$mode mode after repair: worst setup [sta::worst_slack_cmd max] s, worst hold [sta::worst_slack_cmd min] s"
@@ -247,7 +249,7 @@ $(eval $(call pnr_level,tatoosh))
 $(eval $(call pnr_hook,tatoosh,eco_repair,ECO_REPAIR_tatoosh))
 $(eval $(call pnr_hook,tatoosh,band_reroute,BAND_REROUTE_tatoosh))
 
-$(eval $(call pnr_step,$(TOP)/eco/final.def,flow/tatoosh/eco.tcl flow/tatoosh/useful_skew.tcl flow/tatoosh/hold_trim.tcl flow/port_budgets.tcl flow/corners.tcl flow/tatoosh/settings.tcl \
+$(eval $(call pnr_step,$(TOP)/eco/final.def,flow/tatoosh/eco.tcl flow/tatoosh/useful_skew.tcl flow/tatoosh/hold_trim.tcl flow/tatoosh/ring_hold.tcl flow/port_budgets.tcl flow/corners.tcl flow/tatoosh/settings.tcl \
   flow/tatoosh/band_supply.tcl flow/tatoosh/closure.tcl flow/platform.tcl $(PNR_SDC_tatoosh) $(PNR_INPUTS_tatoosh) $(PNR_GDS_tatoosh) \
   $(TOP)/layout/final.def $(TOP)/hooks/eco_repair.tcl $(TOP)/hooks/band_reroute.tcl,tatoosh,flow/tatoosh/eco.tcl,$(PNR_ENV_tatoosh) HOOK_DIR=$(TOP)/hooks,eco))
 
