@@ -311,6 +311,34 @@ both SRAMs have a typical view only.
      - 0
      - 0
      - 20,812
+   * - R4
+     - partition
+     - routed, GDS (RTL repairs of commit b423aac)
+     - +33.7
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - see record
+   * - S-P5
+     - partition
+     - whole sign-off on R4: SIGNOFF PASS
+     - +37.1
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 21,004
+   * - T22
+     - top
+     - ECO to GDS (RTL repairs of commit b423aac, flow of commit c417eba),
+       sign-off S-T22, S-T22-ir, S-T22-route
+     - -195.5 (flow)
+     - -32,776 (flow)
+     - +0.6 (flow)
+     - none
+     - 0
+     - see record
 
 Records
 -------
@@ -347,5 +375,8 @@ Records
 - ``t21_band_supply.rst``: the port band's supply added in the top's ECO
   stage (T21), the trial of the whole reinforced grid after the tree (T20),
   and the sign-off runs on T21.
+- ``t22_repairs.rst``: the layouts of the RTL repairs (R4, T22), the
+  partition's sign-off S-P5, the top's sign-off runs on T22, and the slack
+  and flat-timing gates with the flat misses of T21 and T22.
 - ``signoff.csv``: the figures of the last recorded whole sign-off run of each
   level, written by ``signoff run --record`` (``make signoff``).

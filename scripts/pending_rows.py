@@ -50,6 +50,7 @@ def judge(wns, key, held):
         return "PASS", ""
     if key not in held:
         return "FAIL", "no pending row names this figure"
-    if wns < held[key]:
+    # Figures are named to 0.1 ps, as the gates print them.
+    if round(wns, 1) < held[key]:
         return "FAIL", f"worse than the {held[key]:.1f} ps that the pending row names"
     return "OPEN", f"pending, no worse than {held[key]:.1f} ps"
