@@ -101,36 +101,37 @@ constraints state.
    * - ``clk_core``
      - partition pin
      - partition registers and SRAMs
-     - 245 to 292 ps
-     - 136 to 170 ps
-     - R1, routed
+     - 278 to 326 ps
+     - 159 to 199 ps
+     - R4, routed
    * - ``clk_core``
      - top pin
      - registers and SRAMs of the top and of the partition copies
-     - 182 to 788 ps (partition copies 681 to 788 ps)
-     - 104 to 506 ps (partition copies 427 to 506 ps)
-     - T14, routed
+     - 208 to 927 ps (partition copies 714 to 816 ps)
+     - 116 to 569 ps (partition copies 437 to 518 ps)
+     - T22, routed
    * - ``clk_fab``
      - top pin
      - registers
-     - 665 to 726 ps
-     - 410 to 450 ps
-     - T14, routed
+     - 807 to 899 ps
+     - 489 to 537 ps
+     - T22, routed
    * - ``clk_ring``
      - top pin
      - registers of the top and of the partition copies
-     - 697 to 801 ps
-     - 432 to 509 ps
-     - T14, routed
+     - 756 to 945 ps
+     - 467 to 563 ps
+     - T22, routed
 
-The routed figures are from ``make clock-check`` on layout T14
-(runs record of the top's whole sign-off on T14), flat across the hierarchy
-and without derates, since the clock check takes them off before it reads a
-latency, so they are the tree as built. ``u_port1`` is clocked 40 ps after the other copies, since its
-pin lies farther from the trunk buffer that it shares with ``u_port0``. The earliest ``clk_core`` sinks are the divider's and the strobe
-registers at the root. At SS they exceed the 640 ps that the specification
-allows for ``clk_core`` and the 760 ps for the divided clocks, which is
-open: the top's tree is 14 to 18 cells deep.
+The routed figures are from ``make clock-check`` on layouts R4 and T22,
+flat across the hierarchy and without derates, since the clock check takes
+them off before it reads a latency, so they are the tree as built.
+``u_port1`` is clocked 35 to 44 ps after the other copies, since its pin lies
+farther from the trunk buffer that it shares with ``u_port0``. The earliest
+``clk_core`` sinks are the divider's and the strobe registers at the root,
+and the latest the link slices' transmit registers. At SS they exceed the
+640 ps that the specification allows for ``clk_core`` and the 760 ps for
+the divided clocks, which is open.
 
 Port timing
 -----------
