@@ -156,6 +156,30 @@ skew across the hierarchy, ``clk_fab`` up to 899 ps and ``clk_ring`` up to
 945 ps against 760, and each partition copy 61.9 to 62.1 ps of skew in scan
 mode against 60.
 
+The scan and equivalence checks on T22
+--------------------------------------
+
+``make scan-check`` first failed on the routed top: 11 registers of
+``u_cpl_land`` and ``u_read_xbar`` were reported as taking their scan enable
+from nets other than ``scan_en``. Their enable does come from ``scan_en``,
+through a hold cell and a chain of ten ``BUFx3`` repeaters that the final
+stage's repair put on the tree, over 64 stages in all, and the trace gave up
+at 64 stages as if the source were wrong. The trace now follows up to 4,096
+stages, as its scan-input trace does, as a guard against loops only: the 40
+chains pass, with ``scan_en`` through at most 70 buffers and inverters, and
+the failing case still fails (6 of 8 chains).
+
+``make equiv`` first left the routed top against its synthesized netlist
+undecided (exit 2): 478 registers had no partner, the copies of clock gates
+that the tree step adds, which T22's tree put on other leaves than their
+gate (``u_cpl_buffer.u_cluster0.u_slice_gate.u_icg`` on
+``clknet_leaf_137``, its copy on ``clknet_leaf_136``; on T21 both stood on
+one leaf). With the clock gates read as enables the same job proves the
+pair register by register in 10 s, and the chain's other steps (partition
+routed and synthesized, top synthesized, against the RTL) pass as before.
+The failing cases still fail (a changed gate in the partition is found; one
+in the top is not passed).
+
 The timing gates
 ----------------
 
@@ -222,7 +246,8 @@ Not run or not passed
 - The top's drc and lvs checks were not run on T22.
 - The timing audit (clocks, sdc, constrained, exceptions) was tried again on
   T22: started after the other runs (S-T22-audit) and not ended when this record was written.
-- The own scan, phase and equivalence checks were not run on R4 and T22;
-  sign-off's equiv, gatesim and structure checks pass at both levels.
+- Nothing else of the own checks: ``make scan-check``, ``make
+  phase-check-netlist``, ``make equiv``, ``make checks`` and their failing
+  cases pass on R4 and T22 (see below).
 - The partition's and top's tests of the design: every run passes; the
   weaknesses the new runs leave are listed in the testbench notes.

@@ -201,7 +201,8 @@ class Level:
     # The port that a scan enable comes from, with its inversions and the stages on the way.
     def enable_source(self, net):
         inversions = 0
-        for stage in range(64):
+        # The bound only stops a loop: the routed top's repair leaves chains of over 64 repeaters on the tree.
+        for stage in range(4096):
             driver, net = self.driver_of(net)
             if driver is None:
                 return None, inversions, stage
@@ -216,7 +217,7 @@ class Level:
             elif not BUFFER_CELL.match(cell):
                 return f"{cell} {name}", inversions, stage
             net = pins["A"]
-        return None, inversions, 64
+        return "a loop", inversions, 4096
 
     # Back from a clock pin through every cell input, but only the clock of a clock gate, to a divider buffer or
     # the core clock port. A divider buffer wins, because in scan the clock muxes join both.
