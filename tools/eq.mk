@@ -114,7 +114,9 @@ equiv-synth-tatoosh: equiv-synth-tatoosh_port
 # s with its clock gates read as enables): its 473 copies of clock gates, which the clock tree step adds, leave the
 # search no relation between the registers. Its proof is a chain: the synthesized netlist equal to the RTL (as
 # above), and the routed netlist equal to the synthesized one register by register, where the copies of a clock
-# gate count as the gate. Both steps must pass.
+# gate count as the gate and each clock gate as an enable: on T22 the tree step put copies on other leaves of the
+# tree than their gate, which left 478 registers without a partner while the gates were read as cells. Both steps
+# must pass.
 # $(1) level, $(2) candidate kind
 define eq_pair_job
 input_paths:
@@ -125,6 +127,7 @@ verilog_design2_top: $(1)
 liberty_files: $(call eq_list,$(patsubst %,'%',$(EQ_LIBS)))
 registers: paired
 cloned_gates: allow
+clock_gates: as_enables
 clock: $(call eq_list,$(EQ_CLOCKS_$(1)))
 constants: {scan_en: 0, scan_mode: 0}
 control_rule: off
