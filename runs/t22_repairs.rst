@@ -147,7 +147,14 @@ mW of default activity) reads 4.15% on VDD and 4.54% on VSS at a repeater
 at (426.4, 213.0 um) among the transmit gearbox's long wires, against 3.15%
 and 3.42% at the clock root on T21.
 
-``--only routing,antenna,power -j 4`` (S-T22-route): power passes (1,618 s); antenna is not applicable (the kit has no antenna rules); routing had not reported when this record was written.
+``--only routing,antenna,power -j 4`` (S-T22-route), 5,256 s:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  power        3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   figures: wire_length_um=5.2806e+06 power_mw=627.57
 
 The own checks on T22: ``make placement-check`` and ``make crossing-check``
 pass (crossing skew at most 44.9 ps over 19,630 pairs); ``make clock-check``
