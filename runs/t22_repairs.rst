@@ -252,7 +252,7 @@ Not run or not passed
 - The top's setup misses in every timer (see above and ``signoff/pending``).
 - The top's drc and lvs checks were not run on T22.
 - The timing audit (clocks, sdc, constrained, exceptions) was tried again on
-  T22: started after the other runs (S-T22-audit) and not ended when this record was written.
+  T22: ``--only clocks,sdc,constrained,exceptions -j 4`` (S-T22-audit), beside the other sign-off runs: its six timing runs took 80 minutes, and the audit that follows them was stopped 14 minutes after it began, at the end of the session, before it reported.
 - Nothing else of the own checks: ``make scan-check``, ``make
   phase-check-netlist``, ``make equiv``, ``make checks`` and their failing
   cases pass on R4 and T22 (see below).
