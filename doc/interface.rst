@@ -280,7 +280,8 @@ Fabric completion header (64 bits):
      - reserved
 
 A completion is the last of its request when its status is not 0 or when its
-byte count remaining equals its length.
+byte count remaining equals the bytes that it counts (its length with data, 0
+without).
 
 Fabric, transmit side (``clk_fab``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -195,10 +195,13 @@ module fab_rx_gearbox
         if (2'(e) == epoch) begin
           count = count + (OUTSTANDING_W+2)'(tx_uio_sent);
         end
+        // A completion without data counts 0 bytes, and only the first slot of a half carries data.
         for (int s = 0; s < SLOTS; s++) begin
+          logic [12:0] counted;
+          counted = (s % HDR_SLOTS == 0 && capture_hdr[s][FC_DATA_BIT]) ? 13'(capture_hdr[s][FC_LEN_LSB +: 8]) : '0;
           if (capture_live[s] && capture_hdr[s][FC_EPOCH_LSB +: 2] == 2'(e)
               && (capture_hdr[s][FC_STATUS_LSB +: 3] != 3'd0
-                  || capture_hdr[s][FC_REMAIN_LSB +: 13] == 13'(capture_hdr[s][FC_LEN_LSB +: 8]))) begin
+                  || capture_hdr[s][FC_REMAIN_LSB +: 13] == counted)) begin
             count = count - 1'b1;
           end
         end
