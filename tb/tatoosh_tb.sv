@@ -1237,6 +1237,70 @@ module tatoosh_tb;
     wait_quiet();
     counters_check();
     check_gauges();
+
+    // HEADER-ONLY COMPLETIONS THAT END NO READ
+    run_header_only_last();
+  endtask
+
+  // Header-only completions count 0 bytes whatever their length, so neither
+  // kind below ends its read, and the hold lasts until all three reads have
+  // their data. A quad that ends a read on either kind lets the new read out
+  // after the first or the second data completion.
+  task automatic run_header_only_last();
+    tb_request list[$];
+    tb_request fresh;
+    fabric_half half;
+    int part;
+    int slot;
+
+    part = rng.range(0, PARTS - 1);
+    for (int i = 0; i < 3; i++)
+      list.push_back(send(part, REQ_UIO_READ, 100, aligned_addr(128), 1));
+    wait_all_on_fabric(list);
+    cycles(20);
+
+    // BOTH HEADER-ONLY KINDS IN ONE HALF
+    slot = rng.range(1, HDR_SLOTS - 1);
+    list[0].plan.push_front(header_only(list[0], 100, 100));
+    list[1].plan.push_front(header_only(list[1], 100, 100));
+    half = half_of();
+    half.who[0] = list[0];
+    half.who[slot] = list[1];
+    half.data_bit[slot] = 1;
+    fabric.directed.push_back(half);
+    wait_directed();
+    $display("header-only completions of partition %0d in slots 0 and %0d at cycle %0d", part, slot, cycle);
+    for (int i = 0; i < 300 && (list[0].expected.size() > 0 || list[1].expected.size() > 0); i++)
+      cycles(1);
+    if (list[0].expected.size() > 0 || list[1].expected.size() > 0)
+      fail($sformatf("link %0d: header-only completions with a length never reached the link", part));
+    if (list[0].link_done || list[1].link_done)
+      fail("bench: a header-only completion with a length ended its read");
+
+    // EPOCH BACK TO THE SAME VALUE
+    for (int i = 0; i < 4; i++) begin
+      pulse(1, 0, 0);
+      cycles(300);
+    end
+    if (!model.hold)
+      fail($sformatf("bench: no epoch hold after four core resets, epoch %0d has %0d requests open", model.epoch, model.epoch_open[model.epoch]));
+    counters_mark();
+
+    // ONE READ ANSWERED AT A TIME
+    fresh = null;
+    for (int i = 0; i < 3; i++) begin
+      fabric.directed.push_back(half_of(list[i]));
+      wait_directed();
+      if (fresh == null)
+        fresh = send(part, REQ_UIO_READ, 64, aligned_addr(64));
+      cycles(300);
+      if (i < 2 && fresh.on_fabric)
+        fail($sformatf("partition %0d sent a read while %0d reads of the earlier use of epoch %0d were open", part, 2 - i, model.epoch));
+    end
+    wait_on_fabric(fresh);
+    wait_quiet();
+    counters_check();
+    check_gauges();
   endtask
 
   // RESET TESTS
@@ -2311,6 +2375,7 @@ module tatoosh_tb;
       "cleared_data":         run_cleared_data();
       "core_reset_late_beat": run_core_reset_late_beat();
       "ring_reset_credit":    run_ring_reset_credit();
+      "header_only_last":     run_header_only_last();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     $display("test %s done at cycle %0d", test, cycle);

@@ -98,7 +98,7 @@ package tb_common_pkg;
   class tb_completion;
     tb_request req;
     int length;
-    bit has_data;
+    bit has_data;                               // as the quad reads it, after clearing past slot 0
     logic [2:0] status;
     int remain;                                 // byte count remaining, this one included
     int counted;                                // bytes counted before it
@@ -108,8 +108,9 @@ package tb_common_pkg;
     bit timed;
     int slot;                                   // header slot of the fabric beat, both halves
 
+    // A header-only completion counts 0 bytes, so its length field never ends its request.
     function bit is_last();
-      return status != 0 || remain == length;
+      return status != 0 || remain == (has_data ? length : 0);
     endfunction
   endclass
 
