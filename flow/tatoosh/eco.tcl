@@ -23,10 +23,13 @@ set useful_skew_margin 5                ;# ps left to setup and hold beside each
 # router's timer read setup 7 to 11 ps better and hold 9 ps worse than sign-off on T14e (its port budgets count
 # from a register 10 ps earlier), and its estimate of a trimmed cell's delay was up to 7 ps short.
 set trim_setup_target 12                ;# ps
-set trim_hold_margin 5                  ;# ps
+set trim_hold_margin 8                  ;# ps
 # Flat timing of T21 read the hub's ring outputs at -8.6 ps of hold at FF, where the top with its partitions as
 # views read them at +2 ps or more (ring_hold.tcl).
 set ring_output_hold_margin 15          ;# ps
+# Sign-off read hold 4.0 and 6.1 ps worse than the router's timer at the worst ends of T22 in func and scan mode
+# (S-T22), so the repair aims above that.
+set eco_hold_margin 8                   ;# ps
 run_hook eco_repair
 
 # PORT BAND SUPPLY
