@@ -134,6 +134,9 @@ endef
 # The top's last repair, on the routed and extracted layout: both modes, the output budgets as sign-off counts them,
 # and repair of timing only, since the repairs of slew and of late long nets that the final stage also runs
 # reroute thousands of nets around the few they mend (each such round there lost 110 to 120 ps of setup, T14).
+# Both modes hold scan_mode constant, so no repair saw the slew on its tree, where sign-off found two pins over
+# the limit (S-T22), both at hold cells that an earlier repair left on it. Those cells become plain buffers, and
+# the slew is then reported with the mode free. A design repair there buffered 4,300 other nets.
 define ECO_REPAIR_tatoosh
 set ::clock_tree_built 1
 source $$::platform_dir/setRC.tcl
@@ -142,6 +145,22 @@ extract_parasitics -for_timing -ext_model_file $$::rules
 read_sdc_routed slow -mode func $$::env(SDC)
 set_mode func
 set_propagated_clock [all_clocks]
+remove_fillers
+$(BUFFER_TREE)
+lassign [buffer_tree [[[ord::get_db_block] findBTerm scan_mode] getNet]] nets cells
+set buffer_master [[ord::get_db] findMaster $$::scan_en_buffer]
+set swapped 0
+follow_edits
+foreach inst $$cells {
+  if {[string match HB* [[$$inst getMaster] getName]]} {
+    $$inst swapMaster $$buffer_master
+    incr swapped
+  }
+}
+puts "scan mode tree: $$swapped hold cells of [llength $$cells] made buffers: [follow_edits -detailed -extract_args [list -ext_model_file $$::rules]]"
+unset_case_analysis [get_ports scan_mode]
+report_check_types -max_slew -violators
+set_case_analysis 0 [get_ports scan_mode]
 set_mode scan
 foreach corner {slow fast} {
   define_scene scan_$$corner -mode scan -liberty [library_files $$corner $$::macro_libs]
@@ -151,8 +170,7 @@ set_propagated_clock [all_clocks]
 set_mode func
 set_opt_config -close_reachable 0
 ring_output_hold_budget $$::ring_output_hold_margin
-remove_fillers
-set eco_options [list -all_gains -skip_design -skip_layers -setup_margin $$::setup_margin_final -hold_margin $$::hold_margin]
+set eco_options [list -all_gains -skip_design -skip_layers -setup_margin $$::setup_margin_final -hold_margin $$::eco_hold_margin]
 repair_routed_timing {*}$$eco_options -extract_args [list -ext_model_file $$::rules]
 follow_edits
 set skewed [delay_late_registers $$::useful_skew_margin]
