@@ -6,6 +6,7 @@ source flow/$::env(LEVEL)/closure.tcl
 source flow/tatoosh/useful_skew.tcl
 source flow/tatoosh/hold_trim.tcl
 source flow/tatoosh/ring_hold.tcl
+source flow/tatoosh/scan_hold.tcl
 read_stage_corners final
 set_dont_use $dont_use
 unset_dont_use $hold_cells
@@ -30,6 +31,11 @@ set ring_output_hold_margin 15          ;# ps
 # Sign-off read hold 4.0 and 6.1 ps worse than the router's timer at the worst ends of T22 in func and scan mode
 # (S-T22), so the repair aims above that.
 set eco_hold_margin 8                   ;# ps
+# Last, each scan input under this hold in either mode gets one hold cell (scan_hold.tcl), where its setup keeps
+# the least below once the cell is in.
+set scan_hold_margin 10                 ;# ps
+set scan_hold_setup_least 60            ;# ps
+set scan_hold_cell HB1xp67_ASAP7_75t_R
 run_hook eco_repair
 
 # PORT BAND SUPPLY
