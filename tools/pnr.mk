@@ -182,6 +182,11 @@ set trimmed [trim_hold_cells $$::trim_setup_target $$::trim_hold_margin]
 if {[llength $$trimmed]} {
   puts "hold trim on [llength $$trimmed] cells: [follow_edits -detailed -extract_args [list -ext_model_file $$::rules]]"
 }
+follow_edits
+set held [hold_scan_inputs $$::scan_hold_margin $$::scan_hold_setup_least $$::scan_hold_cell]
+if {[llength $$held]} {
+  puts "scan input hold on [llength $$held] pins: [follow_edits -detailed -extract_args [list -ext_model_file $$::rules]]"
+}
 ring_output_hold_budget 0
 foreach mode {func scan} {
   set_mode $$mode
@@ -267,7 +272,7 @@ $(eval $(call pnr_level,tatoosh))
 $(eval $(call pnr_hook,tatoosh,eco_repair,ECO_REPAIR_tatoosh))
 $(eval $(call pnr_hook,tatoosh,band_reroute,BAND_REROUTE_tatoosh))
 
-$(eval $(call pnr_step,$(TOP)/eco/final.def,flow/tatoosh/eco.tcl flow/tatoosh/useful_skew.tcl flow/tatoosh/hold_trim.tcl flow/tatoosh/ring_hold.tcl flow/port_budgets.tcl flow/corners.tcl flow/tatoosh/settings.tcl \
+$(eval $(call pnr_step,$(TOP)/eco/final.def,flow/tatoosh/eco.tcl flow/tatoosh/useful_skew.tcl flow/tatoosh/hold_trim.tcl flow/tatoosh/scan_hold.tcl flow/tatoosh/ring_hold.tcl flow/port_budgets.tcl flow/corners.tcl flow/tatoosh/settings.tcl \
   flow/tatoosh/band_supply.tcl flow/tatoosh/closure.tcl flow/platform.tcl $(PNR_SDC_tatoosh) $(PNR_INPUTS_tatoosh) $(PNR_GDS_tatoosh) \
   $(TOP)/layout/final.def $(TOP)/hooks/eco_repair.tcl $(TOP)/hooks/band_reroute.tcl,tatoosh,flow/tatoosh/eco.tcl,$(PNR_ENV_tatoosh) HOOK_DIR=$(TOP)/hooks,eco))
 
