@@ -339,6 +339,26 @@ both SRAMs have a typical view only.
      - none
      - 0
      - see record
+   * - T23a, T23b
+     - top
+     - final (T23a), global route (T23b): the tree's skew bound at 75 ps
+       (T23b with one trunk buffer); not kept
+     - -162.2, -196.9
+     - -5,069, -49,593
+     - -44.4, -9.1
+     - none
+     - 0 (T23a)
+     - see record
+   * - T23
+     - top
+     - ECO to GDS (epoch count mend of commit 33b2410, flow of commit
+       786f1b3), sign-off S-T23, S-T23-slack, S-T23-drc, S-T23-lvs
+     - -125.0 (flow)
+     - -2,494 (flow)
+     - +0.3 (flow)
+     - none
+     - 0
+     - see record
 
 Records
 -------
@@ -378,5 +398,8 @@ Records
 - ``t22_repairs.rst``: the layouts of the RTL repairs (R4, T22), the
   partition's sign-off S-P5, the top's sign-off runs on T22, and the slack
   and flat-timing gates with the flat misses of T21 and T22.
+- ``t23_epoch.rst``: the epoch count mend, why T22's tree came out deep,
+  the top's layout T23 and the trials T23a and T23b, the ECO stage's scan
+  fixes, and the sign-off runs on T23.
 - ``signoff.csv``: the figures of the last recorded whole sign-off run of each
   level, written by ``signoff run --record`` (``make signoff``).
