@@ -130,17 +130,30 @@ near 36 GB):
 
 .. code-block:: text
 
-   PASS  lock size design structure bench equiv rtl gatesim grid
-   (crossings, parasitics, electrical, macros, corners, placement, slack, levels and goals
-   had not reported when this record was written; their timing reports read:)
-   func setup at SS  -103.8 ps at u_fab_tx_gearbox.g_part[2].ready_q, -77.3 to -97.8 ps at tl0..tl3_cpl_ready
-   func hold at FF   +1.2 ps       scan hold at FF  +0.8 ps       scan setup at SS  +4.27 ns
-   max slew and max capacitance at SS and FF, both modes: no pin over its limit
+   PASS  lock size design structure bench equiv rtl gatesim grid crossings parasitics macros corners goals
+   OPEN  slack        fail setup/func/SS: -0.10379 ns, u_fab_tx_gearbox.g_part[2].in_hdr_n_q[45]$_DFF_P_/QN to
+                      u_fab_tx_gearbox.g_part[2].ready_q$_DFF_P_/D; 436 of 118014 endpoints miss, by 3.618 ns in all
+   OPEN  placement    fail legal: check_placement: region placement (41435) [tool item, as before]
+   FAIL  electrical   fail pending/*: nothing fails under the pending row tatoosh:electrical: remove the row
+   FAIL  levels       fail tatoosh_port: build/signoff/tatoosh_port/report.json says PASS, but changed since:
+                      rtl/fab_rx_gearbox.sv
+   figures: synth_cells=1.0108e+05 cell_area_um2=46214 period_ns=0.7407 setup_slack_ns=-0.10379 hold_slack_ns=0.000767
 
-``--only drc -j 9`` (S-T23-drc) checks 929 windows of 10 um, about seven a
-minute on this machine, so it needs over two hours past its clipping. It
-had checked 623 windows when this record was written and had given no
-verdict. A first start of the drc
+Setup misses at 436 endpoints (TNS -3.62 ns) and every hold check is met
+(+0.8 ps at worst, scan mode at FF). Electrical fails only on the pending
+row of T22's two slew pins, which the run read before the row was taken out:
+no pin is over a slew, load or fanout limit. Levels fails because the
+partition's whole run S-P5 recorded the top's RTL file that the epoch mend
+changed; the partition's RTL and layout are unchanged, and its whole run is
+to be repeated (the pending row tatoosh:levels).
+
+``--only drc -j 9`` (S-T23-drc), 8,113 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8113 s
+         note: the deck ran on 929 of the die's 4644 windows; --seed draws others
+         note: 394570 markers lie in 13 rules that stock blocks break too, and are not judged A first start of the drc
 and S-T23 runs had ended with a full disk (the copies of the trial builds),
 and both were started again after the copies were removed.
 
@@ -180,7 +193,7 @@ Against the layout before the repairs
    * - sign-off func setup at SS
      - -72.8 ps on 283 endpoints (TNS -2.39 ns)
      - -195.2 ps on 2,722 (TNS -47.75 ns)
-     - -103.8 ps (timing report of S-T23)
+     - -103.8 ps on 436 endpoints (TNS -3.62 ns)
    * - sign-off hold at FF
      - met in both modes (+1.9 ps)
      - func -3.4 ps on 7, scan -5.5 ps on 17
@@ -196,7 +209,7 @@ Against the layout before the repairs
    * - sign-off electrical (slew at SS)
      - passes
      - 2 pins over 0.32 ns
-     - no pin over its limits (timing reports of S-T23)
+     - no pin over its limits
    * - ``clk_fab`` insertion
      - 665 to 726 ps
      - 807 to 899 ps
@@ -220,7 +233,7 @@ Against the layout before the repairs
    * - sign-off drc and lvs
      - pass
      - not run
-     - lvs passes; drc without a verdict yet
+     - both pass
 
 T23 stands behind T21 in sign-off setup, flat setup and flat scan hold, the
 three insertion delays and placed setup, and ahead of it in the drop check
