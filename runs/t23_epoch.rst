@@ -153,8 +153,9 @@ to be repeated (the pending row tatoosh:levels).
 
    PASS  drc          3 of 3 items passed, 8113 s
          note: the deck ran on 929 of the die's 4644 windows; --seed draws others
-         note: 394570 markers lie in 13 rules that stock blocks break too, and are not judged A first start of the drc
-and S-T23 runs had ended with a full disk (the copies of the trial builds),
+         note: 394570 markers lie in 13 rules that stock blocks break too, and are not judged
+
+A first start of the drc and S-T23 runs had ended with a full disk (the copies of the trial builds),
 and both were started again after the copies were removed.
 
 Not run on T23: sign-off's ir and routing, antenna and power groups (the
